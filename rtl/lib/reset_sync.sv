@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion, synchronous release and a test bypass.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  input  logic test_rst_n,   // drives the output directly in test mode
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The scan chains pass through these flops, so shifting would otherwise reset the domain.
+  assign rst_out_n = test_mode ? test_rst_n : stage2;
+
+endmodule

@@ -1,0 +1,35 @@
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/unit
+RTL   := $(ROOT)/rtl
+
+STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+KIT_MODELS := $(STDCELL)/sg13g2_stdcell.v $(STDCELL)/sg13g2_udp.v \
+              $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+LIB := $(wildcard $(RTL)/lib/*.sv)
+
+mbist_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv \
+               $(RTL)/mbist_ctrl.sv $(RTL)/clock_reset.sv $(RTL)/adc_capture.sv $(RTL)/sample_buffer.sv
+spi_FILES   := $(LIB) $(RTL)/spi_slave.sv $(RTL)/reg_file.sv
+tap_FILES   := $(LIB) $(RTL)/tap_ctrl.sv $(RTL)/tap_regs.sv
+datapath_FILES := $(LIB) $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/clock_reset.sv \
+                  $(RTL)/adc_capture.sv $(RTL)/sample_buffer.sv $(RTL)/output_port.sv
+
+# Kit models raise style warnings of their own, so warnings do not stop the build.
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --assert -j 2
+
+TESTS := mbist spi tap datapath
+
+.PHONY: all $(TESTS)
+all: $(TESTS)
+
+$(TESTS): %: $(BUILD)/%/V%_tb
+	$(BUILD)/$@/V$@_tb
+
+$(BUILD)/%/V%_tb: %_tb.sv $(RTL)
+	mkdir -p $(BUILD)/$*
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$* --top-module $*_tb -o V$*_tb $< $($*_FILES) $(KIT_MODELS)
