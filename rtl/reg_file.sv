@@ -68,7 +68,7 @@ module reg_file (
     if (!rst_clk_n) begin
       run              <= 1'b0;
       soft_reset       <= 1'b0;
-      mu_shift         <= 4'd9;
+      mu_shift         <= 4'd8;
       train_en         <= 1'b1;
       irq_enable       <= 4'd0;
       sync_threshold   <= 9'h080;

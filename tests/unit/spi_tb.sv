@@ -201,8 +201,8 @@ module spi_tb;
 
     // Reset values
     expect_reg(7'h00, 16'hC9D1, "ID");
-    expect_reg(7'h01, 16'h0064, "CTRL");
-    check(run == 1'b0 && soft_reset == 1'b0 && mu_shift == 4'd9 && train_en == 1'b1, "CTRL outputs at reset");
+    expect_reg(7'h01, 16'h0060, "CTRL");
+    check(run == 1'b0 && soft_reset == 1'b0 && mu_shift == 4'd8 && train_en == 1'b1, "CTRL outputs at reset");
     expect_reg(7'h02, 16'h0008, "STATUS");
     expect_reg(7'h03, 16'h0000, "IRQ_STATUS");
     expect_reg(7'h05, 16'h0000, "OVERFLOW_COUNT");

@@ -1,0 +1,28 @@
+{
+  "top": "cpmd_chip",
+  "files": ["rtl/lib/*.sv", "rtl/mem/*.sv", "rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "adc_clk", "period_ns": 90.0, "target_ns": 90.0},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cpmd_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/run_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/cpmd_chip/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+reading of the plan followed later. Each finding below came with a failing case. The table gives the fix that the
+specification now carries, or the reason for none, and the test or run that covers it. The cover column names what
+exists in this repository. Where a cover has not run yet, the status column says so, and runs/ holds the results
+of those that have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-01
+     - The mode table left tck unclocked in shift and capture, and adc_clk, clk_div4 and out_clk in mbist, while the
+       limits bind TAP, ADC and output budgets in those modes. The SDC would leave registers unclocked and ports
+       without delays.
+     - high
+     - Every mode defines every clock that has registers in it. mbist keeps all functional clocks.
+     - Early sign-off in CI in all five modes; the full timing run in all five modes.
+   * - DR-02
+     - In MBIST, port A of an input buffer was clocked through the macro's BIST clock while its Liberty times A_DOUT
+       only from A_CLK on adc_clk, so the March read at core speed was an untimed crossing.
+     - high
+     - A_CLK of each input buffer comes from a clock mux that selects clk when bist_en is set, and A_BIST_CLK is on
+       the same net.
+     - mbist-mode timing of input-buffer A_DOUT to collar paths on clk; the MBIST bench run on the final netlist.
+   * - DR-03
+     - With scanned reset synchronizers and a synchronized test_mode, a 0011 flush resets a whole domain or drops
+       scan_en and switches the clock muxes in mid-shift.
+     - high
+     - Reset synchronizers are bypassed in test mode. test_mode is the TAP's own register, unsynchronized and off
+       the chains, and changes only with the functional clocks stopped. test_en is a scan pin.
+     - The scan shift simulation through every chain on the final netlist with 0011 and random flushes; the
+       crossings check in every mode.
+   * - DR-04
+     - MBIST could start while the tap stores and input buffers are accessed every cycle, against the macros' rule of
+       no access around BIST_EN edges. After MBIST, lock stayed high with zeroed taps, and garbage bytes followed.
+     - medium
+     - Start puts the data path and ADC capture into reset and waits for both acknowledgements before BIST_EN rises.
+       At the end BIST_EN falls first, then the reset is released, which clears lock.
+     - Bench run mbist_traffic; an assertion of no SRAM enable in the cycles around a BIST_EN edge.
+   * - DR-05
+     - A soft reset with adc_clk stopped never reached the ADC capture through its synchronizer, so stale samples were
+       decoded after the reset.
+     - medium
+     - The soft reset is asserted asynchronously into the ADC capture's reset synchronizer and released
+       synchronously.
+     - Bench run reset_soft, second part, with adc_clk stopped.
+   * - DR-06
+     - A 24-sample window needed each active tap twice 12 cycles apart, 36 port A reads a symbol, so the engine ran
+       at 36 cycles a symbol and the input buffer overflowed.
+     - high
+     - A 25-sample window (13 a MAC unit), so each active tap is read once for both output phases. Port A carries
+       the 12 active reads, port B the training read-modify-write.
+     - Bench run workload: symbol_cycles at most 24 with OVERFLOW_COUNT zero; the equalizer's port schedule in the
+       specification and its unit testbench.
+   * - DR-07
+     - With the ADC at its full 90 ns rate the engine is starved, so a throughput figure taken at the output reads
+       24.75 cycles a symbol against the limit of 24.
+     - high
+     - The workload run starts the engine on a full input buffer and measures the spacing of output bursts while the
+       backlog drains, with the overflow count read back as zero.
+     - Bench run workload prints FIGURE symbol_cycles; the goal bench_symbol_cycles <= 24.
+   * - DR-08
+     - The LMS target assumed CPM phase 0 at each pilot, but the data before the pilot leaves the phase at any of
+       the 16 states, so the taps rotate from frame to frame and each bank swap brings an error burst.
+     - high
+     - The pilot reference starts at the phase that the trellis decided for the pilot's first symbol.
+     - Model and bench run acquire over at least four frames with random data before each pilot, error-free across
+       every bank swap.
+   * - DR-09
+     - A bank swap by pointer left the new training bank with taps two frames old.
+     - medium
+     - In the slot of a swap, the new active taps are copied through port B into the other bank.
+     - Equalizer unit testbench against the model across swaps; bench tap snapshot over SPI.
+   * - DR-10
+     - The recursion theta' = theta + pi h b with bipolar b reaches 32 phases for h = 5/16, so 128 states.
+     - medium
+     - Tilted phase with unipolar U = (a + 3) / 2 and theta' = theta + 2 pi h U(b), 16 phases for both indices.
+     - Model test that every successor lies on the 16 phases for both h; error-free bench bits at high SNR.
+   * - DR-11
+     - Two bands of end-to-end 2P macros met at the south-west corner and needed 1.80 mm in a 1.70 mm core.
+     - high
+     - Each band is two facing strip pairs; antenna B south-west, antenna A above it, survivor banks east.
+     - The floorplan script's fit check from LEF sizes and the CI floorplan check; global-route overflow at the
+       trial placement.
+   * - DR-12
+     - The cell ceiling of 64,000 lets synthesis reach 96,000 cells, three times the plan, and fill the core to 80%.
+     - medium
+     - No change to the ceiling. Area is held by the outline fixed at RTL freeze from 56% utilization and by the
+       utilization check.
+     - The trial synthesis count in runs/; the utilization check in CI.
+   * - DR-13
+     - Survivor banks turned to face west had their Metal4 supply bars parallel to the Metal5 straps, which then
+       crossed none of them.
+     - high
+     - Every macro is placed R0 or MX, and the survivor banks are horizontal strips.
+     - The CI floorplan check on macro orientation; the grid and macros checks of the sign-off run.
+   * - DR-14
+     - Hold repaired at the fast corner alone leaves SRAM inputs failing at the slow corner, where A_DIN needs 1.0 ns.
+     - medium
+     - Hold is repaired at both corners with at least 50 ps of margin.
+     - Hold slack at slow and fast in every mode in the sign-off run.
+   * - DR-15
+     - 40 um channels where SRAM pin edges face logic fail global route with ten SRAMs.
+     - medium
+     - At least 80 um wherever a pin edge faces a channel.
+     - Global-route overflow at the trial placement and first route.
+   * - DR-16
+     - A falling-edge launch of the output word leaves under 1 ns of setup after 16 mA pads into 10 pF and OCV.
+     - medium
+     - Launch on the rising edge that out_clk forwards. Setup has the whole period, and hold at the receiver comes
+       from clock-to-output.
+     - Output-word setup and hold at slow and fast in func, mbist and tap.
+   * - DR-17
+     - spi_miso was called quasi-static, but it changes within each SCK period.
+     - low
+     - It is bounded by set_max_delay, with the true reason.
+     - The exceptions check.
+   * - DR-18
+     - Each antenna's write pointer was synchronized separately and each equalizer sequenced itself. With the
+       adc_clk edge near a clk edge, antenna A could see its second sample a cycle before antenna B, so the combiner
+       and the LMS error added A's new output to B's old one. RTL simulation never shows the skew.
+     - high
+     - One slot sequencer starts both antennas in the same cycle, only when both buffers hold two samples, and pops
+       both together. A full buffer drops the sample of both antennas.
+     - An RTL assertion that both antennas' samples always enter in the same cycle; bench runs workload and
+       overflow.
+   * - DR-19
+     - The training reference took its phase from the best state at the pilot's first symbol, which no later sample
+       has confirmed. A wrong last symbol at h = 5/16 rotates all 128 reference symbols by 112.5 degrees.
+     - medium
+     - The start phase comes from the traced-back path at the pilot's first symbol, including the phase step of the
+       previous symbol, and training starts only once that state is known (at frame position 160).
+     - Trellis unit testbench (pilot_phase against the model); bench run acquire.
+   * - DR-20
+     - spi_miso could miss the master's sampling edge at 10 MHz although every set_max_delay passed: the bounds summed
+       to 50.9 ns against a 50 ns half period.
+     - medium
+     - spi_miso changes one core cycle after the synchronized SCK fall, so the chip's delay is at most 36.4 ns, and
+       the interface document gives the remaining 13.6 ns to the board and the master.
+     - Bench run spi checks the delay from the SCK fall to the MISO change; the exceptions check.
+   * - DR-21
+     - The taps had no defined value after power-up, soft reset or MBIST, so acquisition could start from random or
+       diverged filters.
+     - medium
+     - After every data-path reset, including the end of MBIST, both banks of all four tap stores are written with
+       the initial set before the first sample is processed.
+     - Bench runs spi and mbist_traffic read the initial taps through the tap snapshot.

@@ -1,0 +1,402 @@
+Sintaluta-CPMD interface
+========================
+
+The chip takes two antennas of 10-bit I and Q samples from an external downconverter, equalizes and combines
+them, detects the multi-h CPM symbols and delivers the decided bits as bytes on a forwarded clock. It is
+controlled over SPI and tested through an IEEE 1149.1 TAP. This note gives everything that is seen at the pins
+and in the registers. The signal format (symbols, frames, pilots) is in the signal section of the
+specification.
+
+Ports
+-----
+
+Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. The board load is 10 pF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - Port
+     - Dir
+     - Side
+     - Function
+   * - ``clk``
+     - in
+     - N
+     - Core clock, 137.5 MHz.
+   * - ``rst_n``
+     - in
+     - N
+     - Chip reset, asynchronous, active low.
+   * - ``adc_clk``
+     - in
+     - W
+     - Forwarded ADC clock, up to 11.1 MHz (90 ns). Both edges carry data.
+   * - ``adc_a_data[9:0]``
+     - in
+     - W
+     - Antenna A. I is taken on the rising edge of ``adc_clk``, Q on the next falling edge. Two's complement.
+       Scan inputs 0 to 3 in test mode (bits 3:0).
+   * - ``adc_b_data[9:0]``
+     - in
+     - S
+     - Antenna B, as antenna A. Scan inputs 4 to 7 in test mode (bits 3:0).
+   * - ``out_data[7:0]``
+     - out
+     - E
+     - Decided byte, launched on the rising edge of ``out_clk``. Scan outputs 0 to 7 in test mode.
+   * - ``out_valid``
+     - out
+     - E
+     - High for one ``out_clk`` cycle with each byte.
+   * - ``out_clk``
+     - out
+     - E
+     - Forwarded output clock, the core clock divided by four (34.375 MHz).
+   * - ``lock``
+     - out
+     - E
+     - Pilot lock (STATUS.LOCK). A quasi-static level.
+   * - ``irq``
+     - out
+     - E
+     - Interrupt, active high: any bit set in both IRQ_STATUS and IRQ_ENABLE.
+   * - ``spi_sck``
+     - in
+     - N
+     - SPI clock, up to 10 MHz, mode 0.
+   * - ``spi_cs_n``
+     - in
+     - N
+     - SPI chip select, active low.
+   * - ``spi_mosi``
+     - in
+     - N
+     - SPI data in.
+   * - ``spi_miso``
+     - out
+     - N
+     - SPI data out. Low outside the data phase of a read.
+   * - ``tck``
+     - in
+     - N
+     - TAP clock, up to 20 MHz.
+   * - ``tms``, ``tdi``
+     - in
+     - N
+     - TAP mode select and data in, sampled on the rising edge of ``tck``.
+   * - ``tdo``
+     - out
+     - N
+     - TAP data out, changed on the falling edge of ``tck``. Low when not shifting.
+   * - ``trst_n``
+     - in
+     - N
+     - TAP reset, asynchronous, active low.
+   * - ``test_en``
+     - in
+     - N
+     - Scan enable. It acts only while the TAP has selected scan mode.
+
+The remaining 20 pads are five each of core VDD, core VSS, I/O VDD and I/O VSS, spread over all four sides.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - pin
+     - 7.2727 ns
+     - Core: data path, SPI sampling, register file, MBIST
+   * - ``adc_clk``
+     - pin
+     - 90 ns or longer
+     - ADC capture into the input buffers
+   * - ``tck``
+     - pin
+     - 50 ns or longer
+     - TAP
+   * - ``clk_div4``
+     - ``clk`` / 4
+     - 29.09 ns
+     - Output registers
+   * - ``out_clk``
+     - ``clk_div4``, forwarded
+     - 29.09 ns
+     - Output word timing reference
+
+``clk``, ``adc_clk`` and ``tck`` are mutually asynchronous. ``adc_clk`` may stop at any time, and is then
+simply not sampled.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Resets the core clock domain, the output domain and the ADC capture. Registers return to their reset
+       values, lock is cleared, the input buffers are emptied and the output FIFO is cleared. While it is low,
+       samples are dropped without being counted, SPI frames are ignored with ``spi_miso`` low, and ``out_valid``,
+       ``lock`` and ``irq`` are low. The TAP is not affected. After release the tap stores are initialized (see
+       below) before the first sample is taken.
+   * - ``trst_n`` low
+     - Resets the TAP alone: Test-Logic-Reset, IR = IDCODE, scan mode off (functional mode), MBIST_CTRL.RUN = 0,
+       which ends a running MBIST. TAP shifts do nothing while it is low. The data path keeps running.
+   * - CTRL.SOFT_RESET = 1
+     - A level. Holds the data path (pilot search, equalizer, trellis, traceback, output FIFO) and the ADC capture in
+       reset. It reaches the ADC capture asynchronously, so the input buffers are emptied even with ``adc_clk``
+       stopped. Lock and TRAINED are cleared, no byte is delivered, and incoming samples are dropped without being
+       counted. Registers and the TAP keep their state. When the bit is cleared, the tap stores are initialized and
+       acquisition starts again on fresh samples.
+
+Each reset is released synchronously inside its domain. The first SPI frame may start as soon as ``rst_n`` is
+high, and the first sample edge on ``adc_clk`` after any reset ends is taken.
+
+Tap initialization. After every reset of the data path (``rst_n``, SOFT_RESET, and the end of MBIST) the equalizer
+writes its initial taps to both banks of all four tap stores before the first sample is processed: tap 12 of each
+antenna is 0x2000 (0.5) in I and 0 in Q, and every other tap is 0. This takes under 64 core cycles and shows as
+STATUS.DP_RESET.
+
+ADC input
+---------
+
+Each ``adc_clk`` cycle carries one complex sample an antenna: I is captured on the rising edge and Q on the
+following falling edge, at two samples a symbol. The data must be stable 20 ns before and 0 ns after each edge at a
+90 ns period. The sample is written into the antenna's input buffer, a two-port SRAM of 256 samples that the
+engine reads on the core clock.
+
+The engine processes a symbol in a slot of 24 core cycles. A slot starts only when both input buffers hold at least
+two samples, CTRL.RUN is 1 and the data path is out of reset, and it takes two samples from each buffer. The two
+buffers therefore always hold the same number of samples. When either buffer is full, the arriving sample of both
+antennas is dropped and counted once in OVERFLOW_COUNT. At 90 ns the antennas deliver a symbol every 24.75 core
+cycles, so the engine keeps up with 3% in hand.
+
+Output port
+-----------
+
+Decided bits leave as bytes of four symbols. The first symbol in time is in bits 7:6, and each symbol is given by
+its unipolar value U = (a + 3) / 2 (a = -3 gives 00, +3 gives 11). Only data symbols are delivered; pilot symbols
+are dropped. Bytes come in bursts of 16 (one 64-symbol traceback segment), at most one byte each ``out_clk`` cycle.
+
+``out_data`` and ``out_valid`` are launched on the rising edge of ``out_clk`` and must be captured by the receiver
+on the next rising edge. The chip's output delay budget is 12 ns against ``out_clk`` at the pins, so the receiver has
+the rest of the 29.09 ns period for setup. Hold at the receiver is given by the data's clock-to-output against the
+bare ``out_clk`` path.
+
+Bytes are delivered only while the chip is locked and has completed at least one training pass, and only from
+symbols that were detected in that state. The first bytes after lock therefore come about two frames after the
+pilot was first found.
+
+SPI
+---
+
+The SPI slave works in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and ``spi_miso`` changes
+after the falling edge. All SPI pins are sampled on the core clock through two-flop synchronizers.
+
+A frame starts with ``spi_cs_n`` falling and has 24 clock cycles: a command byte {RW, ADDR[6:0]} (RW = 1 for a read)
+followed by 16 data bits, most significant bit first. A write takes effect after the 24th rising edge. A read
+captures the register after the 8th rising edge, and ``spi_miso`` gives data bit 15 after the 8th falling edge.
+``spi_cs_n`` rising before the 24th rising edge ends the frame without a write. Further clock edges before
+``spi_cs_n`` rises are ignored. ``spi_miso`` is low outside the data phase of a read.
+
+Timing. ``spi_miso`` changes one core cycle after the synchronized falling edge of ``spi_sck``. From the falling
+edge at the pin this is at most two synchronizer cycles, one cycle to detect the edge and one to drive the output
+register, plus the input and output pad paths. Each of the four steps is bounded to one core period (7.27 ns), and the
+pad paths with them, so the chip's delay is at most 5 x 7.27 = 36.4 ns. At 10 MHz the master samples 50 ns after
+the falling edge, which leaves 13.6 ns for the board in both directions and the master's setup time. A slower SCK
+adds to that margin. The minimum SCK high and low times are 3 core periods each (21.8 ns) so that every edge is
+seen by the synchronizers.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xC9D1
+     - Chip identifier.
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0060
+     - [0] RUN: the engine takes samples only while set. [1] SOFT_RESET (see Resets). [5:2] MU_SHIFT: the LMS
+       step is 2^-MU_SHIFT, default 8. [6] TRAIN_EN: training passes are run while set, default 1.
+   * - 0x02
+     - STATUS
+     - RO
+     - 0x0000
+     - [0] LOCK. [1] TRAINED: a training pass has finished since lock was gained. [2] DP_RESET: the data path is
+       in reset or initializing its taps, including the hold during MBIST. [3] TAP_READY: the tap snapshot is valid.
+   * - 0x03
+     - IRQ_STATUS
+     - W1C
+     - 0x0000
+     - [0] LOCK_GAINED. [1] LOCK_LOST: two pilots in a row were missed (a reset never sets it). [2] OVERFLOW: a
+       sample was dropped. [3] TRAIN_DONE: a training pass finished and its taps were made active.
+   * - 0x04
+     - IRQ_ENABLE
+     - RW
+     - 0x0000
+     - Enables for the IRQ_STATUS bits, same positions.
+   * - 0x05
+     - OVERFLOW_COUNT
+     - RO, write clears
+     - 0x0000
+     - Number of dropped samples, saturating at 0xFFFF. Any write clears it.
+   * - 0x06
+     - BUFFER_LEVEL
+     - RO
+     - 0x0000
+     - [8:0] Samples waiting in the input buffer of antenna A (the two buffers are popped together).
+   * - 0x07
+     - SYNC_THRESHOLD
+     - RW
+     - 0x0080
+     - [8:0] Pilot detection threshold for the correlator metric (maximum 256).
+   * - 0x08
+     - FRAME_POSITION
+     - RO
+     - 0x0000
+     - [9:0] Frame position of the symbol at the equalizer input in the last slot.
+   * - 0x09
+     - TAP_SELECT
+     - RW
+     - 0x0000
+     - [4:0] Tap 0 to 23. [5] Antenna (0 = A, 1 = B). [6] Bank (0 = active, 1 = training). A write starts a
+       snapshot read: STATUS.TAP_READY falls and rises again within 64 core cycles.
+   * - 0x0A
+     - TAP_I
+     - RO
+     - 0x0000
+     - Snapshot of the selected tap, I part (two's complement, 0x4000 = 1.0).
+   * - 0x0B
+     - TAP_Q
+     - RO
+     - 0x0000
+     - Snapshot of the selected tap, Q part.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- IRQ_STATUS: when a write of 1 clears a bit in the same core cycle as the hardware sets it, the bit stays set.
+- OVERFLOW_COUNT: a sample dropped in the same core cycle as the clearing write is counted after the clear, so the
+  register then reads 1.
+- TAP_SELECT: a second write before TAP_READY rises restarts the snapshot with the new selection. A snapshot taken
+  while a training pass writes the selected tap returns either the old or the new value of that tap, never a mix of
+  I and Q from different passes. The snapshot uses only idle cycles of the tap store ports, so it never delays the
+  engine.
+- CTRL.SOFT_RESET and MBIST: the data path is held in reset while either requests it. Writing SOFT_RESET = 0 during
+  MBIST takes effect when MBIST ends. Registers stay accessible over SPI during MBIST.
+- SPI and TAP: they reach different registers. The TAP's SCAN_MODE and MBIST registers are not visible over SPI,
+  and the TAP cannot reach the SPI registers.
+
+TAP
+---
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures 0101. It has no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented. Data registers shift least significant bit
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - IR
+     - Register
+     - Length
+     - Function
+   * - 0x1
+     - IDCODE
+     - 32
+     - 0x10C9D001. Selected in Test-Logic-Reset.
+   * - 0x8
+     - SCAN_MODE
+     - 1
+     - test_mode. Updated in Update-DR. Enters and leaves scan mode.
+   * - 0x9
+     - MBIST_CTRL
+     - 1
+     - RUN. Updating it from 0 to 1 starts MBIST. Updating it to 0 returns the MBIST to idle and ends a running
+       test.
+   * - 0xA
+     - MBIST_STATUS
+     - 29
+     - {CYCLES[15:0], PASS[10:0], DONE, RUNNING}, RUNNING in bit 0. Captured in Capture-DR.
+   * - 0xF and all others
+     - BYPASS
+     - 1
+     - Captures 0.
+
+test_mode is a register of the TAP itself, used without a synchronizer. It may change only while ``clk`` and
+``adc_clk`` are stopped.
+
+MBIST
+-----
+
+MBIST runs March C- (10N operations, N = 256) on every SRAM through its BIST port, on the core clock, with all
+eleven macros in parallel and port A before port B on the two-port macros. The data backgrounds are all zeros and
+all ones. A test takes about 5,200 core cycles.
+
+When RUN rises, the data path and the ADC capture are put into reset, and BIST_EN rises at the macros only after both
+have acknowledged. When the march ends, BIST_EN falls first and the reset is released at least two cycles later, so no
+macro is accessed in the cycle before or after BIST_EN changes. The tap stores are then initialized, lock is clear and
+acquisition starts again. DONE rises at the end and stays set, with PASS and CYCLES, until RUN is written 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PASS bit
+     - Macro
+   * - 0, 1
+     - Input buffer A, B (two-port)
+   * - 2, 3
+     - Pilot store A, B (single-port)
+   * - 4, 5, 6, 7
+     - Tap store A0, A1, B0, B1 (two-port)
+   * - 8, 9, 10
+     - Survivor bank 0, 1, 2 (single-port)
+
+CYCLES counts core cycles from the start (the synchronized RUN edge) to DONE.
+
+Tester sequences
+----------------
+
+MBIST:
+
+1. Keep ``clk`` running, ``test_en`` low. ``adc_clk`` may run or stop.
+2. Load IR = 0x9 and update MBIST_CTRL with 1.
+3. Load IR = 0xA and scan MBIST_STATUS until DONE is 1 (at least 8 us at 137.5 MHz).
+4. Check PASS = 0x7FF. Load IR = 0x9 and update MBIST_CTRL with 0.
+
+Scan:
+
+1. Stop ``clk`` and ``adc_clk``. Load IR = 0x8 and update SCAN_MODE with 1. Keep ``rst_n`` high.
+2. Shift with ``test_en`` high and ``clk`` and ``adc_clk`` at 40 ns (25 MHz), in phase. Scan data enters on
+   ``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` and leaves on ``out_data[7:0]``. The chain order and lengths are
+   given with the hand-off files.
+3. Capture with ``test_en`` low and one pulse of the test clocks.
+4. To leave, stop the clocks, update SCAN_MODE with 0 (or pulse ``trst_n``), then pulse ``rst_n``.
+
+Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period.

@@ -1,0 +1,207 @@
+Sintaluta-CPMD specification
+============================
+
+Sintaluta-CPMD is a stand-alone telemetry demodulator for flight-test receivers. It sits behind an external
+downconverter that has recovered carrier and symbol timing, and takes two antennas of IRIG 106 Tier II multi-h CPM
+(quaternary, h = 4/16 and 5/16, 3RC) as 10-bit I and Q at two samples a symbol. Each antenna has a fractionally
+spaced MMSE equalizer of 24 complex taps, trained by LMS over periodic 128-symbol pilot blocks. The two equalized
+signals are summed and detected in a 64-state trellis with per-survivor decision feedback, and the decided bits
+leave as bytes on a forwarded clock. The chip is built in IHP SG13G2 as one flat level, ``cpmd_chip``, which holds
+the pad ring and the core ``cpmd_core``.
+
+What is seen at the pins and registers is in the interface document. This document gives the plan that the RTL,
+the reference model and the layout follow.
+
+Throughput and sizing
+---------------------
+
+The core clock is 137.5 MHz (7.2727 ns). With n complex MAC units an antenna, the engine takes 48/n core cycles a
+symbol, because each symbol needs two outputs of a 24-tap filter. We use n = 2:
+
+- 24 cycles a symbol, 5.73 Msym/s and 11.46 Mbit/s at the engine.
+- The ADC clock runs at up to 11.1 MHz (90 ns) with one complex sample a cycle and two samples a symbol, so the
+  input brings at most 5.56 Msym/s, one symbol every 24.75 core cycles. The engine has 3% in hand.
+- n = 1 (48 cycles) cannot keep up with a full-rate ADC. n = 3 (16 cycles) leaves the trellis no cycles beyond its
+  16 add-compare-select steps, so it has no room for the tail feedback.
+
+A symbol slot of 24 cycles holds 24 multiply-accumulates in each MAC unit (12 taps for two output phases), 12
+training multiply-accumulates and 12 tap updates in each LMS datapath, and 16 butterflies of the trellis, with 8
+cycles for branch-metric preparation and tail feedback.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Unit
+     - Copies
+     - Clock
+     - Function
+   * - ``adc_capture``
+     - 2
+     - adc_clk
+     - DDR capture (I rising, Q falling), one word a cycle into the input buffer, Gray write pointer.
+   * - ``sample_buffer``
+     - 2
+     - adc_clk, clk
+     - Two-port 256 x 32 input buffer, read two samples a slot, level, overflow drop.
+   * - ``frame_control``
+     - 1
+     - clk
+     - Slot sequencer, ``pilot_search``, two ``pilot_store`` units, ``pilot_reference`` and the training schedule.
+   * - ``equalizer``
+     - 1
+     - clk
+     - Two ``eq_antenna`` units with two ``eq_mac`` and two ``tap_store`` each, ``lms_error`` and ``combiner``.
+   * - ``trellis``
+     - 1
+     - clk
+     - ``branch_metric``, four ``acs_unit``, ``path_metrics``, ``survivor_tail``, ``survivor_memory`` and
+       ``traceback``.
+   * - ``output_port``
+     - 1
+     - clk, clk_div4
+     - Byte FIFO and output registers, forwarded clock.
+   * - ``spi_slave``, ``reg_file``
+     - 1
+     - clk
+     - Control and status registers, interrupt.
+   * - ``tap_ctrl``, ``tap_regs``
+     - 1
+     - tck
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, SCAN_MODE, MBIST_CTRL and MBIST_STATUS.
+   * - ``mbist_ctrl``, ``mbist_collar``
+     - 1, 11
+     - clk
+     - March C- sequencer and one collar a macro.
+   * - ``clock_reset``
+     - 1
+     - all
+     - Clock division, clock muxes for test and MBIST, reset synchronizers.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper in ``rtl/mem/`` that holds the macro, the register on its read data and its MBIST
+collar. Read data is registered next to the macro before any logic, because the macro's clock-to-output is 5.25 ns
+at the slow corner. A request in cycle c gives data usable in cycle c + 2. A_DLY and B_DLY are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 8 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Use of the ports
+   * - Input buffer
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - A: one write an ADC cycle (adc_clk, or clk through a clock mux in MBIST). B: two reads a slot (clk).
+   * - Pilot store
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - Two writes a slot during the pilot block, then 24 reads a slot during a training pass.
+   * - Tap store
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - A: 12 active reads a slot. B: 12 reads and 12 writes a slot in training, 12 and 12 for the copy after a swap.
+   * - Survivor bank
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 3
+     - Write bank: 4 words a symbol. Traceback and decode banks: one read a step.
+
+Clocks, resets and modes
+------------------------
+
+``clk``, ``adc_clk`` and ``tck`` are mutually asynchronous. ``clk_div4`` is divided from ``clk`` and defined as a
+generated clock on a gate after the divider register. ``out_clk`` is a generated clock on its port. Crossings are the
+input buffers (Gray pointers each way), the overflow toggle, the TAP registers to and from ``clk`` (two-flop
+synchronizers on values that are static after a handshake), the SPI pins and the resets. Each is bounded by one core
+period with set_max_delay.
+
+``rst_n`` resets the ``clk``, ``clk_div4`` and ``adc_clk`` domains, each through its own synchronizer with
+asynchronous assertion and synchronous release. In test mode the synchronizers are bypassed, so shifting never
+resets a chain. ``trst_n`` resets the TAP alone. The soft reset and the MBIST hold reset the data path in ``clk`` and
+are asserted asynchronously into the ADC capture's reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Entered by
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - TAP in BYPASS or IDCODE
+     - clk 7.27 ns, adc_clk 90 ns, clk_div4 and out_clk 29.09 ns, tck 50 ns
+     - test_mode 0, bist_en 0
+   * - ``shift``
+     - SCAN_MODE, test_en high
+     - clk and adc_clk 40 ns, clk_div4 branch on clk, tck 50 ns
+     - test_mode 1, scan_en 1
+   * - ``capture``
+     - SCAN_MODE, test_en low
+     - as shift
+     - test_mode 1, scan_en 0
+   * - ``mbist``
+     - MBIST_CTRL
+     - as func
+     - test_mode 0, bist_en 1
+   * - ``tap``
+     - TAP data register access with the core running
+     - as func
+     - test_mode 0, bist_en 0
+
+In test modes every scanned register is clocked on a rising edge: the falling-edge Q capture registers and the
+``clk_div4`` domain are switched by clock muxes to the rising edge of their test clock.
+
+Test
+----
+
+Scan has eight placement-ordered chains with lengths within 2%, ordered by clock domain with a lockup latch
+(``sg13g2_dllrq_1``) at each change of domain. scan_in[3:0] is on ``adc_a_data[3:0]``, scan_in[7:4] on
+``adc_b_data[3:0]`` and scan_out[7:0] on ``out_data[7:0]``. scan_en = test_en AND test_mode, with a buffer tree. The
+TAP registers and test_mode are not scanned, and no chain ends on a synchronizer's first stage. The flow swaps the
+flops after the floorplan and stitches by location after the first global placement.
+
+MBIST runs March C- on every port of every macro through the BIST ports, on ``clk``, and is started and read through
+the TAP. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on scan_en.
+
+Corners and margins
+-------------------
+
+- Slow: 1.08 V, 125 C, maximum RC, for setup and hold. Fast: 1.32 V, -40 C, minimum RC, for hold. Typical for power.
+- 5% OCV on cells and nets, early and late. Setup uncertainty 3% of each period, hold uncertainty 50 ps.
+- Hold is repaired at both corners with at least 50 ps of margin, because the SRAM input hold times bind at the slow
+  corner (A_DIN needs 1.0 ns there against 0.38 ns at fast).
+- The static IR-drop limit is 1.6% per rail at the workload's power. The requirement is 2% at 1.25 times that power:
+  the drop scales with the current, so 2% / 1.25 = 1.6% at the workload's own power.
+
+I/O budgets
+-----------
+
+- ADC data: 20 ns input delay against each edge of ``adc_clk`` at 90 ns, so the chip has 25 ns from the pin to the
+  capture register in each 45 ns half period.
+- Output word and ``out_valid``: launched on the rising edge of ``clk_div4`` that ``out_clk`` forwards, with 12 ns of
+  output delay, so the path from the ``out_clk`` edge at the pin to the data at the pins may take 29.09 - 12 = 17.09 ns.
+  A falling-edge launch would leave about 0.5 ns after pads and OCV.
+- TAP: ``tms`` and ``tdi`` 20 ns input delay at 50 ns. ``tdo`` is launched on the falling edge of ``tck`` and has a
+  25 ns output delay against the next falling edge, where the tester strobes it.
+- Scan pins: 16 ns input and 20 ns output delay at 40 ns in shift and capture.
+- ``lock`` and ``irq`` are quasi-static levels for the board. ``spi_miso`` is bounded by set_max_delay, and the SPI
+  budget is derived in the interface document.
+
+.. include:: sections/signal.rst
+
+.. include:: sections/frame_control.rst
+
+.. include:: sections/equalizer.rst
+
+.. include:: sections/trellis.rst
+
+.. include:: sections/periphery.rst
+
+.. include:: sections/floorplan.rst
