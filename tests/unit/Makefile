@@ -19,6 +19,8 @@ datapath_FILES := $(LIB) $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv $(RT
                   $(RTL)/adc_capture.sv $(RTL)/sample_buffer.sv $(RTL)/output_port.sv
 frame_control_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/frame_control.sv \
                        $(RTL)/slot_sequencer.sv $(RTL)/pilot_search.sv $(RTL)/pilot_store.sv $(RTL)/pilot_reference.sv
+equalizer_FILES := $(LIB) $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/equalizer.sv \
+                   $(RTL)/eq_antenna.sv $(RTL)/eq_mac.sv $(RTL)/tap_store.sv $(RTL)/lms_error.sv $(RTL)/combiner.sv
 trellis_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/trellis.sv \
                  $(RTL)/branch_metric.sv $(RTL)/acs_unit.sv $(RTL)/path_metrics.sv $(RTL)/survivor_tail.sv \
                  $(RTL)/survivor_memory.sv $(RTL)/traceback.sv
@@ -29,14 +31,15 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal
 
 TESTS := mbist spi tap datapath
 
-.PHONY: all $(TESTS) frame_control trellis
-all: $(TESTS) frame_control trellis
+.PHONY: all $(TESTS) frame_control equalizer trellis
+all: $(TESTS) frame_control equalizer trellis
 
 # Vector benches read their cases from the project root
 frame_control_CASES := acquire fades resets
+equalizer_CASES := nominal saturate fine
 trellis_CASES := clean noisy slip
 
-frame_control trellis: %: %_tb.sv $(RTL)
+frame_control equalizer trellis: %: %_tb.sv $(RTL)
 	mkdir -p $(BUILD)/$*
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$* --top-module $*_tb -o V$*_tb $< $($*_FILES) $(KIT_MODELS)
 	cd $(ROOT) && for name in $($*_CASES); do $(BUILD)/$*/V$*_tb +case=$$name || exit 1; done
