@@ -47,7 +47,13 @@ module clock_reset (
       soft_reset_n_q <= ~(soft_reset | mbist_soft_reset);
   end
 
-  assign rst_dp_n    = test_mode ? rst_n : soft_reset_n_q;
+  test_mux u_rst_dp_bypass (
+    .func_in   (soft_reset_n_q),
+    .test_in   (rst_n),
+    .test_mode (test_mode),
+    .out       (rst_dp_n)
+  );
+
   assign dp_in_reset = ~soft_reset_n_q;
 
   // ADC CLOCK BRANCHES

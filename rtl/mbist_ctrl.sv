@@ -216,6 +216,8 @@ module mbist_ctrl (
   // CYCLE COUNT
   logic [15:0] cycles;
   logic        running;
+  logic        status_running;
+  logic        status_done;
 
   assign running = (state != IDLE) && (state != DONE);
 
@@ -228,6 +230,17 @@ module mbist_ctrl (
       cycles <= cycles + 16'd1;
   end
 
-  assign status = {cycles, bist_pass, state == DONE, running};
+  // The flags cross into tck, so they leave from flops and never glitch with a state change.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      status_running <= 1'b0;
+      status_done    <= 1'b0;
+    end else begin
+      status_running <= running;
+      status_done    <= state == DONE;
+    end
+  end
+
+  assign status = {cycles, bist_pass, status_done, status_running};
 
 endmodule

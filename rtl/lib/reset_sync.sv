@@ -21,6 +21,12 @@ module reset_sync (
   end
 
   // The scan chains pass through these flops, so shifting would otherwise reset the domain.
-  assign rst_out_n = test_mode ? test_rst_n : stage2;
+  // A kit mux keeps the raw reset off the functional path under case analysis.
+  test_mux u_bypass (
+    .func_in   (stage2),
+    .test_in   (test_rst_n),
+    .test_mode (test_mode),
+    .out       (rst_out_n)
+  );
 
 endmodule
