@@ -22,7 +22,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cpmd_chip.v
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -32,6 +32,9 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SDC_FILES)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
+# The project's Makefile calls the step by its function.
+equivalence: eqcheck
+
 # The checker refuses inputs in its working folder and paths through a link, so the job runs in
 # the real build folder with its inputs one level below.
 EQCHECK_NETLIST ?= $(BUILD)/place/cpmd_chip.v
