@@ -357,6 +357,7 @@ module cpmd_core (
     .overflow_toggle  (overflow_toggle),
     .buffer_level     (level_a),
     .frame_position   (in_pos),
+    .slot_start       (slot_start),
     .irq              (irq)
   );
 

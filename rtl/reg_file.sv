@@ -28,6 +28,7 @@ module reg_file (
   input  logic        overflow_toggle,   // adc_clk domain
   input  logic [8:0]  buffer_level,
   input  logic [9:0]  frame_position,
+  input  logic        slot_start,
   output logic        irq
 );
 
@@ -152,6 +153,17 @@ module reg_file (
 
   assign status = {tap_ready, dp_in_reset | ~init_done, trained, lock};
 
+  // FRAME POSITION
+  // The register follows the slots, so it reads 0 until the first slot after a reset.
+  logic [9:0] frame_position_q;
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n)
+      frame_position_q <= 10'd0;
+    else if (slot_start)
+      frame_position_q <= frame_position;
+  end
+
   always_comb begin
     case (reg_addr)
       ADDR_ID:             reg_rdata = CHIP_ID;
@@ -162,7 +174,7 @@ module reg_file (
       ADDR_OVERFLOW_COUNT: reg_rdata = overflow_count;
       ADDR_BUFFER_LEVEL:   reg_rdata = {7'd0, buffer_level};
       ADDR_SYNC_THRESHOLD: reg_rdata = {7'd0, sync_threshold};
-      ADDR_FRAME_POSITION: reg_rdata = {6'd0, frame_position};
+      ADDR_FRAME_POSITION: reg_rdata = {6'd0, frame_position_q};
       ADDR_TAP_SELECT:     reg_rdata = {9'd0, tap_select};
       ADDR_TAP_I:          reg_rdata = tap_i;
       ADDR_TAP_Q:          reg_rdata = tap_q;

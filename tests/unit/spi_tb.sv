@@ -54,6 +54,7 @@ module spi_tb;
   logic        overflow_toggle = 1'b0;
   logic [8:0]  buffer_level = 9'h123;
   logic [9:0]  frame_position = 10'h2A5;
+  logic        slot_start = 1'b0;
 
   spi_slave u_spi (
     .clk       (clk),
@@ -95,6 +96,7 @@ module spi_tb;
     .overflow_toggle  (overflow_toggle),
     .buffer_level     (buffer_level),
     .frame_position   (frame_position),
+    .slot_start       (slot_start),
     .irq              (irq)
   );
 
@@ -208,7 +210,12 @@ module spi_tb;
     expect_reg(7'h05, 16'h0000, "OVERFLOW_COUNT");
     expect_reg(7'h06, 16'h0123, "BUFFER_LEVEL");
     expect_reg(7'h07, 16'h0080, "SYNC_THRESHOLD");
-    expect_reg(7'h08, 16'h02A5, "FRAME_POSITION");
+    expect_reg(7'h08, 16'h0000, "FRAME_POSITION before the first slot");
+    @(posedge clk);
+    slot_start <= 1'b1;
+    @(posedge clk);
+    slot_start <= 1'b0;
+    expect_reg(7'h08, 16'h02A5, "FRAME_POSITION after a slot");
     expect_reg(7'h09, 16'h0000, "TAP_SELECT");
     expect_reg(7'h0A, 16'h8001, "TAP_I");
     expect_reg(7'h0B, 16'h7FFE, "TAP_Q");
