@@ -9,9 +9,19 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic clear_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // The reset input can come from a scanned flop, so in test mode the stages are reset from the
+  // pin alone and shifting never clears them.
+  test_mux u_clear_bypass (
+    .func_in   (rst_in_n),
+    .test_in   (test_rst_n),
+    .test_mode (test_mode),
+    .out       (clear_n)
+  );
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
