@@ -1,0 +1,74 @@
+# LAYOUT FLOW
+DESIGN_NAME ?= cpmd_chip
+FLOW_DIR ?= flow
+LAYOUT_DIR ?= build/$(DESIGN_NAME)
+NETLIST ?= $(LAYOUT_DIR)/synth/$(DESIGN_NAME).v
+SDC_FILE ?= constraints/func.sdc
+PICTURE_EXE ?= openroad
+
+include tools/layout.mk
+
+# STAGES
+# Each stage reads the database of the one before it and saves its own under
+# $(LAYOUT_DIR)/STAGE/. A stage runs again only when the content of one of its inputs changes:
+# inputs.sha256 is rewritten only then, and the database depends on that file alone.
+LAYOUT_STAGES := floorplan macros scan_swap grid global_place scan_stitch repair place groute cts \
+  route fill final
+
+floorplan_after :=
+macros_after := floorplan
+scan_swap_after := macros
+grid_after := scan_swap
+global_place_after := grid
+scan_stitch_after := global_place
+repair_after := scan_stitch
+place_after := repair
+groute_after := place
+cts_after := place
+route_after := cts
+fill_after := route
+final_after := fill
+
+SDC_INPUTS ?= $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+common_inputs := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/$(DESIGN_NAME)/setup.tcl $(SDC_INPUTS) tools/layout.mk
+floorplan_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl $(NETLIST)
+macros_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
+scan_swap_inputs := $(FLOW_DIR)/scan/swap.tcl
+grid_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
+scan_stitch_inputs := $(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/scan_enable.tcl
+cts_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
+
+stage_db = $(LAYOUT_DIR)/$(1)/$(DESIGN_NAME).odb
+
+define layout_stage
+$(LAYOUT_DIR)/$(1)/inputs.sha256: $(FLOW_DIR)/lib/$(1).tcl $(common_inputs) $($(1)_inputs) \
+    $(if $($(1)_after),$(call stage_db,$($(1)_after))) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^); echo "$(LAYOUT_VERSION)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stage_db,$(1)): $(LAYOUT_DIR)/$(1)/inputs.sha256
+	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(LAYOUT_DIR)/$(1) \
+	NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
+	$(if $($(1)_after),INPUT_DB=$(call stage_db,$($(1)_after))) \
+	$(call layout_run,$(FLOW_DIR)/lib/$(1).tcl) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
+
+.PHONY: $(1)
+$(1): $(call stage_db,$(1))
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# VIEWS
+# The placed views serve the checks in CI, the final ones the sign-off run.
+$(LAYOUT_DIR)/place/$(DESIGN_NAME).def $(LAYOUT_DIR)/place/$(DESIGN_NAME).v: $(call stage_db,place) ;
+$(LAYOUT_DIR)/final/$(DESIGN_NAME).def $(LAYOUT_DIR)/final/$(DESIGN_NAME).v: $(call stage_db,final) ;
+
+$(LAYOUT_DIR)/%/$(DESIGN_NAME).png: $(LAYOUT_DIR)/%/$(DESIGN_NAME).def scripts/picture.tcl
+	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -exit -no_splash scripts/picture.tcl > $(@D)/picture.log 2>&1
+
+.PHONY: picture FORCE
+picture: $(LAYOUT_DIR)/place/$(DESIGN_NAME).png $(LAYOUT_DIR)/final/$(DESIGN_NAME).png
+FORCE:

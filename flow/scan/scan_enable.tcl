@@ -1,0 +1,110 @@
+set db [ord::get_db]
+
+# ROOT
+set root {}
+foreach inst [$block getInsts] {
+  if {[regexp $scan_enable_cell [$inst getName]]} {
+    lappend root $inst
+  }
+}
+if {[llength $root] != 1} {
+  error "[llength $root] instances match the scan enable cell $scan_enable_cell"
+}
+set root_net {}
+foreach iterm [[lindex $root 0] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_net [$iterm getNet]
+  }
+}
+if {$root_net eq "" || $root_net eq "NULL"} {
+  error "the scan enable cell drives no net"
+}
+
+# SINKS
+# The loads already on the scan enable (clock gates and test logic) join the scan flops, so
+# that every load hangs on the tree.
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    lappend sinks $iterm
+  }
+}
+set scan_masters [lmap {plain scan} $scan_cells {set scan}]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} continue
+  set iterm [$inst findITerm SCE]
+  if {[$iterm getNet] eq "NULL"} {
+    lappend sinks $iterm
+  }
+}
+set sink_count [llength $sinks]
+
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most the fanout limit, by cutting the sinks along the longer side of their
+# bounding box, in proportion to the groups that each part will make.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks {list $iterm {*}[sink_point $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set half [expr {round([llength $sorted] * ($groups / 2) / double($groups))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# TREE
+# Each level puts a buffer at the centre of every group and hands the buffers' inputs to the
+# next level, until the root cell can drive what is left.
+set buffer_master [$db findMaster $scan_buffer_cell]
+set level 0
+set buffer_count 0
+while {[llength $sinks] > $scan_fanout} {
+  set next {}
+  set index 0
+  foreach group [split_sinks $sinks $scan_fanout] {
+    set name scan_en_${level}_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    set xs [lmap iterm $group {lindex [sink_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [sink_point $iterm] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend next $iterm
+      }
+    }
+    incr index
+    incr buffer_count
+  }
+  set sinks $next
+  incr level
+}
+foreach iterm $sinks {
+  $iterm connect $root_net
+}
+
+set report [open $stage_dir/scan_enable.txt w]
+puts $report "sinks $sink_count"
+puts $report "buffers $buffer_count"
+puts $report "levels $level"
+close $report
