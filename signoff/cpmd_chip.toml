@@ -142,3 +142,11 @@ reason = "the flow swaps scan flops and stitches the chains after synthesis; tes
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to the next"
+
+# The corner pad has no Liberty view beside the placeholder library, so the pads take the kit's own models.
+[sim]
+models = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+
+# The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
