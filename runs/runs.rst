@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner with 5% derates and 3% setup
+uncertainty unless the record says otherwise. Area is standard-cell area without macros and pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 12 9 9 9 9 8 10 12
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1
+     - Trial synthesis of the full RTL (:doc:`01_trial_synthesis`)
+     - synthesis
+     - +0.01 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,499
+     - 997,956
+   * - 2
+     - First layout pass on the full netlist (:doc:`02_first_layout`)
+     - final (routed, filled)
+     - clk +0.62 placed, +0.29 routed; -15.0 on scan inputs
+     - -44.4
+     - +0.008 (fast)
+     - 0
+     - 0 (router)
+     - 68,499 + scan and tree
+     - 1,230,882 routed
+   * - 3
+     - Netlist checks on run 2 (:doc:`03_netlist_checks`)
+     - checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 4
+     - Top-level testbench on the RTL (:doc:`04_bench`)
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
