@@ -143,9 +143,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to the next"
 
-# The corner pad has no Liberty view beside the placeholder library, so the pads take the kit's own models.
+# The corner cell has no Liberty view beside the placeholder pad library, which redefines the real pads.
 [sim]
-models = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+models = ["tb/models/sg13g2_Corner.v"]
 
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]
