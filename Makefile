@@ -1,0 +1,48 @@
+# Sintaluta-CPMD build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/cpmd_chip.toml
+BUILD := build/cpmd_chip
+
+.PHONY: all model bench function mutants coverage early check-floorplan ci signoff handoff clean
+
+all: ci
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/flow.mk
+
+# REFERENCE MODEL AND TEST CASES
+model:
+	$(PYTHON) model/make_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# CONSTRAINTS ON THE PLACED DESIGN
+early: $(BUILD)/place/cpmd_chip.def
+	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
+
+check-floorplan: $(BUILD)/place/cpmd_chip.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --setup flow/cpmd_chip/setup.tcl
+
+# CONTINUOUS INTEGRATION
+ci: function place equivalence early check-floorplan
+
+# FULL SIGN-OFF
+signoff: final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
+	$(MAKE) checks
+
+clean:
+	rm -rf build/cpmd_chip build/signoff
