@@ -1373,8 +1373,14 @@ module cpmd_tb;
     if (u_checker.bytes_seen != 0)
       fail("bytes were delivered without a training pass");
 
-    // Training resumes with TRAIN_EN
+    // Training resumes with TRAIN_EN, and its pass ends in the slot of frame position 276
+    reg_write(REG_IRQ_STATUS, 16'h000F);
+    reg_write(REG_IRQ_ENABLE, IRQ_TRAIN_DONE);
     reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    wait_irq(1.1 * FRAME_US, "for TRAIN_DONE after TRAIN_EN was set");
+    reg_read(REG_FRAME_POSITION, position);
+    if (position < 276 || position > 292)
+      fail($sformatf("FRAME_POSITION %0d just after TRAIN_DONE, expected shortly after 276", position));
     wait_segments(2, 1.8 * FRAME_US, "after TRAIN_EN was set");
     reg_expect_masked(REG_STATUS, STATUS_TRAINED | STATUS_LOCK, STATUS_TRAINED | STATUS_LOCK, "STATUS after training");
   endtask
