@@ -161,7 +161,9 @@ Resets
        acquisition starts again on fresh samples.
 
 Each reset is released synchronously inside its domain. The first SPI frame may start as soon as ``rst_n`` is
-high, and the first sample edge on ``adc_clk`` after any reset ends is taken.
+high. The ADC capture leaves reset through its synchronizer on ``adc_clk``, so up to four samples after a reset ends
+are dropped without being counted. ``trst_n`` is released through a two-flop synchronizer on ``tck``, so the TAP
+ignores the first two rising ``tck`` edges after ``trst_n`` rises, and ``tms`` must be held high over them.
 
 Tap initialization. After every reset of the data path (``rst_n``, SOFT_RESET, and the end of MBIST) the equalizer
 writes its initial taps to both banks of all four tap stores before the first sample is processed: tap 12 of each
@@ -179,7 +181,10 @@ engine reads on the core clock.
 The engine processes a symbol in a slot of 24 core cycles. A slot starts only when both input buffers hold at least
 two samples, CTRL.RUN is 1 and the data path is out of reset, and it takes two samples from each buffer. The two
 buffers therefore always hold the same number of samples. When either buffer is full, the arriving sample of both
-antennas is dropped and counted once in OVERFLOW_COUNT. At 90 ns the antennas deliver a symbol every 24.75 core
+antennas is dropped and counted once in OVERFLOW_COUNT. The write pointer reaches the core clock domain one
+``adc_clk`` edge after a sample is written, so while ``adc_clk`` is stopped the last sample may be missing from
+BUFFER_LEVEL, and after the engine has freed room in a full buffer up to three more samples can be dropped before
+the capture side sees it. At 90 ns the antennas deliver a symbol every 24.75 core
 cycles, so the engine keeps up with 3% in hand.
 
 Output port
