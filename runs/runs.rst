@@ -58,3 +58,13 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
      - n/a
+   * - 5
+     - First mutant run (:doc:`05_mutants`)
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
