@@ -23,6 +23,7 @@ class Result:
     slots: int = 0
     byte_offset: int = None                         # data byte that matches the first delivered byte
     bit_errors: int = None
+    taps: list = field(default_factory=list)        # active taps after each training pass, [antenna][tap] (I, Q)
 
 
 # SAMPLE BUFFERS
@@ -56,7 +57,8 @@ def align(output, data):
 
 
 # CHIP
-def run(case, sync_threshold=SYNC_THRESHOLD, mu_shift=MU_SHIFT, train_en=True, log=None):
+def run(case, sync_threshold=SYNC_THRESHOLD, mu_shift=MU_SHIFT, train_en=True, mu_after_pass=None, log=None):
+    """mu_after_pass maps a training pass count to the MU_SHIFT written once that many passes are done."""
     buffer_a = SampleBuffer(case.adc_i[0], case.adc_q[0])
     buffer_b = SampleBuffer(case.adc_i[1], case.adc_q[1])
     frame = FrameControl()
@@ -82,6 +84,13 @@ def run(case, sync_threshold=SYNC_THRESHOLD, mu_shift=MU_SHIFT, train_en=True, l
                 pilot_phase = value
             else:
                 result.output.append(value)
+
+        # The bench pauses the ADC after TRAIN_DONE to read the taps and change MU_SHIFT, so a new step
+        # size takes effect from the next pass.
+        if control.train_done:
+            result.taps.append([list(equalizer.taps(antenna)) for antenna in range(2)])
+            if mu_after_pass and len(result.taps) in mu_after_pass:
+                equalizer.mu_shift = mu_after_pass[len(result.taps)]
 
         for name in ("lock_gained", "lock_lost", "train_done"):
             if getattr(control, name):

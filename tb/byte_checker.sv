@@ -16,6 +16,12 @@ module byte_checker (
   logic [8:0] data_bytes [CAPACITY];     // bit 8 marks an entry beyond the end of the file
   int         data_count;
 
+  // MODEL DECISIONS
+  logic [8:0] expect_bytes [CAPACITY];   // bit 8 marks an entry beyond the end of the file
+  int         expect_count;
+  bit         exact;                     // every byte is compared in order with expect_bytes
+  int         exact_index;
+
   // ALIGNMENT
   bit         aligned;
   bit         tolerant;                  // bytes that match no segment are discarded while unaligned
@@ -49,6 +55,9 @@ module byte_checker (
 
   initial begin
     data_count = 0;
+    expect_count = 0;
+    exact = 1'b0;
+    exact_index = 0;
     aligned = 1'b0;
     tolerant = 1'b0;
     expected_index = 0;
@@ -90,6 +99,20 @@ module byte_checker (
       data_count++;
     if (data_count < SEGMENT_BYTES)
       fail($sformatf("too few data bytes read from %s", path));
+  endtask
+
+  // The model's decisions are checked from the first byte delivered after the next reset.
+  task automatic load_expected(input string path);
+    for (int index = 0; index < CAPACITY; index++)
+      expect_bytes[index] = 9'h100;
+    $readmemh(path, expect_bytes);
+    expect_count = 0;
+    while (expect_count < CAPACITY && !expect_bytes[expect_count][8])
+      expect_count++;
+    if (expect_count < SEGMENT_BYTES)
+      fail($sformatf("too few expected bytes read from %s", path));
+    exact = 1'b1;
+    exact_index = 0;
   endtask
 
   always @(posedge clk)
@@ -155,6 +178,18 @@ module byte_checker (
     expected_index++;
   endtask
 
+  task automatic take_exact(input logic [7:0] value);
+    if (exact_index >= expect_count)
+      fail($sformatf("byte %0d delivered beyond the %0d bytes that the model decided", exact_index, expect_count));
+    if (value !== expect_bytes[exact_index][7:0])
+      fail($sformatf("delivered byte %0d (segment %0d, byte %0d) is 0x%02h, the model decided 0x%02h", exact_index,
+                     exact_index / SEGMENT_BYTES, exact_index % SEGMENT_BYTES, value, expect_bytes[exact_index][7:0]));
+    if (exact_index % SEGMENT_BYTES == 0)
+      record_segment(exact_index, cycle);
+    bytes_checked++;
+    exact_index++;
+  endtask
+
   task automatic take_unaligned(input logic [7:0] value);
     int start;
 
@@ -200,7 +235,9 @@ module byte_checker (
       if (quiet)
         fail($sformatf("out_valid is high %s", quiet_reason));
       bytes_seen++;
-      if (aligned && !(tolerant && out_data !== data_bytes[expected_index][7:0]))
+      if (exact)
+        take_exact(out_data);
+      else if (aligned && !(tolerant && out_data !== data_bytes[expected_index][7:0]))
         take_aligned(out_data);
       else begin
         aligned = 1'b0;

@@ -1341,7 +1341,7 @@ module cpmd_tb;
     logic [15:0] later;
     realtime     deadline;
 
-    start_watchdog(8.0 * FRAME_US);
+    start_watchdog(20.0 * FRAME_US);
     load_case("workload");
     power_up();
 
@@ -1383,6 +1383,86 @@ module cpmd_tb;
       fail($sformatf("FRAME_POSITION %0d just after TRAIN_DONE, expected shortly after 276", position));
     wait_segments(2, 1.8 * FRAME_US, "after TRAIN_EN was set");
     reg_expect_masked(REG_STATUS, STATUS_TRAINED | STATUS_LOCK, STATUS_TRAINED | STATUS_LOCK, "STATUS after training");
+
+    u_adc.stop();
+    check_noisy();
+  endtask
+
+  // EXACT DECISIONS AND TAPS AT LOW SNR
+  localparam int          NOISY_DROPPED = 2;     // samples the capture drops after rst_n ends, with adc_clk stopped
+  localparam int          NOISY_PASSES = 3;
+  localparam int          TAP_WORDS = 48;        // 24 taps of each antenna
+  localparam logic [15:0] CTRL_MU_4 = 16'h0050;  // TRAIN_EN with MU_SHIFT 4
+
+  logic [31:0] model_taps [NOISY_PASSES * TAP_WORDS];
+
+  // The snapshot is ready within 64 core cycles of the TAP_SELECT write, which is well before
+  // the next frame takes its read data, so TAP_READY is not polled here.
+  task automatic compare_taps(input int pass);
+    logic [15:0] tap_i;
+    logic [15:0] tap_q;
+    logic [31:0] expected;
+    for (int word = 0; word < TAP_WORDS; word++) begin
+      reg_write(REG_TAP_SELECT, {10'd0, 1'(word / 24), 5'(word % 24)});
+      reg_read(REG_TAP_I, tap_i);
+      reg_read(REG_TAP_Q, tap_q);
+      expected = model_taps[pass * TAP_WORDS + word];
+      if ({tap_i, tap_q} !== expected)
+        fail($sformatf("after training pass %0d, active tap %0d of antenna %s reads %04h %04h, the model has %04h %04h",
+                       pass + 1, word % 24, word < 24 ? "A" : "B", tap_i, tap_q, expected[31:16], expected[15:0]));
+    end
+  endtask
+
+  // The noisy case is compared byte for byte with the model's own decisions, errors included.
+  // After each training pass the ADC clock is paused, which stops the engine, the active taps
+  // are compared with the model's, and the step size is changed for the next pass as the model
+  // did. The third pass runs with MU_SHIFT 4, which drives taps into saturation.
+  task automatic check_noisy();
+    logic [15:0] level;
+
+    for (int word = 0; word < NOISY_PASSES * TAP_WORDS; word++)
+      model_taps[word] = 'x;
+    $readmemh("tests/cases/noisy/taps.hex", model_taps);
+    u_adc.load("tests/cases/noisy/adc.hex");
+    u_checker.load_expected("tests/cases/noisy/expect.hex");
+    u_checker.clock_checks = 1'b0;
+    power_up();
+
+    // With adc_clk stopped the last sample still waits in the pin registers and the one before
+    // it reaches BUFFER_LEVEL only with the next edge, so 16 samples show as 14.
+    u_adc.run_cycles(NOISY_DROPPED + 16);
+    wait_ns(300.0);
+    reg_read(REG_BUFFER_LEVEL, level);
+    if (level != 16'd14)
+      fail($sformatf("BUFFER_LEVEL %0d after %0d samples from reset, the noisy case assumes %0d dropped", level,
+                     NOISY_DROPPED + 16, NOISY_DROPPED));
+
+    reg_write(REG_IRQ_ENABLE, IRQ_TRAIN_DONE);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.start();
+    for (int pass = 0; pass < NOISY_PASSES; pass++) begin
+      wait_irq(pass == 0 ? 2.5 * FRAME_US : 1.1 * FRAME_US, $sformatf("for training pass %0d of the noisy case", pass + 1));
+      u_adc.stop();
+      reg_write(REG_IRQ_STATUS, 16'h000F);
+      compare_taps(pass);
+      if (pass == 1)
+        reg_write(REG_CTRL, CTRL_MU_4 | CTRL_RUN);
+      else
+        reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+      u_adc.start();
+    end
+
+    // Run to the end of the case and let the last segment drain
+    while (u_adc.pointer < u_adc.sample_count - 64)
+      #(1000.0);
+    u_adc.stop();
+    wait_buffer_drained();
+    wait_ns(30000.0);
+    $display("noisy: %0d of the model's %0d bytes compared exactly", u_checker.exact_index, u_checker.expect_count);
+    if (u_checker.exact_index < u_checker.expect_count - 48)
+      fail($sformatf("only %0d of the model's %0d bytes were delivered", u_checker.exact_index, u_checker.expect_count));
+    if (lock_rises != 2)
+      fail($sformatf("lock rose %0d times over both cases, expected 2", lock_rises));
   endtask
 
 endmodule
