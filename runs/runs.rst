@@ -68,3 +68,13 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
      - n/a
+   * - 6
+     - Mutant run with model comparisons (:doc:`06_mutants_tests`)
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
