@@ -68,6 +68,12 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so rst_n drives the domain resets directly and shifting never resets a chain"
 
 [[crossing]]
+scheme = "other"
+from = ["spi_sck", "spi_cs_n", "spi_mosi", "u_core.u_tap_ctrl.u_tap_regs.mbist_run*"]
+modes = ["capture"]
+reason = "the scan enable is free in capture, so the chains leave these synchronizers' first stages through scan inputs, and the tester holds the SPI pins and the TAP still during scan test"
+
+[[crossing]]
 scheme = "reset"
 from = ["trst_n"]
 reason = "resets the TAP alone, released through its own synchronizer on tck"
@@ -107,8 +113,11 @@ reason = "MBIST_CTRL.RUN from the TAP, a level synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist_ctrl.cycles*", "u_core.u_mbist_ctrl.state*", "u_core.*.u_collar.pass*"]
-reason = "MBIST status into tck; the cycle count and pass flags stand still once done is set, so they are read after done"
+from = [
+  "u_core.u_mbist_ctrl.cycles*", "u_core.u_mbist_ctrl.status_done", "u_core.u_mbist_ctrl.status_running",
+  "u_core.*.u_collar.pass*",
+]
+reason = "MBIST status into tck. running and done are levels through two-flop synchronizers, and the cycle count and pass flags stand still once done is set, so they are read after done"
 
 [[crossing]]
 scheme = "static"

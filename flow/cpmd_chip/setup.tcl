@@ -78,8 +78,18 @@ set place_density 0.62
 set macro_halo {5.0 10.0}   ;# across and along the pin edges
 
 # TIMING
+# Repairs time every mode of the sign-off at both corners. The first mode is the one whose
+# constraints every stage reads. Hold on extracted wires at the fast corner, with minimum RC,
+# came out 50 to 90 ps below the estimate on global routes, so hold is repaired with 0.16 ns in
+# hand to keep 50 ps at sign-off. SRAM inputs bind at both corners (A_DIN needs 1.0 ns at slow).
+set timing_modes {func shift capture mbist tap}
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.16
+
+# Slew and load are repaired with a share of each limit in hand, because detailed routes come
+# out longer than the estimates that the repairs see.
+set slew_margin 10
+set cap_margin 20
 
 # SCAN
 set scan_chain_count 8

@@ -1,18 +1,19 @@
 source [file join $::env(FLOW_DIR) lib load.tcl]
+source $flow_dir/lib/modes.tcl
 source $block_dir/clock.tcl
 
 # CLOCK TREE
 set_routing_layers -signal $route_layers -clock $clock_layers
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$cts_tool_options
 
 # CONSTRAINTS ON THE TREE
-# The port budgets count from the mean arrival at the registers, which exists only now, so the
-# constraints are read again with the tree in place.
+# Clock arrivals exist only now, so every mode is read again with the tree in place and its
+# clocks propagated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_timing_modes
 estimate_parasitics -placement
 
 # REPAIR

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # Slew, load and fanout come first, so the setup repair starts from legal nets.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 report_design_area

@@ -76,7 +76,9 @@ while {[llength $sinks] > $scan_fanout} {
   foreach group [split_sinks $sinks $scan_fanout] {
     set name scan_en_${level}_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net named like an instance breaks its parasitics, since the timer reads the net's inner
+    # nodes (name:number) as pins of that instance.
+    set net [odb::dbNet_create $block ${name}_net]
     foreach iterm $group {
       $iterm connect $net
     }

@@ -104,10 +104,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend segments $segment
   }
 
-  # CHAIN END
-  # The last flop drives the output multiplexer, and logic behind a synchronizer's first stage
-  # breaks the synchronizer. So the chain ends on the last other flop of its last domain, and a
-  # last domain of first stages alone moves to the front of the chain.
+  # DOMAIN ENDS
+  # The last flop of each domain drives a lockup latch or the output multiplexer, and logic
+  # behind a synchronizer's first stage breaks the synchronizer. So every domain ends on its last
+  # other flop, and a last domain of first stages alone moves to the front of the chain.
   set ends [lmap segment $segments {
     set last -1
     for {set index 0} {$index < [llength $segment]} {incr index} {
@@ -121,13 +121,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set segments [linsert [lrange $segments 0 end-1] 0 [lindex $segments end]]
     set ends [linsert [lrange $ends 0 end-1] 0 [lindex $ends end]]
   }
-  set last [lindex $ends end]
-  if {$last < 0} {
+  if {[lindex $ends end] < 0} {
     error "chain $chain holds synchronizer first stages only"
   }
-  set segment [lindex $segments end]
-  set segment [concat [lreplace $segment $last $last] [list [lindex $segment $last]]]
-  set segments [lreplace $segments end end $segment]
+  set segments [lmap segment $segments last $ends {
+    if {$last < 0} {
+      set segment
+    } else {
+      concat [lreplace $segment $last $last] [list [lindex $segment $last]]
+    }
+  }]
   set order [concat {*}$segments]
   set chains($chain) $order
 }
