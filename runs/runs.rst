@@ -78,3 +78,13 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
      - n/a
+   * - 7
+     - Timing closure in all five modes (:doc:`07_timing_closure`)
+     - final (routed, filled)
+     - +0.272 (f/m/t), +1.235 (s/c)
+     - 0
+     - +0.013 (s/c, fast)
+     - 0
+     - 0 (router)
+     - about 70,000
+     - 1,179,999
