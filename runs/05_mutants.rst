@@ -39,3 +39,7 @@ The survivors fall into three groups:
 Next. A byte-exact comparison with the bit-true model at low SNR, where the model's own errors are part of the
 expected stream, and a comparison of the trained taps read over SPI with the model's. The mutant bar stays in
 ``signoff/pending`` until they catch enough.
+
+Coverage. The first, failed attempt ran the coverage check in the same call, which passed (``PASS coverage 3 of 3
+items passed, 334 s``, with 110 points in constant functions not counted). Its figures were lost when the next
+mutant run emptied the folder, so only the verdict is recorded here.
