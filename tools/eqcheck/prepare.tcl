@@ -10,7 +10,10 @@ set handle [open $netlist]
 set text [read $handle]
 close $handle
 foreach port $scan_outputs {
-  regsub "(module\\s+$top\\s*\\(\[^;\]*?)\\m$port\\M\\s*,?" $text {\1} text
+  # The port may stand last in the header, where its comma comes before it.
+  if {![regsub "(module\\s+$top\\s*\\(\[^;\]*?)\\m$port\\M\\s*," $text {\1} text]} {
+    regsub "(module\\s+$top\\s*\\(\[^;\]*?),\\s*\\m$port\\M(\\s*\\))" $text {\1\2} text
+  }
   regsub "\\moutput(\\s+(?:wire\\s+)?\\\[\[^\]\]*\\\])\\s+$port\\s*;" $text "wire\\1 $port;" text
   regsub -all "\\n\\s*\[^\\s;\]+\\s+\[^\\s;\]+\\s*\\(\[^;\]*\\.pad\\(\\s*$port\\\[\[^;\]*\\);" $text "" text
 }
