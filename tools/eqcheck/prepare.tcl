@@ -17,10 +17,31 @@ foreach port $scan_outputs {
   regsub "\\moutput(\\s+(?:wire\\s+)?\\\[\[^\]\]*\\\])\\s+$port\\s*;" $text "wire\\1 $port;" text
   regsub -all "\\n\\s*\[^\\s;\]+\\s+\[^\\s;\]+\\s*\\(\[^;\]*\\.pad\\(\\s*$port\\\[\[^;\]*\\);" $text "" text
 }
+# The checker keeps pads as boxes, which would leave scan_en free in the placed netlist. The
+# test_en pad becomes a wire on both sides, so holding the port low holds every scan enable low.
+proc pad_to_wire {text} {
+  if {![regexp {\n\s*sg13g2_IOPadIn\s+u_pad_test_en\s*\(([^;]*)\);} $text whole pins]} {
+    error "no test_en pad in the netlist"
+  }
+  regexp {\.p2c\(\s*([^)\s]+)\s*\)} $pins -> net
+  return [string map [list $whole "\n  assign $net = test_en;"] $text]
+}
+set text [pad_to_wire $text]
+
+# The corner cells have no function and no view in the real pad library, so they leave both sides.
+regsub -all {\n\s*sg13g2_Corner\s+\S+\s*\(\s*\);} $text "" text
 set handle [open $job_dir/in/net.v w]
 puts -nonewline $handle $text
 close $handle
-file copy -force $reference $job_dir/in/ref.v
+
+set handle [open $reference]
+set golden [read $handle]
+close $handle
+regsub -all {\n\s*sg13g2_Corner\s+\S+\s*\([^;]*\);} $golden "" golden
+set golden [pad_to_wire $golden]
+set handle [open $job_dir/in/ref.v w]
+puts -nonewline $handle $golden
+close $handle
 file copy -force $reference.boxes $job_dir/in/ref.v.boxes
 
 # REFERENCE FINDINGS
@@ -38,11 +59,11 @@ if {[file exists $reference.findings]} {
 
 # LIBRARIES
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The kit's placeholder pad library is the only one that also holds the corner cells, and the
-# checker refuses a cell that two libraries define.
+# The real pad library gives each pad its function, so test_en reaches scan_en through its pad
+# and holds the scan enables of the placed netlist low.
 set libraries [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_dummy.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 
