@@ -29,14 +29,15 @@ route_after := cts
 fill_after := route
 final_after := fill
 
-SDC_INPUTS ?= $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl)
 common_inputs := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/$(DESIGN_NAME)/setup.tcl $(SDC_INPUTS) tools/layout.mk
 floorplan_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl $(NETLIST)
 macros_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_swap_inputs := $(FLOW_DIR)/scan/swap.tcl
 grid_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_stitch_inputs := $(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/scan_enable.tcl
-cts_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl
+cts_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl $(FLOW_DIR)/lib/modes.tcl
+route_inputs := $(FLOW_DIR)/lib/modes.tcl
 
 stage_db = $(LAYOUT_DIR)/$(1)/$(DESIGN_NAME).odb
 
@@ -72,3 +73,32 @@ $(LAYOUT_DIR)/%/$(DESIGN_NAME).png: $(LAYOUT_DIR)/%/$(DESIGN_NAME).def scripts/p
 .PHONY: picture FORCE
 picture: $(LAYOUT_DIR)/place/$(DESIGN_NAME).png $(LAYOUT_DIR)/final/$(DESIGN_NAME).png
 FORCE:
+
+# CHIP GDS
+# The final DEF is streamed with the kit's own cell layouts, and the seal ring and fill go into
+# the design's top cell. The DEF changes only when the final stage runs again.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_CELLS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_CELLS:%=$(SRAM_DIR)/gds/%.gds)
+KLAYOUT ?= klayout
+GDS_THREADS ?= 4
+CHIP_GDS := $(LAYOUT_DIR)/final/$(DESIGN_NAME).gds
+
+$(CHIP_GDS): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def $(FLOW_DIR)/lib/gds.py
+	@mkdir -p $(LAYOUT_DIR)/gds
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds.py \
+	  -rd def_file=$< -rd gds_file=$@ -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" -rd seal_ring=1 \
+	  -rd threads=$(GDS_THREADS) > $(LAYOUT_DIR)/gds/gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/gds/gds.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: gds
+gds: $(CHIP_GDS)
+
+include $(FLOW_DIR)/handoff.mk

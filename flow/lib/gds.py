@@ -1,0 +1,178 @@
+import sys
+import time
+
+import klayout.db as db
+import pya
+
+started = time.time()
+
+
+def log(text):
+    print(f"[gds {time.time() - started:6.1f} s] {text}", flush=True)
+
+
+# SETTINGS
+# KLayout hands every -rd value to the script as a global string (def_file, gds_file, map_file
+# and the ones below).
+lef_files = lef_files.split()
+cell_gds_files = cell_gds_files.split()
+seal_ring = seal_ring == "1"
+threads = int(threads)
+
+# CELL LIBRARIES
+libraries = []
+for path in cell_gds_files:
+    library = db.Layout()
+    library.read(path)
+    libraries.append(library)
+
+# DESIGN
+config = db.LEFDEFReaderConfiguration()
+config.map_file = map_file
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_layouts = libraries
+config.macro_resolution_mode = 2
+config.produce_cell_outlines = False
+config.produce_placement_blockages = False
+config.produce_regions = False
+config.dbu = 0.001
+options = db.LoadLayoutOptions()
+options.lefdef_config = config
+options.warn_level = 1
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cells()[0] if len(layout.top_cells()) == 1 else None
+if top is None:
+    sys.exit(f"the DEF gave {len(layout.top_cells())} top cells")
+ghosts = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+if ghosts:
+    sys.exit(f"no layout for {len(ghosts)} cells: {' '.join(sorted(ghosts)[:10])}")
+log(f"streamed {top.name}: {top.child_instances()} instances, {layout.cells()} cells")
+
+die = top.bbox()
+dbu = layout.dbu
+
+
+def layer(number, purpose):
+    return layout.layer(number, purpose)
+
+
+def um(value):
+    return round(value / dbu)
+
+
+# SEAL RING
+# The kit's seal ring PCell takes the ring's inner size and adds its 25 um boundary on each side,
+# so it ends exactly on the die.
+if seal_ring:
+    library = pya.Library.library_by_name("SG13_dev", "sg13g2")
+    if library is None:
+        sys.exit("the kit's PCell library SG13_dev is not loaded")
+    declaration = library.layout().pcell_declaration("sealring")
+    edge = next(float(parameter.default.rstrip("u")) for parameter in declaration.get_parameters()
+                if parameter.name == "edgeBox")
+    width = die.width() * dbu - 2 * edge
+    height = die.height() * dbu - 2 * edge
+    variant = layout.add_pcell_variant(library, declaration.id(), {"w": f"{height}u", "l": f"{width}u"})
+    static = layout.convert_cell_to_static(variant)
+    layout.cell(static).name = f"{top.name}_seal_ring"
+    top.insert(db.CellInstArray(static, db.Trans(die.left, die.bottom)))
+    layout.delete_cell(variant)
+    log(f"seal ring {width + 2 * edge:.1f} x {height + 2 * edge:.1f} um")
+
+# FILL AREA
+# Fill stays inside the seal ring and off every pad and corner. Metal1 to Metal4 also keep off the
+# SRAMs, whose layouts use those layers, while the layers above may cross them.
+seal_margin = 60.0
+pads = db.Region()
+srams = db.Region()
+rows = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+    elif name.startswith("RM_IHPSG13"):
+        srams.insert(instance.bbox())
+    elif name.startswith("sg13g2_"):
+        rows.insert(instance.bbox())
+fill_area = db.Region(die.enlarged(-um(seal_margin), -um(seal_margin))) - pads.sized(um(2.0))
+lower_fill_area = fill_area - srams.sized(um(2.0))
+rows.merge()
+log(f"fill area {fill_area.area() * dbu * dbu / 1e6:.3f} mm2, rows {rows.area() * dbu * dbu / 1e6:.3f} mm2")
+
+
+def free_space(name, numbers, space, area):
+    """The part of area that lies at least space from every shape on the given layers, worked out in tiles."""
+    tiles = db.TilingProcessor()
+    tiles.frame = die.to_dtype(dbu)
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.tile_size(250.0, 250.0)
+    tiles.tile_border(space + 1.0, space + 1.0)
+    tiles.input("area", area)
+    terms = []
+    for number, purpose in numbers:
+        tiles.input(f"l{number}_{purpose}", layout, top.cell_index(), layer(number, purpose))
+        terms.append(f"l{number}_{purpose}")
+    free = db.Region()
+    tiles.output("free", free)
+    tiles.var("space", um(space))
+    tiles.queue(f"_output(free, (area & _tile) - ({' + '.join(terms)}).sized(space))")
+    tiles.execute(f"free space for {name}")
+    return free
+
+
+def place_fill(name, free, shapes, width, height):
+    """Fill the free region with one cell of the given shapes, on a grid from the die's corner."""
+    cell = layout.create_cell(f"{top.name}_fill_{name}")
+    for (number, purpose), box in shapes:
+        cell.shapes(layer(number, purpose)).insert(db.DBox(*box).to_itype(dbu))
+    pitch = db.Box(0, 0, um(width), um(height))
+    top.fill_region(free, cell.cell_index(), pitch, die.p1, None, db.Vector(), None)
+
+
+def fill_area_of(number):
+    return db.Region(top.begin_shapes_rec(layer(number, 22)))
+
+
+# METAL FILL
+# Metal1 belongs to the cells in the rows, so its fill keeps out of them. Squares of 3 um on a
+# 4 um grid give 56% where a layer is empty, under the 60% global maximum. Squares of 1.4 um then
+# take the gaps between wires that the large ones miss, since the routed core alone stays under
+# the 25% local minimum.
+metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+for name, number in metals.items():
+    area = fill_area if number == 67 else lower_fill_area
+    if number == 8:
+        area = area - rows.sized(um(0.6))
+    free = free_space(name, [(number, 0), (number, 2)], 0.5, area)
+    place_fill(f"{name}_large", free, [((number, 22), (0, 0, 3.0, 3.0))], 4.0, 4.0)
+    free -= fill_area_of(number).sized(um(0.6))
+    place_fill(f"{name}_small", free, [((number, 22), (0, 0, 1.4, 1.4))], 2.0, 2.0)
+    log(f"{name}: {fill_area_of(number).area() * dbu * dbu / 1e6:.3f} mm2 of fill")
+
+# TOP METAL FILL
+for name, number in {"TopMetal1": 126, "TopMetal2": 134}.items():
+    free = free_space(name, [(number, 0), (number, 2)], 3.0, fill_area)
+    place_fill(name, free, [((number, 22), (0, 0, 8.0, 8.0))], 11.0, 11.0)
+    log(f"{name}: {fill_area_of(number).area() * dbu * dbu / 1e6:.3f} mm2 of fill")
+
+# ACTIVE AND POLY FILL
+# Only space between the rows is filled, where nothing of the front end is drawn, so the area
+# needs no spacing run of its own. Both patterns share one cell, so the 2.4 um poly bar keeps its
+# 1.1 um from the active squares above and below it. The bar is wide because the cells alone
+# leave poly well under its 15% global minimum.
+front_area = lower_fill_area - rows.sized(um(1.5))
+place_fill("front", front_area, [((1, 22), (0, 0, 4.6, 3.0)), ((5, 22), (0, 4.1, 4.6, 6.5))], 5.4, 7.6)
+log(f"front: {fill_area_of(1).area() * dbu * dbu / 1e6:.3f} mm2 of active fill, "
+    f"{fill_area_of(5).area() * dbu * dbu / 1e6:.3f} mm2 of poly fill")
+
+# OUTPUT
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.write_context_info = False
+options.gds2_write_timestamps = False
+layout.write(gds_file + ".part", options)
+log(f"wrote {gds_file}")
