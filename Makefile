@@ -40,7 +40,7 @@ check-floorplan: $(BUILD)/place/cpmd_chip.def
 ci: function place equivalence early check-floorplan
 
 # FULL SIGN-OFF
-signoff: final
+signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
 	$(MAKE) checks
 
