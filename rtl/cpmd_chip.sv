@@ -120,10 +120,6 @@ module cpmd_chip (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_2 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_3 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_4 ();
-  (* keep *) sg13g2_Corner u_corner_nw ();
-  (* keep *) sg13g2_Corner u_corner_ne ();
-  (* keep *) sg13g2_Corner u_corner_se ();
-  (* keep *) sg13g2_Corner u_corner_sw ();
 
   /* verilator lint_on ASSIGNIN */
   /* verilator lint_on PINMISSING */

@@ -152,10 +152,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to the next"
 
-# The corner cell has no Liberty view beside the placeholder pad library, which redefines the real pads.
-[sim]
-models = ["tb/models/sg13g2_Corner.v"]
-
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]

@@ -28,10 +28,6 @@ set supply_pad_cells {
   VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss
 }
 set corner_cell sg13g2_Corner
-array set corner_insts {
-  IO_CORNER_SOUTH_WEST {_sw$} IO_CORNER_SOUTH_EAST {_se$}
-  IO_CORNER_NORTH_EAST {_ne$} IO_CORNER_NORTH_WEST {_nw$}
-}
 
 # MACROS
 # Antenna A is g_antenna[0] in the equalizer, and each antenna's MAC unit n keeps its taps in

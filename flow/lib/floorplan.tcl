@@ -127,22 +127,8 @@ foreach name [array names supply_pads] {
 }
 
 # CORNERS
-# The netlist brings its own corner cells, which take the places and turns of the corner rows.
-foreach row [$block getRows] {
-  if {![info exists corner_insts([$row getName])]} continue
-  set pattern $corner_insts([$row getName])
-  set found [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $corner_cell || ![regexp $pattern [$inst getName]]} continue
-    set inst
-  }]
-  if {[llength $found] != 1} {
-    error "[llength $found] corner cells match $pattern"
-  }
-  set inst [lindex $found 0]
-  $inst setOrient [$row getOrient]
-  $inst setLocation {*}[$row getOrigin]
-  $inst setPlacementStatus FIRM
-}
+# Corner cells have no function, so the netlist leaves them out and they go into the corner rows here.
+place_corners $corner_cell
 
 # FILL AND BOND PADS
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
