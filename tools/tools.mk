@@ -10,7 +10,6 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := \
   $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_dummy.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 

@@ -28,8 +28,6 @@ proc pad_to_wire {text} {
 }
 set text [pad_to_wire $text]
 
-# The corner cells have no function and no view in the real pad library, so they leave both sides.
-regsub -all {\n\s*sg13g2_Corner\s+\S+\s*\(\s*\);} $text "" text
 set handle [open $job_dir/in/net.v w]
 puts -nonewline $handle $text
 close $handle
@@ -37,7 +35,6 @@ close $handle
 set handle [open $reference]
 set golden [read $handle]
 close $handle
-regsub -all {\n\s*sg13g2_Corner\s+\S+\s*\([^;]*\);} $golden "" golden
 set golden [pad_to_wire $golden]
 set handle [open $job_dir/in/ref.v w]
 puts -nonewline $handle $golden
