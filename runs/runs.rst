@@ -88,3 +88,13 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (router)
      - about 70,000
      - 1,179,999
+   * - 8
+     - CI from a clean clone (:doc:`08_ci_clone`)
+     - placement, equivalence, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
