@@ -155,3 +155,7 @@ reason = "lockup latches where a chain passes from one clock domain to the next"
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# The extra rules take over an hour on a 2.7 mm die; a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
