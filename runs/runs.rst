@@ -98,3 +98,13 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
      - n/a
+   * - 9
+     - Sign-off of the final layout (:doc:`09_signoff_final`)
+     - GDS; all checks but the decks
+     - +0.392 (f/m/t), +1.291 (s/c)
+     - 0
+     - +0.041 (s/c, fast)
+     - 0
+     - 0 (router); decks not finished
+     - 68,371
+     - 1,237,365
