@@ -3,8 +3,8 @@ Run 9: sign-off of the final layout
 
 The layout was rebuilt from commit 5689818 (the corner cells placed by the floorplan) through GDS, on eight
 threads, and the sign-off command ran every check but the decks on it (``--only`` with all other checks, ten
-cores, 26 minutes). DRC and LVS of the same GDS were started in a run of their own and had not finished when this
-record was written.
+cores, 26 minutes). DRC and LVS of the same GDS ran in a call of their own. DRC took 36 minutes; LVS had not
+finished when this record was written.
 
 ::
 
@@ -78,3 +78,14 @@ The project's own checks on the same layout (``make checks``) all pass: eight ch
 lockup latch at each of five clock changes, placed utilization 55.3% and routed 56.8%, hold cells 1.87% of cell
 area, the scan shift simulation through every chain with the 0011 and random flushes (the chain 2 fault of run 3 is
 gone), no unknown control output after reset, and MBIST on the final netlist in 5,133 cycles with every flag set.
+
+DRC of the final GDS, without the kit's extra rules::
+
+    FAIL  drc          3 of 8 items passed, 2143 s
+          fail rule/M1Fil.h: 1 window    fail rule/M2.j: global Metal2 under 35%
+          fail rule/M2Fil.h: 11 windows  fail rule/M3Fil.h: 5 windows    fail rule/M4Fil.h: 2 windows
+          note: not counted: 812 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+
+The front-end, well and back-end rules found nothing else, and the poly density that failed on the first GDS
+(13.1% against 15%) now passes. The windows that fail lie over the routed logic, where the fill keeps its distance
+from dense signal wiring; denser Metal2 to Metal4 fill in those windows is the next step.
