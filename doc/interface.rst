@@ -157,7 +157,8 @@ Resets
      - A level. Holds the data path (pilot search, equalizer, trellis, traceback, output FIFO) and the ADC capture in
        reset. It reaches the ADC capture asynchronously, so the input buffers are emptied even with ``adc_clk``
        stopped. Lock and TRAINED are cleared, no byte is delivered, and incoming samples are dropped without being
-       counted. Registers and the TAP keep their state. When the bit is cleared, the tap stores are initialized and
+       counted. Registers and the TAP keep their state, except TAP_I and TAP_Q, which are snapshots of the data path
+and read 0 until the next snapshot. When the bit is cleared, the tap stores are initialized and
        acquisition starts again on fresh samples.
 
 Each reset is released synchronously inside its domain. The first SPI frame may start as soon as ``rst_n`` is

@@ -398,8 +398,12 @@ module equalizer (
 
   assign snapshot_data = active_data[snapshot_select[5]][snapshot_select[4:0] >= 5'd12];
 
-  always_ff @(posedge clk) begin
-    if (snapshot_wait[2] && !snapshot_pending) begin
+  // Reset so TAP_I and TAP_Q read 0 before the first snapshot, whatever the power-up state.
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      tap_i <= 16'd0;
+      tap_q <= 16'd0;
+    end else if (snapshot_wait[2] && !snapshot_pending) begin
       tap_i <= snapshot_data[31:16];
       tap_q <= snapshot_data[15:0];
     end
