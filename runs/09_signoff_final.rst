@@ -72,7 +72,14 @@ for example::
 The RTL passes every run from the simulator's default start, so these are registers without a reset whose power-up
 value reaches an output after reset: the tap snapshot registers behind TAP_I and TAP_Q, and state of the data path
 such as the trellis's wrapping path metrics and the traceback's per-segment flags. This is a design fault, listed
-in ``signoff/pending``, and the next change gives those registers a reset.
+in ``signoff/pending``.
+
+After the run. The failures were reproduced on the RTL from random starts (``+verilator+rand+reset+2``, seeds 1 to
+3, and all ones). Commit 4507b87 resets the tap snapshot registers, after which the spi run passes from every start.
+The byte failures remain from seeds 1 and 2 and from all ones. Forcing the unreset registers of the trellis,
+traceback, path metrics, branch metrics, frame control and pilot search to zero at power-up did not change them, so
+the equalizer's pipeline and LMS registers and the SRAMs' power-up contents are the next suspects. The fix has not
+been through synthesis or layout.
 
 The project's own checks on the same layout (``make checks``) all pass: eight chains of 1130 to 1131 flops with a
 lockup latch at each of five clock changes, placed utilization 55.3% and routed 56.8%, hold cells 1.87% of cell
