@@ -51,6 +51,7 @@ module byte_checker (
   real        clk_period_ns;
   realtime    last_out_clk_rise;
   bit         clock_checks;              // set once reset has acted
+  bit         byte_checks;               // set once reset has been applied
   bit         failed;
 
   initial begin
@@ -80,6 +81,7 @@ module byte_checker (
     clk_period_ns = 7.2727;
     last_out_clk_rise = 0;
     clock_checks = 1'b0;
+    byte_checks = 1'b0;
     failed = 1'b0;
   end
 
@@ -231,7 +233,7 @@ module byte_checker (
   // The receiver takes a byte on the rising edge after its launch; sampling at the falling
   // edge sees the same value without racing the launch.
   always @(negedge out_clk) begin
-    if (out_valid === 1'b1) begin
+    if (byte_checks && out_valid === 1'b1) begin
       if (quiet)
         fail($sformatf("out_valid is high %s", quiet_reason));
       bytes_seen++;

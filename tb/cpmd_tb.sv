@@ -258,6 +258,7 @@ module cpmd_tb;
     rst_n = 1'b0;
     wait_cycles(16);
     reset_checks = 1'b1;
+    u_checker.byte_checks = 1'b1;
     wait_cycles(4);
     rst_n = 1'b1;
     wait_cycles(100);
