@@ -137,21 +137,52 @@ def fill_area_of(number):
     return db.Region(top.begin_shapes_rec(layer(number, 22)))
 
 
+def square_grid(area, size, pitch):
+    """Squares of the given size on a grid from the die's corner, clipped to area."""
+    columns = int(die.width() * dbu / pitch) + 1
+    rows_count = int(die.height() * dbu / pitch) + 1
+    squares = db.Region()
+    for column in range(columns):
+        for row in range(rows_count):
+            left = die.left + um(column * pitch)
+            bottom = die.bottom + um(row * pitch)
+            squares.insert(db.Box(left, bottom, left + um(size), bottom + um(size)))
+    return squares & area
+
+
 # METAL FILL
-# Metal1 belongs to the cells in the rows, so its fill keeps out of them. Squares of 3 um on a
-# 4 um grid give 56% where a layer is empty, under the 60% global maximum. Squares of 1.4 um then
-# take the gaps between wires that the large ones miss, since the routed core alone stays under
-# the 25% local minimum.
-metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-for name, number in metals.items():
+# Metal1 belongs to the cells in the rows, so its fill keeps out of them. The fill is each square
+# of a 5 um grid, less 0.43 um around every wire and pin of its layer, with any part narrower than
+# the 1 um minimum width removed, so it takes every gap between wires of 1.86 um or more. Metal1
+# and Metal2 get 4.2 um squares (71% where the layer is empty, under the 75% local maximum),
+# because the pad ring holds little of them and their global minimum is 35%. Metal3 to Metal5 get
+# 3.6 um squares (52%), because the pad ring is dense in Metal3 and their global maximum is 60%.
+metal_space = 0.43
+half_width = 0.5
+fill_squares = {"Metal1": (8, 4.2), "Metal2": (10, 4.2), "Metal3": (30, 3.6), "Metal4": (50, 3.6),
+                "Metal5": (67, 3.6)}
+for name, (number, square) in fill_squares.items():
     area = fill_area if number == 67 else lower_fill_area
     if number == 8:
         area = area - rows.sized(um(0.6))
-    free = free_space(name, [(number, 0), (number, 2)], 0.5, area)
-    place_fill(f"{name}_large", free, [((number, 22), (0, 0, 3.0, 3.0))], 4.0, 4.0)
-    free -= fill_area_of(number).sized(um(0.6))
-    place_fill(f"{name}_small", free, [((number, 22), (0, 0, 1.4, 1.4))], 2.0, 2.0)
-    log(f"{name}: {fill_area_of(number).area() * dbu * dbu / 1e6:.3f} mm2 of fill")
+    tiles = db.TilingProcessor()
+    tiles.frame = die.to_dtype(dbu)
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.tile_size(250.0, 250.0)
+    tiles.tile_border(5.0, 5.0)
+    squares = square_grid(area, square, 5.0)
+    tiles.input("squares", squares)
+    tiles.input("drawn", layout, top.cell_index(), layer(number, 0))
+    tiles.input("pins", layout, top.cell_index(), layer(number, 2))
+    tiles.var("space", um(metal_space))
+    tiles.var("half", um(half_width))
+    fill = db.Region()
+    tiles.output("fill", fill)
+    tiles.queue("_output(fill, ((squares - (drawn + pins).sized(space)).sized(-half).sized(half)) & _tile)")
+    tiles.execute(f"fill for {name}")
+    top.shapes(layer(number, 22)).insert(fill)
+    log(f"{name}: {fill.area() * dbu * dbu / 1e6:.3f} mm2 of fill in {fill.count()} shapes")
 
 # TOP METAL FILL
 for name, number in {"TopMetal1": 126, "TopMetal2": 134}.items():
