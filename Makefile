@@ -42,7 +42,7 @@ ci: function place equivalence early check-floorplan
 # FULL SIGN-OFF
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
-	$(MAKE) checks
+	$(MAKE) checks clock-report
 
 clean:
 	rm -rf build/cpmd_chip build/signoff

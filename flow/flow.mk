@@ -70,9 +70,23 @@ $(LAYOUT_DIR)/%/$(DESIGN_NAME).png: $(LAYOUT_DIR)/%/$(DESIGN_NAME).def scripts/p
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(PICTURE_EXE) -exit -no_splash scripts/picture.tcl > $(@D)/picture.log 2>&1
 
-.PHONY: picture FORCE
+.PHONY: picture clock-report FORCE
 picture: $(LAYOUT_DIR)/place/$(DESIGN_NAME).png $(LAYOUT_DIR)/final/$(DESIGN_NAME).png
 FORCE:
+
+# CLOCK TREES
+# Skew and insertion delay of each functional clock on the final layout, at the slow corner.
+CLOCK_REPORT := $(LAYOUT_DIR)/final/clock_report.txt
+
+$(CLOCK_REPORT): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def scripts/clock_report.tcl
+	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< SDC=$(SDC_FILE) \
+	SPEF=$(LAYOUT_DIR)/final/$(DESIGN_NAME).spef \
+	$(PICTURE_EXE) -exit -no_splash scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
+	  || { tail -n 20 $(@D)/clock_report.log; exit 1; }
+	grep -q '^Clock clk$$' $(@D)/clock_report.log
+	grep -v '^\[' $(@D)/clock_report.log > $@
+
+clock-report: $(CLOCK_REPORT)
 
 # CHIP GDS
 # The final DEF is streamed with the kit's own cell layouts, and the seal ring and fill go into
