@@ -158,8 +158,12 @@ Resets
        reset. It reaches the ADC capture asynchronously, so the input buffers are emptied even with ``adc_clk``
        stopped. Lock and TRAINED are cleared, no byte is delivered, and incoming samples are dropped without being
        counted. Registers and the TAP keep their state, except TAP_I and TAP_Q, which are snapshots of the data path
-and read 0 until the next snapshot. When the bit is cleared, the tap stores are initialized and
+       and read 0 until the next snapshot. When the bit is cleared, the tap stores are initialized and
        acquisition starts again on fresh samples.
+
+At power-up the registers hold arbitrary values, so ``out_valid``, ``out_data``, ``lock``, ``irq`` and ``tdo`` are
+undefined until the chip has been reset: ``rst_n`` low for at least 16 core cycles with ``clk`` running, and
+``trst_n`` low for the TAP. A receiver ignores the output word until then.
 
 Each reset is released synchronously inside its domain. The first SPI frame may start as soon as ``rst_n`` is
 high. The ADC capture leaves reset through its synchronizer on ``adc_clk``, so up to four samples after a reset ends
