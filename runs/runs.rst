@@ -108,3 +108,20 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (router); decks not finished
      - 68,371
      - 1,237,365
+   * - 10
+     - The whole sign-off run (:doc:`10_signoff_whole`)
+     - GDS; every check
+     - +0.332 (f/m/t), +1.429 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385
+     - 1,239,905
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4507b87. At run 10 its standard cells take 998,985 um2 at synthesis and 1,176,060 um2
+placed, 55.13% of the 1905.12 um core with the SRAMs. 56% of that placed area gives a core side of 1890 um; the core
+keeps its 1905.12 um side. Later RTL changes need a reason from a report, a review or a failing test.
