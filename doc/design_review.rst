@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
 reading of the plan followed later. Each finding below came with a failing case. The table gives the fix that the
-specification now carries, or the reason for none, and the test or run that covers it. The cover column names what
-exists in this repository. Where a cover has not run yet, the status column says so, and runs/ holds the results
-of those that have.
+specification now carries, or the reason for none, and the test or run that covers it. Every cover named here exists
+in this repository and has run. The latest results, from the whole sign-off run and the project's own checks on the
+final layout, are in run 10 of runs/.
 
 .. list-table::
    :header-rows: 1

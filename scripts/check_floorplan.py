@@ -236,6 +236,8 @@ def main():
         channels.append(gap)
         if gap < channel_min:
             bad.append(f"{name} to {facing or 'core edge'} {gap:.1f} um")
+    if not channels:
+        bad.append("no macro to measure")
     report.check("channels", not bad,
                  f"pin edges see at least {min(channels):.1f} um (limit {channel_min:.0f})" if not bad else "; ".join(bad))
 

@@ -39,6 +39,10 @@ expect utilization_low 1 "FAIL placed_utilization" $PYTHON scripts/check_utiliza
 expect hold_heavy 1 "FAIL hold_buffers" $PYTHON scripts/check_hold_buffers.py --def $CASES/hold_heavy.def "${LEFS[@]}"
 expect hold_unreadable 1 "FAIL input" $PYTHON scripts/check_hold_buffers.py --def $CASES/chains_good.tsv "${LEFS[@]}"
 
+# FLOORPLAN
+expect floorplan_small 1 "FAIL utilization" $PYTHON scripts/check_floorplan.py \
+  --def $CASES/utilization_low.def --setup flow/cpmd_chip/setup.tcl
+
 # SIMULATIONS
 expect scan_lengths_wrong 1 "chain 5 (length 1000)" tools/sim/run.sh $OUT/scan/sim.log 900 scan_shift_tb \
   "$NETLIST" tb/tap_master.sv tb/scan/scan_shift_tb.sv -f $CASES/scan_lengths_wrong.f +seed=1
