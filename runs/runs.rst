@@ -118,6 +118,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385
      - 1,239,905
+   * - 11
+     - make signoff from a clean checkout (:doc:`11_signoff_clean`)
+     - GDS; every check, SIGNOFF PASS
+     - +0.332 (f/m/t), +1.429 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385
+     - 1,239,905
 
 RTL freeze
 ----------
