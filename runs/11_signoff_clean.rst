@@ -29,4 +29,6 @@ shift simulation through every chain, the reset simulation with no unknown contr
 netlist in 5,133 cycles. ``make check-failures`` on the same layout saw each of the thirteen bad cases fail its
 check. ``make handoff`` wrote every hand-off view from the run 10 layout, which is the same.
 
-Not run here: CI (``.ci/run``) with coverage added, which runs on landing.
+CI (``.ci/run``) in a fresh clone of commit 7ad0c49 with an empty ``HOME``, now with coverage, passed in 12 minutes
+55 seconds: bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2, equivalence of the placed netlist, early sign-off
+and the floorplan and scan check with 0 failed.
