@@ -4,7 +4,7 @@ FLOW_DIR ?= flow
 LAYOUT_DIR ?= build/$(DESIGN_NAME)
 NETLIST ?= $(LAYOUT_DIR)/synth/$(DESIGN_NAME).v
 SDC_FILE ?= constraints/func.sdc
-PICTURE_EXE ?= openroad
+OPENROAD_EXE ?= openroad
 
 include tools/layout.mk
 
@@ -68,7 +68,7 @@ $(LAYOUT_DIR)/final/$(DESIGN_NAME).def $(LAYOUT_DIR)/final/$(DESIGN_NAME).v: $(c
 
 $(LAYOUT_DIR)/%/$(DESIGN_NAME).png: $(LAYOUT_DIR)/%/$(DESIGN_NAME).def scripts/picture.tcl
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	$(PICTURE_EXE) -exit -no_splash scripts/picture.tcl > $(@D)/picture.log 2>&1
+	$(OPENROAD_EXE) -exit -no_splash scripts/picture.tcl > $(@D)/picture.log 2>&1
 
 .PHONY: picture clock-report FORCE
 picture: $(LAYOUT_DIR)/place/$(DESIGN_NAME).png $(LAYOUT_DIR)/final/$(DESIGN_NAME).png
@@ -81,7 +81,7 @@ CLOCK_REPORT := $(LAYOUT_DIR)/final/clock_report.txt
 $(CLOCK_REPORT): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def scripts/clock_report.tcl
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< SDC=$(SDC_FILE) \
 	SPEF=$(LAYOUT_DIR)/final/$(DESIGN_NAME).spef \
-	$(PICTURE_EXE) -exit -no_splash scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
+	$(OPENROAD_EXE) -exit -no_splash scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
 	  || { tail -n 20 $(@D)/clock_report.log; exit 1; }
 	grep -q '^Clock clk$$' $(@D)/clock_report.log
 	grep -v '^\[' $(@D)/clock_report.log > $@

@@ -15,7 +15,7 @@ The synthesized netlist and the final DEF were identical, byte for byte, to thos
     PASS  drc          3 of 3 items passed, 2936 s
     PASS  lvs          25 of 25 items passed, 3423 s
     PASS  goals, record
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     SIGNOFF PASS cpmd_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The clone stood in a folder of its own, where the command finds no locked limits to compare, so ``lock`` was not

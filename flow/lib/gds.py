@@ -103,14 +103,20 @@ rows.merge()
 log(f"fill area {fill_area.area() * dbu * dbu / 1e6:.3f} mm2, rows {rows.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
-def free_space(name, numbers, space, area):
-    """The part of area that lies at least space from every shape on the given layers, worked out in tiles."""
+def tiling(border):
+    """A processor over the die in 250 um tiles, each seeing border um beyond its edges."""
     tiles = db.TilingProcessor()
     tiles.frame = die.to_dtype(dbu)
     tiles.dbu = dbu
     tiles.threads = threads
     tiles.tile_size(250.0, 250.0)
-    tiles.tile_border(space + 1.0, space + 1.0)
+    tiles.tile_border(border, border)
+    return tiles
+
+
+def free_space(name, numbers, space, area):
+    """The part of area that lies at least space from every shape on the given layers, worked out in tiles."""
+    tiles = tiling(space + 1.0)
     tiles.input("area", area)
     terms = []
     for number, purpose in numbers:
@@ -137,8 +143,8 @@ def fill_area_of(number):
     return db.Region(top.begin_shapes_rec(layer(number, 22)))
 
 
-def square_grid(area, size, pitch):
-    """Squares of the given size on a grid from the die's corner, clipped to area."""
+def square_grid(size, pitch):
+    """Squares of the given size on a grid from the die's corner."""
     columns = int(die.width() * dbu / pitch) + 1
     rows_count = int(die.height() * dbu / pitch) + 1
     squares = db.Region()
@@ -147,7 +153,7 @@ def square_grid(area, size, pitch):
             left = die.left + um(column * pitch)
             bottom = die.bottom + um(row * pitch)
             squares.insert(db.Box(left, bottom, left + um(size), bottom + um(size)))
-    return squares & area
+    return squares
 
 
 # METAL FILL
@@ -161,17 +167,13 @@ metal_space = 0.43
 half_width = 0.5
 fill_squares = {"Metal1": (8, 4.2), "Metal2": (10, 4.2), "Metal3": (30, 3.6), "Metal4": (50, 3.6),
                 "Metal5": (67, 3.6)}
+grids = {square: square_grid(square, 5.0) for square in {square for _, square in fill_squares.values()}}
 for name, (number, square) in fill_squares.items():
     area = fill_area if number == 67 else lower_fill_area
     if number == 8:
         area = area - rows.sized(um(0.6))
-    tiles = db.TilingProcessor()
-    tiles.frame = die.to_dtype(dbu)
-    tiles.dbu = dbu
-    tiles.threads = threads
-    tiles.tile_size(250.0, 250.0)
-    tiles.tile_border(5.0, 5.0)
-    squares = square_grid(area, square, 5.0)
+    tiles = tiling(5.0)
+    squares = grids[square] & area
     tiles.input("squares", squares)
     tiles.input("drawn", layout, top.cell_index(), layer(number, 0))
     tiles.input("pins", layout, top.cell_index(), layer(number, 2))
