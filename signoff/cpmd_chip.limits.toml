@@ -101,3 +101,7 @@ max = 24.0
 [[goal]]
 figure = "bench_mbist_cycles"   # FIGURE mbist_cycles: core cycles from MBIST start to done
 max = 29999
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 2692 um square die around the 1905.12 um core from 56% utilization
+max = 7246900
