@@ -467,17 +467,24 @@ module equalizer (
   assign stream_due = (lane[0].live & lane[0].train & lane[0].age >= 6'd4 & lane[0].age <= 6'd26)
                       | (lane[1].live & lane[1].train & lane[1].age >= 6'd4 & lane[1].age <= 6'd26);
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n) slot_start |-> since_start >= 6'd24)
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) slot_start |-> since_start >= 6'd24)
     else $error("slot started less than 24 cycles after the previous one");
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n) stream_due |-> train_x_valid)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) stream_due |-> train_x_valid)
     else $error("training stream missing a sample at its fixed slot age");
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen)
                    x_valid |-> since_start < 6'(SHIFT_AGE) || since_start == 6'd63)
     else $error("new sample arrived after the window shift of its slot");
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n) slot_start |-> init_done)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) slot_start |-> init_done)
     else $error("slot started during tap initialization");
 
 endmodule

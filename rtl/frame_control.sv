@@ -257,8 +257,15 @@ module frame_control (
   );
 
   // CHECKS
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
   // Both buffers are popped in the same cycles, so the two antennas' samples must arrive together.
-  assert property (@(posedge clk) disable iff (!rst_dp_n) sample_valid_a == sample_valid_b)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) sample_valid_a == sample_valid_b)
     else $error("antenna samples arrived in different cycles");
 
 endmodule

@@ -86,7 +86,14 @@ module output_port (
   // FORWARDED CLOCK
   assign out_clk = clk_div4;
 
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
   // The trellis delivers at most one byte in four clk cycles, which this port drains.
-  fifo_overflow : assert property (@(posedge clk) !(byte_valid && fifo_full));
+  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(byte_valid && fifo_full));
 
 endmodule

@@ -190,7 +190,14 @@ module pilot_search (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_dp_n) !(x_valid && rotate))
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(x_valid && rotate))
     else $error("a sample arrived during the correlation");
 
 endmodule

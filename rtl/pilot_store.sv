@@ -58,7 +58,14 @@ module pilot_store (
   assign read_sample = {dout[25:16], dout[9:0]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_dp_n) !(write && read))
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(write && read))
     else $error("pilot store read and write in one cycle");
 
 endmodule

@@ -84,8 +84,15 @@ module survivor_memory (
   end
 
   // ASSERTIONS
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk)
-    if (rst_dp_n) begin
+    if (rst_dp_n && reset_seen) begin
       assert (!(write_request && read_request && write_bank == read_bank))
         else $error("traceback reads the bank being written");
     end

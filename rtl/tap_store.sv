@@ -67,16 +67,23 @@ module tap_store #(
   );
 
   // CHECKS
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
   // A read on one port of the word that the other port writes in the same cycle returns unknown data.
-  assert property (@(posedge clk) disable iff (!rst_dp_n)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen)
                    !(a_enable && b_write && a_address == b_address))
     else $error("tap store read and written at one address in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n)
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen)
                    !(training_read && (training_write || init_write)))
     else $error("tap store port B asked to read and write in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_dp_n) !(active_read && snapshot_read))
+  assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(active_read && snapshot_read))
     else $error("tap snapshot collided with an active tap read");
 
 endmodule

@@ -285,8 +285,15 @@ module trellis (
   );
 
   // ASSERTIONS
+  // Checks wait for a first reset, since a random start state need not be a legal one.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk)
-    if (rst_dp_n) begin
+    if (rst_dp_n && reset_seen) begin
       assert (!y_valid || front == 5'd0 || front == 5'd24)
         else $error("y_valid less than 24 cycles after the previous one");
     end
