@@ -164,6 +164,11 @@ are asserted asynchronously into the ADC capture's reset synchronizer.
      - as func
      - test_mode 0, bist_en 0
 
+The design has no clock gating. Registers that load once in a 24-cycle slot hold their value through enable
+multiplexers, and every register is clocked in every cycle. At the workload this costs most of the power: of 97.1 mW
+at the typical corner, 50.9 mW is sequential and 21.1 mW is the clock tree (run 11). Gating those registers is the
+first job for power recovery in a later release.
+
 In test modes every scanned register is clocked on a rising edge: the falling-edge Q capture registers and the
 ``clk_div4`` domain are switched by clock muxes to the rising edge of their test clock.
 
@@ -177,7 +182,7 @@ TAP registers and test_mode are not scanned, and no chain ends on a synchronizer
 flops after the floorplan and stitches by location after the first global placement.
 
 MBIST runs March C- on every port of every macro through the BIST ports, on ``clk``, and is started and read through
-the TAP. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on scan_en.
+the TAP.
 
 Corners and margins
 -------------------

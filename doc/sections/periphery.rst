@@ -4,7 +4,7 @@ Periphery
 The periphery brings samples in, takes bytes out, and gives the chip its clocks, resets, control registers and
 test access. It consists of ``clock_reset``, two ``adc_capture`` and two ``sample_buffer`` units, ``output_port``,
 ``spi_slave`` with ``reg_file``, ``tap_ctrl`` with ``tap_regs``, and ``mbist_ctrl`` with one ``mbist_collar`` in
-every SRAM wrapper. Clock gates, clock multiplexers, synchronizers and the kept test cells sit behind small
+every SRAM wrapper. Clock multiplexers, synchronizers and the kept test cells sit behind small
 wrappers in ``rtl/lib``, so that the constraints and the scan scripts can find them by instance name.
 
 Clocks
