@@ -179,7 +179,7 @@ ADC input
 ---------
 
 Each ``adc_clk`` cycle carries one complex sample an antenna: I is captured on the rising edge and Q on the
-following falling edge, at two samples a symbol. The data must be stable 20 ns before and 0 ns after each edge at a
+following falling edge, at two samples a symbol. The data must be stable 25 ns before and 0 ns after each edge at a
 90 ns period. The sample is written into the antenna's input buffer, a two-port SRAM of 256 samples that the
 engine reads on the core clock.
 
@@ -397,7 +397,7 @@ MBIST:
 
 1. Keep ``clk`` running, ``test_en`` low. ``adc_clk`` may run or stop.
 2. Load IR = 0x9 and update MBIST_CTRL with 1.
-3. Load IR = 0xA and scan MBIST_STATUS until DONE is 1 (at least 8 us at 137.5 MHz).
+3. Load IR = 0xA and scan MBIST_STATUS until DONE is 1 (5,133 cycles, 37.3 us at 137.5 MHz).
 4. Check PASS = 0x7FF. Load IR = 0x9 and update MBIST_CTRL with 0.
 
 Scan:

@@ -79,7 +79,7 @@ above Metal5. The supply pads feed the core ring directly.
        tdi, tdo
 
 Every side has at least one core VDD and VSS pair. South has two, because antenna B's band and its MACs sit above
-it, and east has a second IOVDD and IOVSS pair for the eleven 16 mA outputs. The data bits of a side are ordered
+it, and east has a second IOVDD and IOVSS pair for the twelve 16 mA outputs. The data bits of a side are ordered
 for the scan chains (see below), with antenna B's pads in the west part of the south side under its band.
 
 Macro bands
