@@ -55,8 +55,8 @@ read_rtl -top $top {*}$sources
 read_sdc constraints/func.sdc
 
 # KIT CELLS
-# Library cells that the RTL places reach the layout as written: pads, clock gates, clock
-# muxes, scan muxes and the scan enable gate, also a clock gate that is always enabled.
+# Library cells that the RTL places reach the layout as written: pads, clock muxes, the clock
+# inverter, scan muxes and the scan enable gate.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 
 # SYNTHESIS
