@@ -88,6 +88,19 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def scripts/clock_report.tcl
 
 clock-report: $(CLOCK_REPORT)
 
+# UNIT PICTURE
+# The README's picture: cells coloured by unit, SRAMs in a darker shade of their unit, and the
+# pad ring, with no wires.
+UNIT_PICTURE := $(LAYOUT_DIR)/final/units.png
+UNIT_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_CELLS:%=$(SRAM_DIR)/lef/%.lef)
+
+$(UNIT_PICTURE): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $< $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --width 480 --out $@
+
+.PHONY: unit-picture
+unit-picture: $(UNIT_PICTURE)
+
 # CHIP GDS
 # The final DEF is streamed with the kit's own cell layouts, and the seal ring and fill go into
 # the design's top cell. The DEF changes only when the final stage runs again.
