@@ -4,10 +4,19 @@ HANDOFF_CORNERS ?= slow fast
 HANDOFF_MODES ?= func shift capture mbist tap
 FINAL_DB := $(call stage_db,final)
 
-handoff_files := $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).lef pads.tsv chains.tsv \
-  mbist_sequence.txt \
+# TESTER_DIR and TESTER_FILES come from the project checks. Names in TESTER_FILES may be given
+# with or without $(TESTER_DIR) in front, and keep any folder below it.
+tester_files := $(patsubst $(TESTER_DIR)/%,%,$(TESTER_FILES))
+ifneq ($(strip $(tester_files)),)
+ifeq ($(strip $(TESTER_DIR)),)
+$(error TESTER_FILES is set without TESTER_DIR)
+endif
+endif
+
+handoff_files := $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).lef pads.tsv mbist_sequence.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME).$(corner).lib $(DESIGN_NAME).$(corner).spef) \
-  $(HANDOFF_MODES:%=$(DESIGN_NAME).%.sdc)
+  $(HANDOFF_MODES:%=$(DESIGN_NAME).%.sdc) \
+  $(if $(tester_files),$(tester_files),chains.tsv)
 
 $(HANDOFF_DIR)/%: LAYOUT_THREADS = 4
 
@@ -19,9 +28,18 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/final/$(DESIGN_NAME).v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# TESTER FILES
+# The chain order traced for the tester on the final netlist replaces the stitch stage's list,
+# so that list is copied only while there are no tester files.
+ifeq ($(strip $(tester_files)),)
 $(HANDOFF_DIR)/chains.tsv: $(LAYOUT_DIR)/scan_stitch/chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
+else
+$(tester_files:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(TESTER_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 # The tester's MBIST steps are taken word for word from the interface document.
 $(HANDOFF_DIR)/mbist_sequence.txt: doc/interface.rst
@@ -30,10 +48,10 @@ $(HANDOFF_DIR)/mbist_sequence.txt: doc/interface.rst
 	@grep -q '^MBIST:' $@ || { echo "no MBIST sequence in $<"; exit 1; }
 
 # TIMING VIEWS PER CORNER
-# The first corner's session also writes the abstract and the pad list.
+# The first corner's session also writes the abstract.
 define handoff_corner
 $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).lib $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).spef &: $(FINAL_DB) \
-    $(FLOW_DIR)/lib/handoff.tcl $(SDC_INPUTS)
+    $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/handoff_spef.tcl $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
 	INPUT_DB=$(FINAL_DB) SDC_FILE=$(SDC_FILE) \
@@ -43,7 +61,14 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 first_corner := $(firstword $(HANDOFF_CORNERS))
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/pads.tsv: $(HANDOFF_DIR)/$(DESIGN_NAME).$(first_corner).lib ;
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_DIR)/$(DESIGN_NAME).$(first_corner).lib ;
+
+# PAD LIST
+$(HANDOFF_DIR)/pads.tsv: $(FINAL_DB) $(FLOW_DIR)/lib/handoff_pads.tcl $(FLOW_DIR)/$(DESIGN_NAME)/setup.tcl
+	@mkdir -p $(@D)
+	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) INPUT_DB=$(FINAL_DB) OUTPUT_PADS=$@ \
+	$(call layout_run,$(FLOW_DIR)/lib/handoff_pads.tcl) > $(HANDOFF_DIR)/pads.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/pads.log; exit 1; }
 
 # CONSTRAINTS PER MODE
 $(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(FINAL_DB) \
@@ -55,4 +80,43 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: constraints/%.sdc $(wildcard constraints/*.
 
 .PHONY: handoff
 handoff: $(handoff_files:%=$(HANDOFF_DIR)/%)
+	$(if $(filter chains.tsv,$(handoff_files)),,rm -f $(HANDOFF_DIR)/chains.tsv)
 	cd $(HANDOFF_DIR) && sha256sum $(handoff_files) > SHA256SUMS
+
+# READBACK
+# Each view is read once by a tool other than its writer. The readback reads only what stands
+# in $(HANDOFF_DIR), so a missing view fails it and no layout stage is started.
+READBACK_DIR ?= build/readback
+READBACK_VENV := $(READBACK_DIR)/venv
+STA_EXE ?= sta
+GDSTK_VERSION := 1.0.2
+readback_run = $(PYTHON) scripts/readback/readback.py --log-dir $(READBACK_DIR) \
+  --summary $(READBACK_DIR)/summary.txt --design $(DESIGN_NAME) --flow-dir $(FLOW_DIR) \
+  --openroad $(OPENROAD_EXE) --sta $(STA_EXE) --gds-python $(READBACK_VENV)/bin/python
+handoff_netlist := $(HANDOFF_DIR)/$(DESIGN_NAME).v
+budget_mode := $(basename $(notdir $(SDC_FILE)))
+
+$(READBACK_VENV)/bin/python:
+	$(PYTHON) -m venv $(READBACK_VENV)
+	$(READBACK_VENV)/bin/pip install --quiet gdstk==$(GDSTK_VERSION) || { rm -rf $(READBACK_VENV); exit 1; }
+
+.PHONY: readback
+readback: $(READBACK_VENV)/bin/python
+	@mkdir -p $(READBACK_DIR)
+	@rm -f $(READBACK_DIR)/summary.txt
+	@status=0; \
+	$(readback_run) lef --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --def $(LAYOUT_DIR)/final/$(DESIGN_NAME).def || status=1; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	$(readback_run) liberty --corner $(corner) --liberty $(HANDOFF_DIR)/$(DESIGN_NAME).$(corner).lib \
+	  --netlist $(handoff_netlist) --budget-sdc $(HANDOFF_DIR)/$(DESIGN_NAME).$(budget_mode).sdc || status=1; \
+	$(readback_run) spef --corner $(corner) --spef $(HANDOFF_DIR)/$(DESIGN_NAME).$(corner).spef \
+	  --netlist $(handoff_netlist) || status=1;) \
+	$(foreach mode,$(HANDOFF_MODES), \
+	$(readback_run) sdc --mode $(mode) --sdc $(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc \
+	  --netlist $(handoff_netlist) || status=1;) \
+	$(readback_run) gds --gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds --def $(LAYOUT_DIR)/final/$(DESIGN_NAME).def \
+	  || status=1; \
+	echo "$$(grep -c '^PASS' $(READBACK_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(READBACK_DIR)/summary.txt) failed" \
+	  | tee -a $(READBACK_DIR)/summary.txt; \
+	exit $$status
