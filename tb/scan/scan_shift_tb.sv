@@ -1,12 +1,12 @@
-// Shifts a 0011 flush and a random flush through all eight scan chains of the chip netlist.
+// Loads known patterns into all eight scan chains of the chip netlist and checks every cell by name.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
   localparam int        CHAINS = 8;
+  localparam int        LOADS = 3;
   localparam real       SCAN_PERIOD_NS = 40.0;
   localparam logic [3:0] IR_SCAN_MODE = 4'h8;
-  localparam int        TAIL_CYCLES = 64;   // shifts past the longest chain
 
   // PINS
   logic       clk;
@@ -65,25 +65,21 @@ module scan_shift_tb;
     .tdo    (tdo)
   );
 
-  // CHAIN LENGTHS
-  int lengths [CHAINS];
+  // Chain order, lengths and parities, written from the traced chain table
+  scan_chain_order u_order ();
+
   int longest;
-  int errors;
 
   initial begin
     longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), lengths[chain]) || lengths[chain] < 1) begin
-        $display("BENCH FAIL: no length for chain %0d (+chain%0d=N)", chain, chain);
-        $error("missing chain length");
-        $finish;
-      end
-      longest = lengths[chain] > longest ? lengths[chain] : longest;
-    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      longest = u_order.LENGTHS[chain] > longest ? u_order.LENGTHS[chain] : longest;
   end
 
   // TEST CLOCKS
-  // clk and adc_clk run in phase, as the tester drives them in shift.
+  // clk and adc_clk run in phase, as the tester drives them in shift. The pulses keep a fixed grid
+  // and clocks_on is sampled at each rising edge, so clearing it at a falling edge stops the clocks
+  // before the next pulse.
   bit clocks_on;
 
   initial begin
@@ -93,10 +89,11 @@ module scan_shift_tb;
   end
 
   always begin
-    wait (clocks_on);
     #(SCAN_PERIOD_NS / 2.0);
-    clk = 1'b1;
-    adc_clk_drive = 1'b1;
+    if (clocks_on) begin
+      clk = 1'b1;
+      adc_clk_drive = 1'b1;
+    end
     #(SCAN_PERIOD_NS / 2.0);
     clk = 1'b0;
     adc_clk_drive = 1'b0;
@@ -107,68 +104,111 @@ module scan_shift_tb;
       @(negedge clk);
   endtask
 
-  // FLUSH
-  // Each chain's output after shift edge k shows the bit that entered before edge k - length + 1.
-  // Outputs are strobed and inputs changed at the falling edge, half a period from either clock edge.
-  task automatic flush(input string name, input bit random_bits);
-    logic history [CHAINS][$];
-    int   mismatches [CHAINS];
-    int   first_bad [CHAINS];
-    int   total;
+  // SHIFT RECORD
+  // history[chain][i] is the bit driven on the chain's scan input before shift edge i + 1.
+  logic  history [CHAINS][$];
+  int    edges;
+  string load_name;
+  int    out_checked [CHAINS];
+  int    out_errors [CHAINS];
+  int    cells_checked;
+  int    cell_errors;
 
-    total = longest + TAIL_CYCLES;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      history[chain] = {};
-      mismatches[chain] = 0;
-      first_bad[chain] = -1;
+  function automatic logic load_bit(input int load, input int chain, input int position);
+    case (load)
+      0:       return logic'(((position + chain) % 4) >= 2);
+      1:       return logic'(((position + chain + 1) % 4) >= 2);
+      default: return logic'($urandom_range(1));
+    endcase
+  endfunction
+
+  // Called by the written checks for every flop and lockup latch
+  function automatic void check_cell(input int chain, input int position, input bit parity, input logic value,
+                                     input string name);
+    logic expected;
+    expected = history[chain][edges - 1 - position] ^ parity;
+    cells_checked++;
+    if (value !== expected) begin
+      cell_errors++;
+      if (cell_errors <= 10)
+        $display("BENCH FAIL: after the %s load, chain %0d, bit %0d (%s) holds %b, expected %b", load_name, chain,
+                 position, name, value, expected);
     end
+  endfunction
 
-    for (int cycle = 0; cycle < total; cycle++) begin
+  // Inputs change and outputs are strobed at the falling edge, half a period from either clock edge.
+  // A chain's output after shift edge k shows the bit that entered before edge k - length + 1.
+  task automatic shift(input int load);
+    for (int cycle = 0; cycle < longest; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         logic bit_in;
-        bit_in = random_bits ? logic'($urandom_range(1)) : logic'((cycle % 4) >= 2);
+        bit_in = load < LOADS ? load_bit(load, chain, longest - 1 - cycle) : logic'((cycle % 4) >= 2);
         scan_in[chain] = bit_in;
         history[chain].push_back(bit_in);
       end
       @(negedge clk);
+      edges++;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        int source;
-        source = cycle - lengths[chain] + 1;
-        if (source >= 0 && out_data[chain] !== history[chain][source]) begin
-          mismatches[chain]++;
-          if (first_bad[chain] < 0)
-            first_bad[chain] = cycle;
+        int   source;
+        logic expected;
+        source = edges - u_order.LENGTHS[chain];
+        if (source < 0)
+          continue;
+        expected = history[chain][source] ^ u_order.OUT_PARITY[chain];
+        out_checked[chain]++;
+        if (out_data[chain] !== expected) begin
+          out_errors[chain]++;
+          if (out_errors[chain] <= 3)
+            $display("BENCH FAIL: chain %0d scan-out after shift edge %0d is %b, expected %b", chain, edges,
+                     out_data[chain], expected);
         end
       end
     end
+  endtask
 
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] > 0) begin
-        $display("BENCH FAIL: %s flush, chain %0d (length %0d): %0d of %0d bits wrong, first after shift %0d",
-                 name, chain, lengths[chain], mismatches[chain], total - lengths[chain] + 1, first_bad[chain] + 1);
-        errors++;
-      end else begin
-        $display("%s flush, chain %0d: %0d bits through %0d flops", name, chain, total - lengths[chain] + 1,
-                 lengths[chain]);
-      end
-    end
+  // The clocks stand low, so every lockup latch is open and shows the flop before it.
+  task automatic check_load(input int load);
+    int checked_before;
+    clocks_on = 1'b0;
+    #(SCAN_PERIOD_NS);
+    load_name = load == 0 ? "first" : load == 1 ? "second" : "random";
+    checked_before = cells_checked;
+    u_order.check_cells();
+    if (cells_checked - checked_before != u_order.CELLS)
+      $display("BENCH FAIL: %0d cells checked after the %s load, the chain table has %0d", cells_checked - checked_before,
+               load_name, u_order.CELLS);
+    $display("%s load: %0d cells checked by name", load_name, cells_checked - checked_before);
+    clocks_on = 1'b1;
   endtask
 
   // SEQUENCE
   initial begin
     logic [63:0] captured;
     int          seed;
+    int          errors;
 
-    errors = 0;
     rst_n = 1'b0;
     test_en = 1'b0;
     scan_in = '0;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    edges = 0;
+    cells_checked = 0;
+    cell_errors = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      history[chain] = {};
+      out_checked[chain] = 0;
+      out_errors[chain] = 0;
+    end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     #1;
+    if (u_order.CHAINS != CHAINS) begin
+      $display("BENCH FAIL: the chain table has %0d chains, the chip %0d", u_order.CHAINS, CHAINS);
+      $error("chain count");
+      $finish;
+    end
 
     // Power-up reset with the clocks running, then stop them
     u_tap.assert_trst();
@@ -188,22 +228,35 @@ module scan_shift_tb;
     test_en = 1'b1;
     #(SCAN_PERIOD_NS);
     clocks_on = 1'b1;
-    flush("0011", 1'b0);
-    flush("random", 1'b1);
+    for (int load = 0; load < LOADS; load++) begin
+      shift(load);
+      check_load(load);
+    end
+    shift(LOADS);
     clocks_on = 1'b0;
+
+    errors = cell_errors;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d from %s: %0d scan-out bits checked through %0d flops, %0d wrong", chain,
+               u_order.SCAN_INS[chain], out_checked[chain], u_order.LENGTHS[chain], out_errors[chain]);
+      errors += out_errors[chain];
+      if (out_checked[chain] < LOADS * u_order.LENGTHS[chain])
+        errors++;
+    end
+    $display("%0d cell checks by name, %0d wrong", cells_checked, cell_errors);
 
     if (errors == 0 && !u_tap.failed)
       $display("BENCH PASS");
     else
-      $error("scan shift failed on %0d chain runs", errors);
+      $error("scan shift failed: %0d cells and scan-out bits wrong", errors);
     $finish;
   end
 
   // WATCHDOG
-  // Twice the two flushes, and 100 us for the reset and the TAP.
+  // The four shifts, and 100 us for the reset and the TAP.
   initial begin
     #1;
-    #(2.0 * 2.0 * (longest + TAIL_CYCLES) * SCAN_PERIOD_NS + 100000.0);
+    #(2.0 * (LOADS + 1) * longest * SCAN_PERIOD_NS + 100000.0);
     $display("BENCH FAIL: watchdog");
     $error("watchdog");
     $finish;
