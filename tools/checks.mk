@@ -2,6 +2,8 @@
 # These read what the layout flow left under $(BUILD) and never start it, so run them after
 # `make final`. A missing input fails the check.
 CHECKS_DIR := $(BUILD)/checks
+TESTER_DIR := $(BUILD)/tester
+TESTER_FILES := chain_order.tsv mbist_patterns.txt scan_flush_patterns.txt
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CHECK_LEFS := $(CHECK_PLATFORM)/sg13g2_tech.lef $(CHECK_PLATFORM)/sg13g2_stdcell.lef \
@@ -13,9 +15,9 @@ FINAL_DEF := $(BUILD)/final/cpmd_chip.def
 FINAL_NETLIST := $(BUILD)/final/cpmd_chip.v
 
 .PHONY: checks check-chains check-utilization check-hold-buffers scan-shift reset-x mbist-netlist \
-  check-failures
+  check-failures tester-files tester-replay
 
-checks: check-chains check-utilization check-hold-buffers scan-shift reset-x mbist-netlist
+checks: check-chains check-utilization check-hold-buffers scan-shift reset-x mbist-netlist tester-replay
 
 check-chains:
 	$(PYTHON) scripts/check_chains.py $(CHAIN_FILE) --netlist $(FINAL_NETLIST)
@@ -32,14 +34,13 @@ check-hold-buffers:
 SIM_RUN = SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) tools/sim/run.sh
 SCAN_SEED ?= 1
 
-# The chain lengths count flops only, because a lockup latch adds no shift cycle.
-scan-shift:
+# The bench checks every flop and lockup latch by instance name, from the chain table traced
+# on the final netlist.
+scan-shift: $(TESTER_DIR)/chain_order.tsv
 	@mkdir -p $(CHECKS_DIR)/scan_shift
-	awk -F'\t' 'NR > 1 && $$4 !~ /^sg13g2_dl[lh]/ {count[$$1]++} \
-	  END {for (chain in count) print "+chain" chain "=" count[chain]}' $(CHAIN_FILE) \
-	  > $(CHECKS_DIR)/scan_shift/lengths.f
-	$(SIM_RUN) $(CHECKS_DIR)/scan_shift/sim.log 900 scan_shift_tb $(FINAL_NETLIST) tb/tap_master.sv \
-	  tb/scan/scan_shift_tb.sv -f $(CHECKS_DIR)/scan_shift/lengths.f +seed=$(SCAN_SEED)
+	$(PYTHON) tb/scan/write_cell_checks.py $< $(CHECKS_DIR)/scan_shift/scan_chain_order.sv
+	$(SIM_RUN) $(CHECKS_DIR)/scan_shift/sim.log 300 scan_shift_tb $(FINAL_NETLIST) tb/tap_master.sv \
+	  tb/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift/scan_chain_order.sv +seed=$(SCAN_SEED)
 
 reset-x:
 	$(SIM_RUN) $(CHECKS_DIR)/reset_x/sim.log 300 reset_x_tb $(FINAL_NETLIST) tb/reset/reset_x_tb.sv
@@ -48,6 +49,52 @@ mbist-netlist:
 	$(SIM_RUN) $(CHECKS_DIR)/mbist/sim.log 1800 cpmd_tb $(FINAL_NETLIST) $(sort $(wildcard tb/*.sv)) \
 	  +test=mbist +seed=1
 
+# TESTER FILES
+# The chain table is traced on the final netlist, and the pattern files are written by benches
+# that run the final netlist. A failed step leaves no file behind.
+TESTER_WORK := $(TESTER_DIR)/work
+
+# The layout's files are named by their absolute paths, which no layout rule matches, so a newer
+# netlist remakes the tester files and make never starts a layout stage for them.
+TESTER_NETLIST := $(abspath $(FINAL_NETLIST))
+TESTER_STITCH := $(abspath $(CHAIN_FILE))
+TESTER_BENCH := tb/tester/tester_pins.sv tb/tester/chip_socket.sv
+TESTER_WRITER := $(TESTER_BENCH) tb/tester/pattern_writer.sv
+
+tester-files: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
+
+$(TESTER_DIR)/chain_order.tsv: $(TESTER_NETLIST) scripts/trace_chains.py $(TESTER_STITCH)
+	@mkdir -p $(TESTER_WORK)
+	$(PYTHON) scripts/trace_chains.py $(FINAL_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) --output $@.new \
+	  --stitch $(CHAIN_FILE) --differences $(TESTER_WORK)/chain_differences.tsv
+	mv $@.new $@
+
+$(TESTER_WORK)/scan_chain_order.sv: $(TESTER_DIR)/chain_order.tsv tb/scan/write_cell_checks.py
+	@mkdir -p $(@D)
+	$(PYTHON) tb/scan/write_cell_checks.py $< $@ --no-cells
+
+$(TESTER_DIR)/mbist_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) tb/tester/mbist_pattern_tb.sv
+	@mkdir -p $(TESTER_WORK)
+	$(SIM_RUN) $(TESTER_WORK)/mbist_writer/sim.log 300 mbist_pattern_tb $(FINAL_NETLIST) $(TESTER_WRITER) \
+	  tb/tester/mbist_pattern_tb.sv +pattern=$@.new
+	mv $@.new $@
+
+$(TESTER_DIR)/scan_flush_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) tb/tester/scan_flush_pattern_tb.sv \
+  $(TESTER_WORK)/scan_chain_order.sv
+	$(SIM_RUN) $(TESTER_WORK)/flush_writer/sim.log 300 scan_flush_pattern_tb $(FINAL_NETLIST) $(TESTER_WRITER) \
+	  $(TESTER_WORK)/scan_chain_order.sv tb/tester/scan_flush_pattern_tb.sv +pattern=$@.new
+	mv $@.new $@
+
+# The MBIST readout is replayed at two phases of the free-running clk against the cycle grid,
+# neither of them the writer's own.
+REPLAY = $(SIM_RUN) $(TESTER_WORK)/$(1)/sim.log 300 pattern_replay_tb $(FINAL_NETLIST) $(TESTER_BENCH) \
+  tb/tester/pattern_replay_tb.sv +pattern=$(2)
+
+tester-replay: $(TESTER_DIR)/mbist_patterns.txt $(TESTER_DIR)/scan_flush_patterns.txt
+	$(call REPLAY,replay_mbist_phase0,$(TESTER_DIR)/mbist_patterns.txt) +clock_phase_ns=0.0
+	$(call REPLAY,replay_mbist_phase1,$(TESTER_DIR)/mbist_patterns.txt) +clock_phase_ns=3.6
+	$(call REPLAY,replay_scan_flush,$(TESTER_DIR)/scan_flush_patterns.txt)
+
 # Every check above must fail on its bad case in tests/cases/checks.
-check-failures:
+check-failures: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
 	SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) tests/cases/checks/expect_failures.sh
