@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cpmd_chip.toml
 BUILD := build/cpmd_chip
 
-.PHONY: all model bench function mutants coverage early check-floorplan ci signoff handoff clean
+.PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff clean
 
 all: ci
 
@@ -29,6 +29,9 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs/prove.py
+
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(BUILD)/place/cpmd_chip.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
@@ -42,7 +45,7 @@ ci: function place equivalence early check-floorplan
 # FULL SIGN-OFF
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
-	$(MAKE) checks clock-report
+	$(MAKE) checks clock-report handoff readback
 
 clean:
 	rm -rf build/cpmd_chip build/signoff

@@ -43,13 +43,95 @@ expect hold_unreadable 1 "FAIL input" $PYTHON scripts/check_hold_buffers.py --de
 expect floorplan_small 1 "FAIL utilization" $PYTHON scripts/check_floorplan.py \
   --def $CASES/utilization_low.def --setup flow/cpmd_chip/setup.tcl
 
+# HAND-OFF VIEWS
+# Each bad view is a copy of the hand-off view with one fault, so `make handoff readback` must
+# have run first; it also sets up the readback's own Python.
+HANDOFF=build/cpmd_chip/handoff
+FINAL_DEF=build/cpmd_chip/final/cpmd_chip.def
+BAD_VIEWS=build/readback/bad
+READBACK_PYTHON=build/readback/venv/bin/python
+READBACK=($PYTHON scripts/readback/readback.py --log-dir $BAD_VIEWS --gds-python $READBACK_PYTHON)
+mkdir -p $BAD_VIEWS
+sed 's/^  SIZE 2692 BY /  SIZE 2690 BY /' $HANDOFF/cpmd_chip.lef > $BAD_VIEWS/size_wrong.lef
+sed 's/related_pin : "tck"/related_pin : "clk"/' $HANDOFF/cpmd_chip.slow.lib > $BAD_VIEWS/tap_arcs_on_clk.lib
+sed 's/get_ports {tdi}/get_ports {tdj}/' $HANDOFF/cpmd_chip.func.sdc > $BAD_VIEWS/port_misspelled.sdc
+awk '/^\*D_NET /{skip = ++nets == 1000} !skip; /^\*END/{skip = 0}' $HANDOFF/cpmd_chip.slow.spef \
+  > $BAD_VIEWS/net_missing.spef
+$READBACK_PYTHON -c "import gdstk; library = gdstk.Library(); cell = library.new_cell('cpmd_chip'); \
+cell.add(gdstk.rectangle((0, 0), (2600, 2692))); library.write_gds('$BAD_VIEWS/narrow.gds')"
+expect readback_lef_size 1 "FAIL lef size" "${READBACK[@]}" lef --lef $BAD_VIEWS/size_wrong.lef \
+  --tech-lef "$LEF_DIR/sg13g2_tech.lef" --def $FINAL_DEF
+expect readback_liberty_arcs 1 "FAIL liberty slow budget_arcs" "${READBACK[@]}" liberty --corner slow \
+  --liberty $BAD_VIEWS/tap_arcs_on_clk.lib --netlist $HANDOFF/cpmd_chip.v --budget-sdc $HANDOFF/cpmd_chip.func.sdc
+expect readback_sdc_port 1 "port 'tdj' not found" "${READBACK[@]}" sdc --mode func \
+  --sdc $BAD_VIEWS/port_misspelled.sdc --netlist $HANDOFF/cpmd_chip.v
+expect readback_spef_net 1 "FAIL spef slow annotation: 1 unannotated" "${READBACK[@]}" spef --corner slow \
+  --spef $BAD_VIEWS/net_missing.spef --netlist $HANDOFF/cpmd_chip.v
+expect readback_gds_size 1 "FAIL gds size" "${READBACK[@]}" gds --gds $BAD_VIEWS/narrow.gds --def $FINAL_DEF
+
+# MUTANT PROOFS
+expect mutant_saturation_125 1 "FAIL saturation_125" $PYTHON scripts/mutant_proofs/prove.py \
+  $CASES/mutant_saturation_125.tsv
+
 # SIMULATIONS
-expect scan_lengths_wrong 1 "chain 5 (length 1000)" tools/sim/run.sh $OUT/scan/sim.log 900 scan_shift_tb \
-  "$NETLIST" tb/tap_master.sv tb/scan/scan_shift_tb.sv -f $CASES/scan_lengths_wrong.f +seed=1
+# The scan shift and replay cases corrupt a copy of a tester file, so `make tester-files` must
+# have run first.
+TESTER=build/cpmd_chip/tester
+REPLAY_BENCH=(tb/tester/tester_pins.sv tb/tester/chip_socket.sv tb/tester/pattern_replay_tb.sv)
+
+# Runs the scan shift bench on a copy of the chain table made by the given command.
+scan_order_case() {
+  local name=$1
+  shift
+  mkdir -p "$OUT/$name"
+  "$@" "$TESTER/chain_order.tsv" > "$OUT/$name.tsv" &&
+    $PYTHON tb/scan/write_cell_checks.py "$OUT/$name.tsv" "$OUT/$name/scan_chain_order.sv" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 scan_shift_tb "$NETLIST" tb/tap_master.sv tb/scan/scan_shift_tb.sv \
+      "$OUT/$name/scan_chain_order.sv" +seed=1
+}
+
+# Replays a copy of a pattern file with one expected value flipped.
+replay_flipped() {
+  local name=$1 file=$2
+  shift 2
+  awk "$@" -f $CASES/flip_strobe.awk "$TESTER/$file" > "$OUT/$name.txt" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 pattern_replay_tb "$NETLIST" "${REPLAY_BENCH[@]}" +pattern="$OUT/$name.txt"
+}
+
+expect scan_order_swapped 1 "chain 5, bit 600" scan_order_case scan_order_swapped \
+  awk -v chain=5 -v bit=600 -f $CASES/chain_order_swap.awk
+expect scan_order_parity 1 "chain 2, bit 100" scan_order_case scan_order_parity \
+  awk -v chain=2 -v bit=100 -f $CASES/chain_order_parity.awk
+expect scan_order_short 1 "chain 5 scan-out after shift edge" scan_order_case scan_order_short \
+  sed '/^5\t[0-9]*\t1129\tflop\t/d'
+expect replay_mbist_pass_flag 1 "tdo is 1, expected L" replay_flipped replay_mbist_pass_flag mbist_patterns.txt \
+  -v label=MBIST_STATUS -v count=2 -v offset=5 -v pin=tdo
+expect replay_flush_bit 1 "out_data[0] is 0, expected H" replay_flipped replay_flush_bit scan_flush_patterns.txt \
+  -v label="0011 flush" -v count=1 -v offset=1131 -v "pin=out_data[0]"
 expect reset_x_unreset_tdo 1 "tdo unknown" tools/sim/run.sh $OUT/reset/sim.log 300 reset_x_tb \
   $CASES/reset_x_unreset_tdo.v tb/reset/reset_x_tb.sv
 expect mbist_stuck_bit 1 "MBIST pass flags 0x6ff" tools/sim/run.sh $OUT/mbist/sim.log 1800 cpmd_tb,mbist_stuck_bit \
   "$NETLIST" tb/*.sv $CASES/mbist_stuck_bit.sv +test=mbist +seed=1
+
+# CHAIN TRACE
+# Each case traces a copy of the final netlist with one scan path broken.
+KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+LIBERTY=(--liberty "$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  --liberty "$KIT/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+  --liberty "$KIT/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+  --liberty "$KIT/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib")
+
+trace_case() {
+  local name=$1
+  sed -f "$CASES/$name.sed" "$NETLIST" > "$OUT/$name.v" &&
+    $PYTHON scripts/trace_chains.py "$OUT/$name.v" "${LIBERTY[@]}" --output "$OUT/$name.tsv"
+}
+
+expect trace_no_driver 1 "net scan_lockup_0_0_q has no driver" trace_case trace_no_driver
+expect trace_unknown_cell 1 "scan_lockup_0_0 is a sg13g2_dllrq_9, which no library given defines" \
+  trace_case trace_unknown_cell
+expect trace_loop 1 "FAIL scan_out: out_data[0]: loop through net" trace_case trace_loop
+expect trace_open_end 1 "FAIL chain_order: chain 3 stops at" trace_case trace_open_end
 
 if [ $missed -ne 0 ]; then
   echo "$missed checks did not fail as expected"
