@@ -473,6 +473,8 @@ module equalizer (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) slot_start |-> since_start >= 6'd24)
     else $error("slot started less than 24 cycles after the previous one");

@@ -263,6 +263,8 @@ module frame_control (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   // Both buffers are popped in the same cycles, so the two antennas' samples must arrive together.
   assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) sample_valid_a == sample_valid_b)

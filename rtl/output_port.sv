@@ -92,6 +92,8 @@ module output_port (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   // The trellis delivers at most one byte in four clk cycles, which this port drains.
   fifo_overflow : assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(byte_valid && fifo_full));

@@ -196,6 +196,8 @@ module pilot_search (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(x_valid && rotate))
     else $error("a sample arrived during the correlation");

@@ -64,6 +64,8 @@ module pilot_store (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen) !(write && read))
     else $error("pilot store read and write in one cycle");

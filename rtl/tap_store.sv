@@ -73,6 +73,8 @@ module tap_store #(
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   // A read on one port of the word that the other port writes in the same cycle returns unknown data.
   assert property (@(posedge clk) disable iff (!rst_dp_n || !reset_seen)

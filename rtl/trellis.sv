@@ -291,6 +291,8 @@ module trellis (
   always_ff @(posedge clk or negedge rst_dp_n)
     if (!rst_dp_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   always_ff @(posedge clk)
     if (rst_dp_n && reset_seen) begin
