@@ -362,6 +362,14 @@ first.
 test_mode is a register of the TAP itself, used without a synchronizer. It may change only while ``clk`` and
 ``adc_clk`` are stopped.
 
+MBIST belongs to functional mode. Scan mode bypasses the reset synchronizers, so the ADC capture never
+acknowledges the hold that MBIST requests. RUN written 1 while SCAN_MODE is 1 therefore starts no march, and
+MBIST_STATUS reads RUNNING = 1 and DONE = 0 until RUN is written 0. Scan mode also returns the write ports of
+both input buffers to ``adc_clk``. If scan mode is entered while a march is still in its port A pass, the march goes
+on to DONE once ``clk`` runs again, but with ``adc_clk`` stopped both input buffers fail (PASS = 0x7FC), so MBIST
+does not report a pass for a macro whose clock it lost. After scan mode is left as in the tester sequence below,
+MBIST passes again.
+
 MBIST
 -----
 

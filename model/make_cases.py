@@ -19,6 +19,14 @@ NOISY = dict(seed=41, frame_count=5, es_n0_db=9.0, echo_range=(0.10, 0.30), ampl
 NOISY_MU_AFTER_PASS = {2: 4, 3: 8}
 NOISY_DROPPED = 2                        # samples the capture drops after rst_n ends, with adc_clk stopped
 
+# The equal-metric case sends an unmodulated carrier with about one ADC step of noise in place of the data. That
+# is no CPM signal, so many survivors keep nearly equal metrics up to the traceback depth, and the delivered bytes
+# follow the rounding of the equalizer output and the tie rules of the best-state search.
+CARRIER = dict(seed=53, frame_count=8, es_n0_db=12.0, echo_range=(0.10, 0.30), amplitude=(190.0, 180.0),
+               offset_range=(1800, 1950))
+CARRIER_LEVEL = 0.5                      # of each antenna's amplitude
+CARRIER_SIGMA = 1.0                      # ADC steps
+
 
 def adc_words(case):
     mask = (1 << stimulus.ADC_BITS) - 1
@@ -57,7 +65,7 @@ def tap_words(result):
     return words
 
 
-def write_readme(directory, case, result, mu_after_pass=None):
+def write_readme(directory, case, result, mu_after_pass=None, notes=None):
     figures = [
         ("seed", str(case.seed)),
         ("frames transmitted", str(case.frame_count)),
@@ -104,6 +112,8 @@ def write_readme(directory, case, result, mu_after_pass=None):
             "above, while the ADC clock is paused. taps.hex holds the active taps after each training pass: per",
             "pass, antenna A then B, taps 0 to 23, each as {I[15:0], Q[15:0]}.",
         ]
+    if notes:
+        lines += [""] + notes
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -134,6 +144,26 @@ def main():
     write_readme(directory, case, result, NOISY_MU_AFTER_PASS)
     print("%-9s %6d samples %5d bytes out, %s bit errors, %d training passes" % (
         "noisy", case.sample_count, len(result.output), result.bit_errors, len(result.taps)))
+
+    case = stimulus.with_carrier_data(stimulus.make_case("carrier", **CARRIER), CARRIER_LEVEL, CARRIER_SIGMA)
+    captured = dataclasses.replace(case, adc_i=case.adc_i[:, NOISY_DROPPED:], adc_q=case.adc_q[:, NOISY_DROPPED:])
+    result = run_model.run(captured)
+    directory = os.path.join(CASE_DIRECTORY, "carrier")
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "adc.hex"), adc_words(case), 10)
+    write_hex(os.path.join(directory, "data.hex"), cpm.symbols_to_bytes(case.data), 2)
+    write_hex(os.path.join(directory, "expect.hex"), result.output, 2)
+    notes = [
+        "The samples of every data symbol are replaced by an unmodulated carrier at each antenna's own carrier phase,",
+        "at %.1f times its amplitude, with Gaussian noise of %.1f ADC steps in I and Q. The pilots are kept, so the chip"
+        % (CARRIER_LEVEL, CARRIER_SIGMA),
+        "locks and trains as usual, and the bit errors against data.hex are those of random guesses. The expected",
+        "bytes are the model's own decisions from the first byte delivered after reset, with the register defaults.",
+        "The model starts at ADC sample %d, as in the noisy case." % NOISY_DROPPED,
+    ]
+    write_readme(directory, case, result, notes=notes)
+    print("%-9s %6d samples %5d bytes out, %d training passes" % ("carrier", case.sample_count, len(result.output),
+                                                                   len(result.taps)))
 
 
 if __name__ == "__main__":

@@ -1,3 +1,4 @@
+import dataclasses
 from dataclasses import dataclass
 
 import numpy as np
@@ -97,6 +98,26 @@ def make_case(name, seed, frame_count, es_n0_db, echo_range, amplitude=(200.0, 2
     return Case(name=name, seed=seed, frame_count=frame_count, es_n0_db=es_n0_db, offset=offset,
                 amplitude=tuple(amplitude), channels=np.array(channels), carrier=np.array(carrier),
                 symbols=symbols, data=data_symbols(symbols), adc_i=np.array(adc_i), adc_q=np.array(adc_q))
+
+
+# UNMODULATED DATA
+def with_carrier_data(case, level, sigma):
+    """The case with the samples of every data symbol replaced by an unmodulated carrier.
+
+    Each antenna's carrier has its own carrier phase and level times its amplitude, plus Gaussian noise of
+    sigma ADC steps in I and Q. The pilots are kept as they are.
+    """
+    samples = np.arange(case.sample_count)
+    positions = ((samples + case.offset) // cpm.SAMPLES_PER_SYMBOL) % cpm.FRAME_LENGTH
+    data = positions >= cpm.PILOT_LENGTH
+    generator = np.random.default_rng(case.seed + 1)
+    adc_i = case.adc_i.copy()
+    adc_q = case.adc_q.copy()
+    for antenna in range(2):
+        carrier = level * case.amplitude[antenna] * np.exp(1j * case.carrier[antenna])
+        adc_i[antenna, data] = quantize(carrier.real + sigma * generator.standard_normal(np.count_nonzero(data)))
+        adc_q[antenna, data] = quantize(carrier.imag + sigma * generator.standard_normal(np.count_nonzero(data)))
+    return dataclasses.replace(case, adc_i=adc_i, adc_q=adc_q)
 
 
 # VERIFICATION CASES

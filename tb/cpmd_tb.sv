@@ -38,6 +38,7 @@ module cpmd_tb;
   localparam logic [3:0]  IR_BYPASS       = 4'hF;
   localparam logic [31:0] IDCODE          = 32'h10C9_D001;
   localparam logic [10:0] ALL_MACROS      = 11'h7FF;
+  localparam logic [10:0] INPUT_BUFFERS   = 11'h003;
 
   // SIGNAL FORMAT
   localparam int  FRAME_SYMBOLS = 1024;
@@ -517,7 +518,7 @@ module cpmd_tb;
     int          cycles;
     int          repeat_cycles;
 
-    start_watchdog(400.0);
+    start_watchdog(800.0);
     power_up();
     u_adc.set_noise(1'b1);
     u_adc.start();
@@ -588,6 +589,78 @@ module cpmd_tb;
     expect_initial_tap(12, 1'b0, 1'b0, "after MBIST");
     expect_initial_tap(12, 1'b1, 1'b1, "after MBIST");
     expect_initial_tap(3, 1'b1, 1'b0, "after MBIST");
+
+    check_mbist_in_scan_mode();
+  endtask
+
+  // SCAN MODE AROUND MBIST
+  // SCAN_MODE changes only with clk and adc_clk stopped low, so both are stopped for the update.
+  // The output clock is clk itself in scan mode, so its period is not checked there.
+  task automatic set_scan_mode(input bit value);
+    logic [63:0] captured;
+    u_adc.stop();
+    u_checker.clock_checks = 1'b0;
+    clk_enable = 1'b0;
+    wait_ns(2.0 * clk_period_ns);
+    u_tap.load_ir(IR_SCAN_MODE);
+    u_tap.shift_dr(1, 64'(value), captured);
+    clk_enable = 1'b1;
+  endtask
+
+  // Leaves scan mode as the tester does, then pulses rst_n
+  task automatic leave_scan_mode();
+    set_scan_mode(1'b0);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(100);
+    u_checker.clock_checks = 1'b1;
+  endtask
+
+  task automatic check_mbist_in_scan_mode();
+    logic [28:0] status;
+    realtime     started;
+    int          polls;
+    int          cycles;
+
+    // RUN written in scan mode holds MBIST at RUNNING, for longer than a whole test takes
+    set_scan_mode(1'b1);
+    mbist_start();
+    started = u_tap.last_update_dr;
+    u_tap.load_ir(IR_MBIST_STATUS);
+    do begin
+      mbist_status(status);
+      if (status[1:0] !== 2'b01)
+        fail($sformatf("MBIST_STATUS 0x%08h with RUN set in scan mode, expected RUNNING without DONE", status));
+    end while (u_tap.last_capture_dr - started < MBIST_MAX_CYCLES * clk_period_ns);
+    mbist_stop();
+    u_tap.load_ir(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("MBIST_STATUS 0x%08h after RUN was written 0 in scan mode", status));
+    leave_scan_mode();
+
+    // Scan mode entered in the port A pass of a march, with adc_clk stopped
+    mbist_start();
+    wait_cycles(1000);
+    set_scan_mode(1'b1);
+    u_tap.load_ir(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+      if (polls > 200)
+        fail("MBIST did not finish after scan mode was entered during the march");
+    end while (!status[1]);
+    if (status[12:2] !== (ALL_MACROS & ~INPUT_BUFFERS))
+      fail($sformatf("MBIST pass flags 0x%03h after scan mode was entered during the march, expected 0x%03h",
+                     status[12:2], ALL_MACROS & ~INPUT_BUFFERS));
+    mbist_stop();
+    leave_scan_mode();
+
+    // Back in functional mode every macro passes again
+    mbist_complete(cycles);
+    mbist_stop();
   endtask
 
   // TAP
@@ -1342,7 +1415,7 @@ module cpmd_tb;
     logic [15:0] later;
     realtime     deadline;
 
-    start_watchdog(20.0 * FRAME_US);
+    start_watchdog(28.0 * FRAME_US);
     load_case("workload");
     power_up();
 
@@ -1387,6 +1460,7 @@ module cpmd_tb;
 
     u_adc.stop();
     check_noisy();
+    check_carrier();
   endtask
 
   // EXACT DECISIONS AND TAPS AT LOW SNR
@@ -1414,29 +1488,44 @@ module cpmd_tb;
     end
   endtask
 
+  // Resets the chip and lets it take the first samples of an exact case with the engine stopped.
+  // With adc_clk stopped the last sample still waits in the pin registers and the one before
+  // it reaches BUFFER_LEVEL only with the next edge, so 16 samples show as 14.
+  task automatic start_exact_case(input string name);
+    logic [15:0] level;
+    u_adc.load({"tests/cases/", name, "/adc.hex"});
+    u_checker.load_expected({"tests/cases/", name, "/expect.hex"});
+    u_checker.clock_checks = 1'b0;
+    power_up();
+    u_adc.run_cycles(NOISY_DROPPED + 16);
+    wait_ns(300.0);
+    reg_read(REG_BUFFER_LEVEL, level);
+    if (level != 16'd14)
+      fail($sformatf("BUFFER_LEVEL %0d after %0d samples from reset, the %s case assumes %0d dropped", level,
+                     NOISY_DROPPED + 16, name, NOISY_DROPPED));
+  endtask
+
+  // Runs to the end of the case and lets the last segment drain
+  task automatic finish_exact_case(input string name);
+    while (u_adc.pointer < u_adc.sample_count - 64)
+      #(1000.0);
+    u_adc.stop();
+    wait_buffer_drained();
+    wait_ns(30000.0);
+    $display("%s: %0d of the model's %0d bytes compared exactly", name, u_checker.exact_index, u_checker.expect_count);
+    if (u_checker.exact_index < u_checker.expect_count - 48)
+      fail($sformatf("only %0d of the model's %0d bytes were delivered", u_checker.exact_index, u_checker.expect_count));
+  endtask
+
   // The noisy case is compared byte for byte with the model's own decisions, errors included.
   // After each training pass the ADC clock is paused, which stops the engine, the active taps
   // are compared with the model's, and the step size is changed for the next pass as the model
   // did. The third pass runs with MU_SHIFT 4, which drives taps into saturation.
   task automatic check_noisy();
-    logic [15:0] level;
-
     for (int word = 0; word < NOISY_PASSES * TAP_WORDS; word++)
       model_taps[word] = 'x;
     $readmemh("tests/cases/noisy/taps.hex", model_taps);
-    u_adc.load("tests/cases/noisy/adc.hex");
-    u_checker.load_expected("tests/cases/noisy/expect.hex");
-    u_checker.clock_checks = 1'b0;
-    power_up();
-
-    // With adc_clk stopped the last sample still waits in the pin registers and the one before
-    // it reaches BUFFER_LEVEL only with the next edge, so 16 samples show as 14.
-    u_adc.run_cycles(NOISY_DROPPED + 16);
-    wait_ns(300.0);
-    reg_read(REG_BUFFER_LEVEL, level);
-    if (level != 16'd14)
-      fail($sformatf("BUFFER_LEVEL %0d after %0d samples from reset, the noisy case assumes %0d dropped", level,
-                     NOISY_DROPPED + 16, NOISY_DROPPED));
+    start_exact_case("noisy");
 
     reg_write(REG_IRQ_ENABLE, IRQ_TRAIN_DONE);
     reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
@@ -1453,17 +1542,20 @@ module cpmd_tb;
       u_adc.start();
     end
 
-    // Run to the end of the case and let the last segment drain
-    while (u_adc.pointer < u_adc.sample_count - 64)
-      #(1000.0);
-    u_adc.stop();
-    wait_buffer_drained();
-    wait_ns(30000.0);
-    $display("noisy: %0d of the model's %0d bytes compared exactly", u_checker.exact_index, u_checker.expect_count);
-    if (u_checker.exact_index < u_checker.expect_count - 48)
-      fail($sformatf("only %0d of the model's %0d bytes were delivered", u_checker.exact_index, u_checker.expect_count));
+    finish_exact_case("noisy");
     if (lock_rises != 2)
       fail($sformatf("lock rose %0d times over both cases, expected 2", lock_rises));
+  endtask
+
+  // EXACT DECISIONS WITH NEARLY EQUAL PATH METRICS
+  // The carrier case sends an unmodulated carrier in place of the data, so many paths keep nearly
+  // equal metrics. The bytes then depend on the last bit of each antenna's output and on the
+  // order in which equal states are compared, and they must still be the model's.
+  task automatic check_carrier();
+    start_exact_case("carrier");
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.start();
+    finish_exact_case("carrier");
   endtask
 
 endmodule

@@ -173,6 +173,17 @@ length. The stimulus is built as follows:
      - 30 dB
      - 0.05 to 0.20
      - Resets, MBIST in mid-traffic and overflow
+   * - ``noisy``
+     - 5
+     - 9 dB
+     - 0.10 to 0.30
+     - Bit errors, compared byte for byte with the model
+   * - ``carrier``
+     - 8
+     - 12 dB (pilots)
+     - 0.10 to 0.30
+     - Data replaced by an unmodulated carrier with one ADC step of noise, so that many paths keep nearly equal
+       metrics and the bytes follow the equalizer's rounding and the best-state ties
 
 Each line of ``adc.hex`` is one sample of both antennas, {a_I[9:0], a_Q[9:0], b_I[9:0], b_Q[9:0]} in two's
 complement. ``data.hex`` holds the data bytes of every transmitted frame, including frames that begin before the
@@ -181,7 +192,7 @@ samples when the engine runs from the first sample with the register defaults. T
 contiguous run of the data bytes that starts on a 64-symbol segment, and the case README gives the data byte at
 which it starts. The first line of every file is a comment, which ``$readmemh`` skips.
 
-On every case the model locks at the second pilot that it sees whole and delivers bytes from position 320 of that
+On the first three cases the model locks at the second pilot that it sees whole and delivers bytes from position 320 of that
 frame on, with no bit error. The first training pass starts from the reset taps, and when the two antennas arrive
 in near opposition of phase its taps are still coarse: the workload stimulus at 25 dB instead of 30 dB gives 6 bit
 errors in the first delivered frame and none after it.
