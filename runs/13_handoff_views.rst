@@ -172,3 +172,55 @@ Not checked
   of run 11.
 - ``chains.tsv`` and ``mbist_sequence.txt`` were not read by a tester program. The tester files were copied only
   with a stand-in definition of ``TESTER_FILES`` into a scratch folder.
+
+Tester files
+------------
+
+``make tester-files`` traced the chains on the final netlist of run 10 and wrote the two pattern files from
+simulations of it, in 21 s. ``make scan-shift`` and ``make tester-replay`` then ran the traced file and the patterns
+against the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - Chain trace
+     - 8 chains, 1131 flops in chain 0 and 1130 in the others, lockup latches on chains 0 to 3 and 7, every parity 0
+     - 5 s
+   * - Scan shift from the traced file
+     - 27,138 checks by instance name (3 loads of 9,046 flops and latches), 0 wrong; 3,394 to 3,395 scan-out bits
+       a chain, 0 wrong
+     - 44 s
+   * - MBIST pattern replay, clk phases 0.0 and 3.6 ns
+     - 4,574 rows, 59,382 strobes, 0 mismatches
+     - 22 s with the flush
+   * - Scan flush pattern replay
+     - 1,289 rows, 2,655 strobes, 0 mismatches
+     -
+   * - MBIST replays at clk phases 0.6, 2.2, 4.7 and 6.9 ns, by hand
+     - 0 mismatches
+     - 15 s each
+
+The trace passed through 349 buffers, 190 hold delay cells, 72 inverters and the 8 input pads. The inverters come
+in pairs, so no parity is 1. The traced order equals the stitch stage's list in every instance, position and cell.
+Only the clock of the 11 ``clk_div4`` flops in chain 1 differs, because in scan mode the divider's clock mux selects
+``clk``. The MBIST pattern reads CYCLES = 5131 with ``adc_clk`` held low, where the testbench, which runs
+``adc_clk``, reads 5,133.
+
+Each check failed on its bad case in ``make check-failures``:
+
+::
+
+    scan_order_swapped      BENCH FAIL: after the first load, chain 5, bit 600 (...a_dout[7]$_DFFE_PP_) holds 1, expected 0
+    scan_order_parity       BENCH FAIL: after the first load, chain 2, bit 100 (...reference_i[1][7]$_DFFE_PP_) holds 1, expected 0
+    scan_order_short        BENCH FAIL: chain 5 scan-out after shift edge 1129 is x, expected 1
+    replay_mbist_pass_flag  BENCH FAIL: ...: row 4481, tdo is 1, expected L
+    replay_flush_bit        BENCH FAIL: ...: row 1203, out_data[0] is 0, expected H
+    trace_no_driver         FAIL scan_data: ... SCD: net scan_lockup_0_0_q has no driver
+    trace_loop              FAIL scan_out: out_data[0]: loop through net _0543_
+
+The simulations run without delays, so the strobe times rest on the pin budgets and the static timing. The chain
+trace bad cases name nets and instances of this netlist, and a new layout may need new ones. No capture pattern and
+no test pattern generation was run, so the stuck-at coverage of scan is unknown.

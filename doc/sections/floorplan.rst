@@ -47,6 +47,11 @@ The margin holds, from the die edge inwards, 70 um for the seal ring, the 70 um 
 a 45 um gap for the core ring and its straps to the pads. The die is rounded to whole microns because the pad
 sites are 1 um wide.
 
+The table is derived from the trial synthesis (run 1). The outline was fixed at RTL freeze (commit 4507b87) and
+stands in the specification's limits as a goal, a die area of at most 7,246,900 um2, which the 2692 um square
+(7,246,864 um2) meets. At freeze the placed cells and the SRAMs fill this core to 55.13% (run 10), and 56% of that
+area would give a core of 1890 um, less than one 30.24 um step below the core kept.
+
 After placement the check script measures the utilization again from the DEF. At placement it must lie between 50%
 and 58%, since the clock tree and the hold buffers are still to come.
 
