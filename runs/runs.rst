@@ -128,10 +128,31 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385
      - 1,239,905
+   * - 12
+     - Closure: outline goal, mutant survivors, assertions, whole sign-off run (:doc:`12_closure`)
+     - every check on the run 10 layout
+     - +0.332 (f/m/t), +1.429 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385
+     - 1,239,905
+   * - 13
+     - Hand-off views read back, tester files (:doc:`13_handoff_views`)
+     - hand-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,385
+     - 1,239,905
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 4507b87. At run 10 its standard cells take 998,985 um2 at synthesis and 1,176,060 um2
 placed, 55.13% of the 1905.12 um core with the SRAMs. 56% of that placed area gives a core side of 1890 um; the core
-keeps its 1905.12 um side. Later RTL changes need a reason from a report, a review or a failing test.
+keeps its 1905.12 um side. Later RTL changes need a reason from a report, a review or a failing test. Since the
+freeze, only the assertions have changed (run 12), and the synthesized netlist stayed byte-identical.
