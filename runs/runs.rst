@@ -148,6 +148,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - 68,385
      - 1,239,905
+   * - 14
+     - Release 1.0: make signoff from a clean checkout, then the release run (:doc:`14_release`)
+     - GDS; every check, release SIGNOFF PASS
+     - +0.332 (f/m/t), +1.429 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385
+     - 1,239,905
 
 RTL freeze
 ----------
