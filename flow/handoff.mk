@@ -4,19 +4,10 @@ HANDOFF_CORNERS ?= slow fast
 HANDOFF_MODES ?= func shift capture mbist tap
 FINAL_DB := $(call stage_db,final)
 
-# TESTER_DIR and TESTER_FILES come from the project checks. Names in TESTER_FILES may be given
-# with or without $(TESTER_DIR) in front, and keep any folder below it.
-tester_files := $(patsubst $(TESTER_DIR)/%,%,$(TESTER_FILES))
-ifneq ($(strip $(tester_files)),)
-ifeq ($(strip $(TESTER_DIR)),)
-$(error TESTER_FILES is set without TESTER_DIR)
-endif
-endif
-
+# TESTER_DIR and TESTER_FILES come from the project checks.
 handoff_files := $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).lef pads.tsv mbist_sequence.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME).$(corner).lib $(DESIGN_NAME).$(corner).spef) \
-  $(HANDOFF_MODES:%=$(DESIGN_NAME).%.sdc) \
-  $(if $(tester_files),$(tester_files),chains.tsv)
+  $(HANDOFF_MODES:%=$(DESIGN_NAME).%.sdc) $(TESTER_FILES)
 
 $(HANDOFF_DIR)/%: LAYOUT_THREADS = 4
 
@@ -29,17 +20,10 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(LAYOUT_DIR)/final/$(DESIGN_NAME).v
 	cp $< $@
 
 # TESTER FILES
-# The chain order traced for the tester on the final netlist replaces the stitch stage's list,
-# so that list is copied only while there are no tester files.
-ifeq ($(strip $(tester_files)),)
-$(HANDOFF_DIR)/chains.tsv: $(LAYOUT_DIR)/scan_stitch/chains.tsv
+# The chain order traced on the final netlist stands in for the stitch stage's list.
+$(TESTER_FILES:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(TESTER_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
-else
-$(tester_files:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/%: $(TESTER_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
-endif
 
 # The tester's MBIST steps are taken word for word from the interface document.
 $(HANDOFF_DIR)/mbist_sequence.txt: doc/interface.rst
@@ -80,7 +64,6 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: constraints/%.sdc $(wildcard constraints/*.
 
 .PHONY: handoff
 handoff: $(handoff_files:%=$(HANDOFF_DIR)/%)
-	$(if $(filter chains.tsv,$(handoff_files)),,rm -f $(HANDOFF_DIR)/chains.tsv)
 	cd $(HANDOFF_DIR) && sha256sum $(handoff_files) > SHA256SUMS
 
 # READBACK

@@ -5,8 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+from check_chains import key, read_chains
+
 COLUMNS = ["chain", "position", "bit", "kind", "instance", "cell", "clock", "edge", "parity"]
-STITCH_COLUMNS = ["chain", "position", "instance", "cell", "clock"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[lh]")
 LOW_LATCH = re.compile(r"^sg13g2_dll")
@@ -388,16 +389,8 @@ def ends_trace(cell):
 
 
 def read_stitch(path):
-    lines = Path(path).read_text().splitlines()
-    if not lines or lines[0].split("\t") != STITCH_COLUMNS:
-        raise ValueError(f"{path}: the first line is not the header {' '.join(STITCH_COLUMNS)}")
-    chains = collections.defaultdict(list)
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split("\t")
-        if len(fields) != len(STITCH_COLUMNS) or not fields[0].isdigit():
-            raise ValueError(f"{path}:{number}: cannot read '{line}'")
-        chains[int(fields[0])].append((fields[2].replace("\\", ""), fields[3], fields[4]))
-    return chains
+    return {chain: [(key(row["instance"]), row["cell"], row["clock"]) for row in rows]
+            for chain, rows in read_chains(path).items()}
 
 
 def compare(chains, stitch_path, output):

@@ -5,6 +5,8 @@ import struct
 import sys
 import zlib
 
+from check_utilization import InputError, core_box, def_statements, read_def, read_lefs
+
 # COLOURS
 # Units by instance prefix, first match wins; the SRAMs take a darker shade of their unit.
 UNITS = [
@@ -26,43 +28,24 @@ def fail(message):
     sys.exit(1)
 
 
-def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        try:
-            text = open(path).read()
-        except OSError as error:
-            fail(f"input: {error}")
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+def die_area(path, units):
+    with open(path) as layout:
+        for line in layout:
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                return [int(value) / units for value in found.groups()]
+            if line.startswith("COMPONENTS"):
+                break
+    raise InputError(f"{path}: no DIEAREA line")
 
 
-def read_def(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"input: {error}")
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
-    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not (units and die and rows and section):
-        fail(f"input: {path} lacks UNITS, DIEAREA, ROW or COMPONENTS")
-    scale = float(units.group(1))
-    components = []
-    pattern = re.compile(r"^\s*- (\S+) (\S+)[^;\n]*? \+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
-    for match in pattern.finditer(section.group(1)):
-        name, cell, x, y, orient = match.groups()
-        components.append((name.replace("\\", ""), cell, int(x) / scale, int(y) / scale, orient))
-    die_box = [int(value) / scale for value in die.groups()]
-    row_x = min(int(row[0]) for row in rows) / scale
-    row_y = min(int(row[1]) for row in rows) / scale
-    row_right = max(int(row[0]) + int(row[2]) * int(row[3]) for row in rows) / scale
-    core_box = (row_x, row_y, row_right, row_y + (row_right - row_x))
-    return die_box, core_box, components
+def placements(path, units):
+    placed = re.compile(r"^- (\S+) (\S+)\s.*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+    for statement in def_statements(path, "COMPONENTS"):
+        found = placed.match(statement)
+        if found:
+            name, cell, x, y, orient = found.groups()
+            yield name.replace("\\", ""), cell, int(x) / units, int(y) / units, orient
 
 
 def colour_of(name, cell):
@@ -101,8 +84,15 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
-    die, core, components = read_def(args.def_file)
+    try:
+        macros, sites = read_lefs(args.lef)
+        units, rows, _ = read_def(args.def_file)
+        die = die_area(args.def_file, units)
+        core = core_box(units, rows, sites)
+        components = list(placements(args.def_file, units))
+    except (OSError, InputError) as error:
+        fail(f"input: {error}")
+    sizes = {name: macro["size"] for name, macro in macros.items()}
     width = height = args.width
     per_pixel = (die[2] - die[0]) / width
     pixels = bytearray(BACKGROUND * (width * height))

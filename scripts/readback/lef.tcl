@@ -1,17 +1,6 @@
 set design $::env(DESIGN_NAME)
-set failures 0
-
-proc result {ok name text} {
-  global failures
-  puts "[expr {$ok ? "PASS" : "FAIL"}] lef $name: $text"
-  if {!$ok} {
-    incr failures
-  }
-}
-
-proc listed {items} {
-  expr {$items eq {} ? "none" : $items}
-}
+set result_prefix lef
+source [file join [file dirname [info script]] result.tcl]
 
 # DIE AND PORTS OF THE LAYOUT
 # Read from the final DEF as text, because the abstract and the layout cannot share one

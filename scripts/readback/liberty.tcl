@@ -1,17 +1,6 @@
 source [file join [file dirname [info script]] netlist.tcl]
-set failures 0
-
-proc result {ok name text} {
-  global failures
-  puts "[expr {$ok ? "PASS" : "FAIL"}] liberty $::env(CORNER) $name: $text"
-  if {!$ok} {
-    incr failures
-  }
-}
-
-proc listed {items} {
-  expr {$items eq {} ? "none" : $items}
-}
+set result_prefix "liberty $::env(CORNER)"
+source [file join [file dirname [info script]] result.tcl]
 
 # TIMING MODEL
 if {[catch {read_liberty $::env(LIBERTY)} message]} {
