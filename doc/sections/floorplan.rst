@@ -201,8 +201,8 @@ odd count of lanes, so the chain ends on the east side. A chain never ends on a 
 Chains 0 to 3 start at adc_a_data[0] to [3], which stand from the top of the west side downwards, and chains 4 to 7
 start at adc_b_data[0] to [3] in the west part of the south side. Chain n ends in the scan multiplexer of
 out_data[n], and out_data[0] to [3] stand from the top of the east side downwards, out_data[4] to [7] below them.
-The flow writes the chain order for the tester to ``scan_stitch/chains.tsv`` (chain, position, instance, cell and
-clock). The scan enable reaches every scan flop through a tree of sg13g2_buf_4 with a fanout of 8 at most, built
+The stitch step writes its chain order to ``scan_stitch/chains.tsv`` (chain, position, instance, cell and clock).
+The tester's chain order is traced again on the final netlist and handed off as ``chain_order.tsv``. The scan enable reaches every scan flop through a tree of sg13g2_buf_4 with a fanout of 8 at most, built
 from the scan_en cell by splitting the loads along the longer side of their box.
 
 With the trial netlist the chains hold 1128 or 1129 flops each (a spread of 0.09%, against 2% allowed), with six
