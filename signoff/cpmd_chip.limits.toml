@@ -91,7 +91,12 @@ output_ns = [0.0, 25.0]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift", "capture", "mbist", "tap"]
-load_ff = 10000.0
+load_ff = 9000.0                # tdo and spi_miso: tri-state pads are characterised to 10 pF, own pin and bond pad included
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_clk", "lock", "irq"]
+modes = ["func", "shift", "capture", "mbist", "tap"]
+load_ff = 10000.0               # board load on the always-driven outputs
 
 # GOALS
 [[goal]]
