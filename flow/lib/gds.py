@@ -114,6 +114,19 @@ def tiling(border):
     return tiles
 
 
+# The processor hands over each tile's output as that tile finishes, so with several threads the
+# polygons arrive in a new order on every run, and the GDS keeps that order. Every tile output is
+# sorted before use to keep the file the same from run to run.
+def in_order(region):
+    """The polygons of region sorted by their lower left corner, then by their points."""
+    polygons = list(region.each())
+    polygons.sort(key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left, str(polygon)))
+    ordered = db.Region()
+    for polygon in polygons:
+        ordered.insert(polygon)
+    return ordered
+
+
 def free_space(name, numbers, space, area):
     """The part of area that lies at least space from every shape on the given layers, worked out in tiles."""
     tiles = tiling(space + 1.0)
@@ -127,7 +140,7 @@ def free_space(name, numbers, space, area):
     tiles.var("space", um(space))
     tiles.queue(f"_output(free, (area & _tile) - ({' + '.join(terms)}).sized(space))")
     tiles.execute(f"free space for {name}")
-    return free
+    return in_order(free)
 
 
 def place_fill(name, free, shapes, width, height):
@@ -183,6 +196,7 @@ for name, (number, square) in fill_squares.items():
     tiles.output("fill", fill)
     tiles.queue("_output(fill, ((squares - (drawn + pins).sized(space)).sized(-half).sized(half)) & _tile)")
     tiles.execute(f"fill for {name}")
+    fill = in_order(fill)
     top.shapes(layer(number, 22)).insert(fill)
     log(f"{name}: {fill.area() * dbu * dbu / 1e6:.3f} mm2 of fill in {fill.count()} shapes")
 
