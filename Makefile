@@ -4,13 +4,15 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cpmd_chip.toml
 BUILD := build/cpmd_chip
 
-.PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff clean
+.PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff signoff-1.0 \
+  handoff-1.0 readback-1.0 clean
 
 all: ci
 
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # REFERENCE MODEL AND TEST CASES
 model:
@@ -40,12 +42,22 @@ check-floorplan: $(BUILD)/place/cpmd_chip.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --setup flow/cpmd_chip/setup.tcl
 
 # CONTINUOUS INTEGRATION
-ci: function place equivalence early check-floorplan
+ci: function eco-bench place equivalence early check-floorplan
 
 # FULL SIGN-OFF
-signoff: gds
+# Release 1.1 is the ECO on the 1.0 layout, which make builds and checks against release 1.0
+# first. The 1.0 sign-off stands while that layout's netlist and DEF are unchanged.
+signoff: eco
+	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/cpmd_chip_eco1
+	$(MAKE) eco-checks handoff readback
+
+signoff-1.0: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
-	$(MAKE) checks clock-report handoff readback
+	$(MAKE) checks clock-report handoff-1.0 readback-1.0
+
+handoff-1.0: views
+
+readback-1.0: views-readback
 
 clean:
-	rm -rf build/cpmd_chip build/signoff
+	rm -rf build/cpmd_chip build/eco1 build/signoff

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 reading of the plan followed later. Each finding below came with a failing case. The table gives the fix that the
 specification now carries, or the reason for none, and the test or run that covers it. Every cover named here exists
 in this repository and has run. The latest results, from the whole sign-off run and the project's own checks on the
-final layout, are in run 10 of runs/.
+final layout, are in run 10 of runs/. ECO 1 (three-state ``tdo`` and ``spi_miso``, release 1.1) was reviewed the
+same way before any ECO work, and its findings are DR-22 to DR-25.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,39 @@ final layout, are in run 10 of runs/.
      - After every data-path reset, including the end of MBIST, both banks of all four tap stores are written with
        the initial set before the first sample is processed.
      - Bench runs spi and mbist_traffic read the initial taps through the tap snapshot.
+   * - DR-22
+     - ECO 1. The three-state pad ``sg13g2_IOPadTriOut16mA`` has a narrower ``c2p`` pin than
+       ``sg13g2_IOPadOut16mA`` (Metal3 x 38.2 to 38.7 um against 38.1 to 41.9), and its ``c2p_en`` pin lies at
+       x 41.3 to 41.8 um, inside the old pin. A 1.0 wire ending on the old pin is open after the swap, or shorts to
+       ``c2p_en``.
+     - high
+     - The ECO destroys the wires of both ``c2p`` nets and routes them again with the enable nets and every other
+       net that gained a pin.
+     - The ECO's routing, antenna, DRC and LVS checks; the frozen figure nets_rerouted, held to exactly the 13 nets
+       that the ECO log lists (runs 16 and 17).
+   * - DR-23
+     - ECO 1. The kit's three-state output pads have delay tables only up to 10 pF, which must also hold the pad's
+       own 0.25 pF. At the 1.0 board load of 10 pF the load lies beyond the tables, and the electrical check fails
+       on both pads in every mode.
+     - high
+     - The limits give ``tdo`` and ``spi_miso`` a board load of 9 pF, the other outputs keep 10 pF, and the
+       integration notes state it. The electrical check runs on a trial swap before the ECO is routed.
+     - The electrical check on the trial swap (run 16) and in the ECO's sign-off (run 17); the pad table of the
+       integration notes.
+   * - DR-24
+     - ECO 1. The project's four-state netlist benches count Z as unknown. The reset simulation reports
+       ``spi_miso`` and ``tdo`` unknown once both are released, and the scan-shift bench's TAP driver fails on
+       ``tdo`` not low under ``trst_n``.
+     - medium
+     - The ECO patches both benches and the TAP driver: a pull-up on each line, and high impedance is not counted
+       as unknown. The reset simulation shows both lines released.
+     - The reset simulation and the scan shift on the ECO's final netlist, and their bad cases (run 17).
+   * - DR-25
+     - ECO 1. With the MISO enable taken from the synchronized select alone, the line is released 17 to 33 ns
+       after ``spi_cs_n`` rises, and never if ``clk`` has stopped, so a master that selects another slave at once
+       meets two 16 mA drivers.
+     - medium
+     - The enable is ``~spi_cs_n & ~cs_n_q``: driven after the synchronized select and released by the pin itself.
+       The pin-to-pin path through the enable is bounded by one core period.
+     - Bench cases that raise ``spi_cs_n`` with ``clk`` stopped and that select the second driver right after
+       deselect; the constrained and exceptions checks (run 17).

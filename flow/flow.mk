@@ -116,13 +116,15 @@ KLAYOUT ?= klayout
 GDS_THREADS ?= 4
 CHIP_GDS := $(LAYOUT_DIR)/final/$(DESIGN_NAME).gds
 
+# $(call stream_gds,DEF,GDS,LOG)
+stream_gds = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds.py \
+  -rd def_file=$(1) -rd gds_file=$(2) -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+  -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" -rd seal_ring=1 \
+  -rd threads=$(GDS_THREADS) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
 $(CHIP_GDS): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def $(FLOW_DIR)/lib/gds.py
 	@mkdir -p $(LAYOUT_DIR)/gds
-	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds.py \
-	  -rd def_file=$< -rd gds_file=$@ -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" -rd seal_ring=1 \
-	  -rd threads=$(GDS_THREADS) > $(LAYOUT_DIR)/gds/gds.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/gds/gds.log; exit 1; }
+	$(call stream_gds,$<,$@,$(LAYOUT_DIR)/gds/gds.log)
 	mv $@.part $@
 
 .PHONY: gds

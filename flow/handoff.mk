@@ -55,15 +55,15 @@ $(HANDOFF_DIR)/pads.tsv: $(FINAL_DB) $(FLOW_DIR)/lib/handoff_pads.tcl $(FLOW_DIR
 	  || { tail -n 20 $(HANDOFF_DIR)/pads.log; exit 1; }
 
 # CONSTRAINTS PER MODE
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(FINAL_DB) \
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: $(dir $(SDC_FILE))%.sdc $(SDC_INPUTS) $(FINAL_DB) \
     $(FLOW_DIR)/lib/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) INPUT_DB=$(FINAL_DB) SDC_FILE=$< OUTPUT_SDC=$@ \
 	$(call layout_run,$(FLOW_DIR)/lib/handoff_sdc.tcl) > $(HANDOFF_DIR)/$*.sdc.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$*.sdc.log; exit 1; }
 
-.PHONY: handoff
-handoff: $(handoff_files:%=$(HANDOFF_DIR)/%)
+.PHONY: views
+views: $(handoff_files:%=$(HANDOFF_DIR)/%)
 	cd $(HANDOFF_DIR) && sha256sum $(handoff_files) > SHA256SUMS
 
 # READBACK
@@ -83,8 +83,8 @@ $(READBACK_VENV)/bin/python:
 	$(PYTHON) -m venv $(READBACK_VENV)
 	$(READBACK_VENV)/bin/pip install --quiet gdstk==$(GDSTK_VERSION) || { rm -rf $(READBACK_VENV); exit 1; }
 
-.PHONY: readback
-readback: $(READBACK_VENV)/bin/python
+.PHONY: views-readback
+views-readback: $(READBACK_VENV)/bin/python
 	@mkdir -p $(READBACK_DIR)
 	@rm -f $(READBACK_DIR)/summary.txt
 	@status=0; \

@@ -36,7 +36,8 @@ file delete $layout_spef
 
 # ABSTRACT
 # The abstract is the same at every corner, so only the first corner writes it.
-if {$corner ne [lindex $corners 0]} {
-  exit
+if {$corner eq [lindex $corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 }
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+
+source [file join $::env(FLOW_DIR) lib handoff_three_state.tcl]

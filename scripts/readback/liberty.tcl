@@ -20,19 +20,28 @@ set model_pins [dict create]
 foreach pin [get_lib_pins -of_objects $cell] {
   dict set model_pins [get_name $pin] [get_property $pin direction]
 }
+# An output driven by a three-state pad must be three-state in the model too.
 set missing {}
 set turned {}
+set three_state {}
 set ports [get_ports *]
 foreach port $ports {
   set name [get_full_name $port]
+  set direction [get_property $port direction]
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    if {$direction eq "output" && [get_property $pin direction] eq "tristate"} {
+      set direction tristate
+      lappend three_state $name
+    }
+  }
   if {![dict exists $model_pins $name]} {
     lappend missing $name
-  } elseif {[dict get $model_pins $name] ne [get_property $port direction]} {
+  } elseif {[dict get $model_pins $name] ne $direction} {
     lappend turned "$name [dict get $model_pins $name]"
   }
 }
 result [expr {[llength $missing] == 0 && [llength $turned] == 0}] ports \
-  "[expr {[llength $ports] - [llength $missing]}] of [llength $ports] netlist ports in the model; missing: [listed $missing]; wrong direction: [listed $turned]"
+  "[expr {[llength $ports] - [llength $missing]}] of [llength $ports] netlist ports in the model; missing: [listed $missing]; wrong direction: [listed $turned]; three-state: [listed $three_state]"
 
 # ARCS
 # Each arc is kept as its end pin, its clock or start pin and its kind.
