@@ -13,6 +13,7 @@ CHAIN_FILE := $(BUILD)/scan_stitch/chains.tsv
 PLACED_DEF := $(BUILD)/place/cpmd_chip.def
 FINAL_DEF := $(BUILD)/final/cpmd_chip.def
 FINAL_NETLIST := $(BUILD)/final/cpmd_chip.v
+BENCH_DIR := tb
 
 .PHONY: checks check-chains check-utilization check-hold-buffers scan-shift reset-x mbist-netlist \
   check-failures tester-files tester-replay
@@ -31,22 +32,23 @@ check-hold-buffers:
 
 # SIMULATIONS ON THE FINAL NETLIST
 # The simulator runs four-state from X with the kit's cell and macro models (tools/sim/run.sh).
-SIM_RUN = SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) tools/sim/run.sh
+SIM_ENV = SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY)
+SIM_RUN = $(SIM_ENV) tools/sim/run.sh
 SCAN_SEED ?= 1
 
 # The bench checks every flop and lockup latch by instance name, from the chain table traced
 # on the final netlist.
 scan-shift: $(TESTER_DIR)/chain_order.tsv
 	@mkdir -p $(CHECKS_DIR)/scan_shift
-	$(PYTHON) tb/scan/write_cell_checks.py $< $(CHECKS_DIR)/scan_shift/scan_chain_order.sv
-	$(SIM_RUN) $(CHECKS_DIR)/scan_shift/sim.log 300 scan_shift_tb $(FINAL_NETLIST) tb/tap_master.sv \
-	  tb/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift/scan_chain_order.sv +seed=$(SCAN_SEED)
+	$(PYTHON) $(BENCH_DIR)/scan/write_cell_checks.py $< $(CHECKS_DIR)/scan_shift/scan_chain_order.sv
+	$(SIM_RUN) $(CHECKS_DIR)/scan_shift/sim.log 300 scan_shift_tb $(FINAL_NETLIST) $(BENCH_DIR)/tap_master.sv \
+	  $(BENCH_DIR)/scan/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift/scan_chain_order.sv +seed=$(SCAN_SEED)
 
 reset-x:
-	$(SIM_RUN) $(CHECKS_DIR)/reset_x/sim.log 300 reset_x_tb $(FINAL_NETLIST) tb/reset/reset_x_tb.sv
+	$(SIM_RUN) $(CHECKS_DIR)/reset_x/sim.log 300 reset_x_tb $(FINAL_NETLIST) $(BENCH_DIR)/reset/reset_x_tb.sv
 
 mbist-netlist:
-	$(SIM_RUN) $(CHECKS_DIR)/mbist/sim.log 1800 cpmd_tb $(FINAL_NETLIST) $(sort $(wildcard tb/*.sv)) \
+	$(SIM_RUN) $(CHECKS_DIR)/mbist/sim.log 1800 cpmd_tb $(FINAL_NETLIST) $(sort $(wildcard $(BENCH_DIR)/*.sv)) \
 	  +test=mbist +seed=1
 
 # TESTER FILES
@@ -58,8 +60,8 @@ TESTER_WORK := $(TESTER_DIR)/work
 # netlist remakes the tester files and make never starts a layout stage for them.
 TESTER_NETLIST := $(abspath $(FINAL_NETLIST))
 TESTER_STITCH := $(abspath $(CHAIN_FILE))
-TESTER_BENCH := tb/tester/tester_pins.sv tb/tester/chip_socket.sv
-TESTER_WRITER := $(TESTER_BENCH) tb/tester/pattern_writer.sv
+TESTER_BENCH := $(BENCH_DIR)/tester/tester_pins.sv $(BENCH_DIR)/tester/chip_socket.sv
+TESTER_WRITER := $(TESTER_BENCH) $(BENCH_DIR)/tester/pattern_writer.sv
 
 tester-files: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
 
@@ -69,26 +71,26 @@ $(TESTER_DIR)/chain_order.tsv: $(TESTER_NETLIST) scripts/trace_chains.py $(TESTE
 	  --stitch $(CHAIN_FILE) --differences $(TESTER_WORK)/chain_differences.tsv
 	mv $@.new $@
 
-$(TESTER_WORK)/scan_chain_order.sv: $(TESTER_DIR)/chain_order.tsv tb/scan/write_cell_checks.py
+$(TESTER_WORK)/scan_chain_order.sv: $(TESTER_DIR)/chain_order.tsv $(BENCH_DIR)/scan/write_cell_checks.py
 	@mkdir -p $(@D)
-	$(PYTHON) tb/scan/write_cell_checks.py $< $@ --no-cells
+	$(PYTHON) $(BENCH_DIR)/scan/write_cell_checks.py $< $@ --no-cells
 
-$(TESTER_DIR)/mbist_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) tb/tester/mbist_pattern_tb.sv
+$(TESTER_DIR)/mbist_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) $(BENCH_DIR)/tester/mbist_pattern_tb.sv
 	@mkdir -p $(TESTER_WORK)
 	$(SIM_RUN) $(TESTER_WORK)/mbist_writer/sim.log 300 mbist_pattern_tb $(FINAL_NETLIST) $(TESTER_WRITER) \
-	  tb/tester/mbist_pattern_tb.sv +pattern=$@.new
+	  $(BENCH_DIR)/tester/mbist_pattern_tb.sv +pattern=$@.new
 	mv $@.new $@
 
-$(TESTER_DIR)/scan_flush_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) tb/tester/scan_flush_pattern_tb.sv \
+$(TESTER_DIR)/scan_flush_patterns.txt: $(TESTER_NETLIST) $(TESTER_WRITER) $(BENCH_DIR)/tester/scan_flush_pattern_tb.sv \
   $(TESTER_WORK)/scan_chain_order.sv
 	$(SIM_RUN) $(TESTER_WORK)/flush_writer/sim.log 300 scan_flush_pattern_tb $(FINAL_NETLIST) $(TESTER_WRITER) \
-	  $(TESTER_WORK)/scan_chain_order.sv tb/tester/scan_flush_pattern_tb.sv +pattern=$@.new
+	  $(TESTER_WORK)/scan_chain_order.sv $(BENCH_DIR)/tester/scan_flush_pattern_tb.sv +pattern=$@.new
 	mv $@.new $@
 
 # The MBIST readout is replayed at two phases of the free-running clk against the cycle grid,
 # neither of them the writer's own.
 REPLAY = $(SIM_RUN) $(TESTER_WORK)/$(1)/sim.log 300 pattern_replay_tb $(FINAL_NETLIST) $(TESTER_BENCH) \
-  tb/tester/pattern_replay_tb.sv +pattern=$(2)
+  $(BENCH_DIR)/tester/pattern_replay_tb.sv +pattern=$(2)
 
 tester-replay: $(TESTER_DIR)/mbist_patterns.txt $(TESTER_DIR)/scan_flush_patterns.txt
 	$(call REPLAY,replay_mbist_phase0,$(TESTER_DIR)/mbist_patterns.txt) +clock_phase_ns=0.0
@@ -97,4 +99,4 @@ tester-replay: $(TESTER_DIR)/mbist_patterns.txt $(TESTER_DIR)/scan_flush_pattern
 
 # Every check above must fail on its bad case in tests/cases/checks.
 check-failures: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
-	SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) tests/cases/checks/expect_failures.sh
+	$(SIM_ENV) tests/cases/checks/expect_failures.sh
