@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_checks.mk
 
 # REFERENCE MODEL AND TEST CASES
 model:
@@ -49,7 +50,7 @@ ci: function eco-bench place equivalence early check-floorplan
 # first. The 1.0 sign-off stands while that layout's netlist and DEF are unchanged.
 signoff: eco
 	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/cpmd_chip_eco1
-	$(MAKE) eco-checks handoff readback
+	$(MAKE) eco-checks eco-clock-report handoff readback
 
 signoff-1.0: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip

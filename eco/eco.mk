@@ -72,19 +72,23 @@ $(ECO_DIR)/final/$(DESIGN_NAME).odb: $(ECO_DIR)/final/eco_inputs.sha256 $(ECO_DI
 endif
 
 # ECO VIEWS
-# The flow's own rules stream the GDS and write the hand-off views from the ECO's database. The
-# ECO's database is named old, so that those rules never start a layout stage in the ECO's folder.
+# The flow's own rules stream the GDS and write the hand-off views from the ECO's database, with
+# the patched benches and the 1.0 stitch list for the tester files. The ECO's database is named
+# old, so that those rules never start a layout stage in the ECO's folder.
 ECO_VARS := ECO_VIEWS=1 LAYOUT_DIR=$(ECO_DIR) BUILD=$(ECO_DIR) SDC_FILE=$(ECO_SDC) \
-  READBACK_DIR=$(ECO_DIR)/readback
+  READBACK_DIR=$(ECO_DIR)/readback BENCH_DIR=$(ECO_SRC)/tb CHAIN_FILE=$(CHAIN_FILE)
 ECO_OLD := -o $(ECO_DIR)/final/$(DESIGN_NAME).odb -o $(ECO_SYNTH_NETLIST)
 
 eco-gds: $(ECO_DIR)/final/$(DESIGN_NAME).odb
 	$(MAKE) gds $(ECO_VARS) $(ECO_OLD)
 
-.PHONY: handoff readback
+.PHONY: handoff readback eco-clock-report
 
 handoff: eco-gds
 	$(MAKE) views $(ECO_VARS) $(ECO_OLD)
 
 readback:
 	$(MAKE) views-readback $(ECO_VARS) $(ECO_OLD)
+
+eco-clock-report:
+	$(MAKE) clock-report $(ECO_VARS) $(ECO_OLD)

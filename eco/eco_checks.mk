@@ -1,0 +1,42 @@
+# ECO 1 CHECKS
+# The project checks run again in a second make, on the ECO's final database and with the
+# patched benches, and write under $(ECO_DIR). The chains are held to the 1.0 stitch list and the
+# utilization to the 1.0 placement, because the ECO keeps both.
+ECO_FINAL := $(ECO_DIR)/final
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_TESTER_DIR := $(ECO_DIR)/tester
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory BENCH_DIR=$(ECO_SRC)/tb FINAL_NETLIST=$(ECO_FINAL)/cpmd_chip.v \
+  FINAL_DEF=$(ECO_FINAL)/cpmd_chip.def CHECKS_DIR=$(ECO_CHECKS_DIR) TESTER_DIR=$(ECO_TESTER_DIR)
+
+.PHONY: eco-checks eco-tester-files eco-tester-replay eco-check-failures eco-chain-order eco-compare-chain-order
+
+eco-checks: eco-chain-order
+	$(ECO_CHECK_MAKE) checks
+
+eco-tester-files: eco-chain-order
+	$(ECO_CHECK_MAKE) tester-files
+
+eco-tester-replay: eco-chain-order
+	$(ECO_CHECK_MAKE) tester-replay
+
+# CHAIN ORDER
+# The ECO adds no scan flop and moves none, so the order traced on its netlist must equal the
+# 1.0 tester file line for line. The bad cases give eco-compare-chain-order a file of their own.
+ECO_ORDER = $(ECO_TESTER_DIR)/chain_order.tsv
+RELEASE_ORDER := $(BUILD)/tester/chain_order.tsv
+COMPARE_ORDER = cmp -s $(RELEASE_ORDER) $(ECO_ORDER) || { diff $(RELEASE_ORDER) $(ECO_ORDER) | head -n 8; \
+  echo "FAIL chain_order: $(ECO_ORDER) differs from $(RELEASE_ORDER)"; exit 1; }; \
+  echo "PASS chain_order: $(ECO_ORDER) equals $(RELEASE_ORDER)"
+
+eco-chain-order: $(ECO_SRC)/patched $(RELEASE_ORDER)
+	$(ECO_CHECK_MAKE) $(ECO_ORDER)
+	@$(COMPARE_ORDER)
+
+eco-compare-chain-order:
+	@$(COMPARE_ORDER)
+
+# BAD CASES
+# Each ECO check must fail on its bad case in tests/cases/checks/eco.
+eco-check-failures: eco-tester-files
+	ECO_NETLIST=$(ECO_FINAL)/cpmd_chip.v ECO_TESTER=$(ECO_TESTER_DIR) ECO_BENCH=$(ECO_SRC)/tb \
+	  ECO_FAILURES=$(ECO_CHECKS_DIR)/failures MAKE="$(MAKE)" $(SIM_ENV) tests/cases/checks/eco/expect_failures.sh

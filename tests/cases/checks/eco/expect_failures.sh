@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../../../.."
+
+CASES=tests/cases/checks/eco
+NETLIST=${ECO_NETLIST:?ECO_NETLIST is not set}
+TESTER=${ECO_TESTER:?ECO_TESTER is not set}
+BENCH=${ECO_BENCH:?ECO_BENCH is not set}
+OUT=${ECO_FAILURES:?ECO_FAILURES is not set}
+MAKE=${MAKE:-make}
+PYTHON=${PYTHON:-python3}
+mkdir -p "$OUT"
+missed=0
+
+# Runs a check that must exit with the given status and print the given line.
+expect() {
+  local name=$1 status=$2 line=$3
+  shift 3
+  "$@" > "$OUT/$name.log" 2>&1
+  local actual=$?
+  if [ "$actual" -eq "$status" ] && grep -qF -- "$line" "$OUT/$name.log"; then
+    echo "as expected  $name: $line"
+  else
+    echo "NOT AS EXPECTED  $name: exit $actual, wanted $status and '$line' ($OUT/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# Simulates a copy of the ECO netlist with one pad enable broken by the named edit.
+netlist_case() {
+  local name=$1 edit=$2 top=$3
+  shift 3
+  sed -f "$CASES/$edit.sed" "$NETLIST" > "$OUT/$name.v" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 "$top" "$OUT/$name.v" "$@"
+}
+
+# TESTER PATTERNS
+# The replay cases change one released strobe in a copy of an ECO pattern file, so the ECO's
+# tester files must have been written first.
+REPLAY_BENCH=($BENCH/tester/tester_pins.sv $BENCH/tester/chip_socket.sv $BENCH/tester/pattern_replay_tb.sv)
+
+replay_changed() {
+  local name=$1 file=$2
+  shift 2
+  awk "$@" -f $CASES/flip_released_strobe.awk "$TESTER/$file" > "$OUT/$name.txt" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 pattern_replay_tb "$NETLIST" "${REPLAY_BENCH[@]}" +pattern="$OUT/$name.txt"
+}
+
+expect replay_tdo_released 1 "tdo is z, expected H" replay_changed replay_tdo_released mbist_patterns.txt \
+  -v label=IDCODE -v count=1 -v offset=0 -v pin=tdo -v value=H
+expect replay_miso_released 1 "spi_miso is z, expected L" replay_changed replay_miso_released \
+  scan_flush_patterns.txt -v label="0011 flush" -v count=1 -v offset=100 -v pin=spi_miso -v value=L
+expect writer_tdo_enable_high 1 "tdo is 0 at a strobe, where the chip releases it" netlist_case \
+  writer_tdo_enable_high tdo_enable_high mbist_pattern_tb $BENCH/tester/tester_pins.sv $BENCH/tester/chip_socket.sv \
+  $BENCH/tester/pattern_writer.sv $BENCH/tester/mbist_pattern_tb.sv +pattern="$OUT/writer_tdo_enable_high.txt"
+
+# RESET
+expect reset_tdo_enable_high 1 "tdo driven at" netlist_case reset_tdo_enable_high tdo_enable_high reset_x_tb \
+  $BENCH/reset/reset_x_tb.sv
+expect reset_miso_enable_open 1 "spi_miso unknown at" netlist_case reset_miso_enable_open miso_enable_open reset_x_tb \
+  $BENCH/reset/reset_x_tb.sv
+
+# SCAN SHIFT
+# The chain table comes from the ECO's tester files. The bench cases run a copy of the patched
+# bench with the named edit.
+SCAN_ORDER=$OUT/scan/scan_chain_order.sv
+mkdir -p "$OUT/scan"
+$PYTHON $BENCH/scan/write_cell_checks.py "$TESTER/chain_order.tsv" "$SCAN_ORDER" > "$OUT/scan/write.log" 2>&1 ||
+  { echo "FAIL: cannot write $SCAN_ORDER"; exit 1; }
+SCAN_BENCH=($BENCH/tap_master.sv $BENCH/scan/scan_shift_tb.sv "$SCAN_ORDER" +seed=1)
+
+scan_bench_case() {
+  local name=$1
+  sed -f "$CASES/$name.sed" $BENCH/scan/scan_shift_tb.sv > "$OUT/$name.sv" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 scan_shift_tb "$NETLIST" $BENCH/tap_master.sv "$OUT/$name.sv" \
+      "$SCAN_ORDER" +seed=1
+}
+
+# The TAP driver or the bench, whichever sees it first, fails on the driven tdo.
+expect scan_tdo_enable_high 1 "BENCH FAIL: tdo" netlist_case scan_tdo_enable_high tdo_enable_high scan_shift_tb \
+  "${SCAN_BENCH[@]}"
+expect scan_miso_enable_high 1 "BENCH FAIL: spi_miso pad 0, where it must be released" netlist_case \
+  scan_miso_enable_high miso_enable_high scan_shift_tb "${SCAN_BENCH[@]}"
+expect scan_miso_no_pullup 1 "BENCH FAIL: spi_miso line z, where the pull-up" scan_bench_case scan_miso_no_pullup
+
+# CHAIN ORDER
+swap_order() {
+  awk -v chain=5 -v bit=600 -f tests/cases/checks/chain_order_swap.awk "$TESTER/chain_order.tsv" \
+    > "$OUT/chain_order_swapped.tsv" &&
+    $MAKE --no-print-directory -s eco-compare-chain-order ECO_ORDER="$OUT/chain_order_swapped.tsv"
+}
+
+expect chain_order_swapped 2 "FAIL chain_order" swap_order
+expect chain_order_missing 2 "FAIL chain_order" $MAKE --no-print-directory -s eco-compare-chain-order \
+  ECO_ORDER="$OUT/no_such_order.tsv"
+
+if [ $missed -ne 0 ]; then
+  echo "$missed checks did not fail as expected"
+  exit 1
+fi
+echo "every ECO check failed on its bad case"

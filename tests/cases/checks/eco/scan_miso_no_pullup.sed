@@ -1,0 +1,1 @@
+/^ *pullup (spi_miso);$/d
