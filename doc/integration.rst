@@ -4,8 +4,10 @@ Sintaluta-CPMD integration notes
 ``cpmd_chip`` is the whole Sintaluta-CPMD demodulator on one flat die in IHP SG13G2, a core of 68,385 cells at
 synthesis and eleven SRAMs at 137.5 MHz inside a ring of 65 pads. It signed off with SIGNOFF PASS in run 11, whose
 layout is the same, byte for byte, as that of run 10. Every figure below comes from run 11, its sign-off report and
-the timing, power and IR-drop files behind it, unless it names another run. The ports and registers are those of the
-interface document, and these notes add what the board and the tester need beyond it.
+the timing, power and IR-drop files behind it, unless it names another run. Release 1.1 is ECO 1 on that layout,
+which makes ``tdo`` and ``spi_miso`` three-state (runs 16 and 17). It adds four cells and changes two pad cells, and
+every figure of the 1.0 layout holds for it unless these notes give one of run 17. The ports and registers are those
+of the interface document, and these notes add what the board and the tester need beyond it.
 
 Package and board
 -----------------
@@ -70,11 +72,16 @@ Pads
 ~~~~
 
 Every input is an ``sg13g2_IOPadIn`` and is timed with 1 ns edges from the board. The board drives every input,
-and holds ``test_en`` low outside scan test. Every output is an ``sg13g2_IOPadOut16mA``, which has no enable, so
-each output is always driven. ``spi_miso`` therefore cannot share a line with other SPI slaves without a buffer
-on the board, and ``tdo`` is driven low, not left floating, while the TAP does not shift. Timing and power take
-10 pF on every output. Into that load the outputs switch in 3.55 to 3.75 ns at the slow corner, 2.26 to 2.45 ns
-at the typical corner and 1.61 to 1.73 ns at the fast corner, 10% to 90% (run 11).
+and holds ``test_en`` low outside scan test. ``tdo`` and ``spi_miso`` use the three-state
+``sg13g2_IOPadTriOut16mA`` and are released (high impedance) while the TAP does not shift and while the SPI slave
+is not selected, so they can share a line with other devices. The chip does not hold a released line at any level:
+the board needs a pull-up on each, or another driver. Every other output is an ``sg13g2_IOPadOut16mA`` and is
+always driven. Release 1.0 drove ``tdo`` and ``spi_miso`` at all times, low outside data.
+
+The board load may be 10 pF on the always-driven outputs and at most 9 pF on ``tdo`` and ``spi_miso``, because
+the three-state pad's delay tables end at 10 pF, which must also hold the pad's own 0.25 pF and its bond pad. Timing
+takes exactly those loads. Into 10 pF the always-driven outputs switch in 3.55 to 3.75 ns at the slow corner, 2.26
+to 2.45 ns at the typical corner and 1.61 to 1.73 ns at the fast corner, 10% to 90% (run 11).
 
 The table lists the pads clockwise from the south-west corner, as in a package drawing: up the west side, left to
 right along the north, down the east side and right to left along the south. The centres are those of the bond
@@ -277,7 +284,7 @@ by ``scripts/pad_table.py`` (with ``--supplies`` for the second), so they are re
    * - North
      - 12
      - ``spi_miso``
-     - ``sg13g2_IOPadOut16mA``
+     - ``sg13g2_IOPadTriOut16mA``
      - output
      - 1780
      - 2587
@@ -305,7 +312,7 @@ by ``scripts/pad_table.py`` (with ``--supplies`` for the second), so they are re
    * - North
      - 16
      - ``tdo``
-     - ``sg13g2_IOPadOut16mA``
+     - ``sg13g2_IOPadTriOut16mA``
      - output
      - 2280
      - 2587
@@ -685,12 +692,19 @@ changed it. That time is shared as follows:
 
 The chip's share is five core periods. Up to four pass from SCK at the pad to the MISO register, where the testbench
 measured at most 29.1 ns in the workload of run 11, and one from that register to the pad. Sign-off bounds the SPI
-input paths and the ``spi_miso`` path to one core period each, and meets the bounds with at least +5.09 ns
-(``spi_cs_n``) and +1.93 ns (``spi_miso``, into 10 pF) at the slow corner (run 11). A slower SCK adds the rest of its
-half period to the board's share. ``spi_mosi`` and ``spi_cs_n`` are sampled on the same core clock edges as
-``spi_sck``, so each must be stable from before a rising SCK edge until one core period (7.27 ns) after it, widened
-by the board's skew against SCK and by the skew of the pad paths, which is under 2.2 ns (run 11). SCK must stay high
-and low for at least 21.8 ns each.
+input paths and the ``spi_miso`` path to one core period each, and meets the bounds with at least +5.04 ns
+(``spi_cs_n`` to its synchronizer) at the slow corner (run 17). The data path to ``spi_miso`` had +1.93 ns into 10
+pF in run 11, and its load is now 9 pF. A slower SCK adds the rest of its half period to the board's share.
+``spi_mosi`` and ``spi_cs_n`` are sampled on the same core clock edges as ``spi_sck``, so each must be stable from
+before a rising SCK edge until one core period (7.27 ns) after it, widened by the board's skew against SCK and by
+the skew of the pad paths, which is under 2.2 ns (run 11). SCK must stay high and low for at least 21.8 ns each.
+
+``spi_miso`` is driven while the chip is selected and released while ``spi_cs_n`` is high. The enable is the
+synchronized select, gated with ``spi_cs_n`` straight from its pad, so the line is taken two to three core cycles
+after ``spi_cs_n`` falls, long before the first data bit, and released by ``spi_cs_n`` rising without waiting for
+``clk``. The path from ``spi_cs_n`` through the enable to ``spi_miso`` is bounded by one core period too, and takes
+at most 6.52 ns at the slow corner and 3.20 ns at the fast corner into 9 pF (+0.756 and +4.08 ns against 7.27 ns,
+run 17). A master may therefore select another slave on the same line 7.27 ns after raising ``spi_cs_n``.
 
 TAP
 ~~~
@@ -698,9 +712,12 @@ TAP
 ``tms`` and ``tdi`` are timed with 20 ns of input delay against the rising edge of ``tck`` at 50 ns, so the
 tester presents them at least 30 ns before a rising edge and holds them until the edge. ``tdo`` changes after the
 falling edge and is timed with 25 ns of output delay against the next falling edge, where the tester strobes it.
-In run 11 these paths have +25.05 ns (``tms``) and +26.30 ns (``tdi``) of setup slack at the slow corner and
-+0.157 ns (``tdi``) of hold slack at the fast corner. ``tdo`` has +15.75 ns of setup slack (slow) and +2.87 ns of
-hold slack (fast), into 10 pF.
+In run 17 these paths have +25.05 ns (``tms``) and +26.30 ns (``tdi``) of setup slack at the slow corner and
++0.157 ns (``tdi``) of hold slack at the fast corner, as in run 11. ``tdo`` is driven from the falling ``tck`` edge
+that starts Shift-IR or Shift-DR and released at the falling edge that leaves them, by an enable register on the
+same edge as the data, and at once while ``trst_n`` is low. The same 25 ns output budget bounds data, enable and
+release. Into 9 pF ``tdo`` has +15.96 ns of setup slack (slow), and +4.29 ns (slow) and +2.11 ns (fast) of hold
+slack, the hold now from the enable register (run 17).
 
 ``lock`` and ``irq`` are levels, which the board reads without a clock. ``rst_n`` and ``trst_n`` are asynchronous.
 
@@ -843,10 +860,13 @@ the steps in section Tester sequences.
 Tester files
 ~~~~~~~~~~~~
 
-``make tester-files`` writes three files from the final netlist, and ``make handoff`` copies them into the hand-off
-folder. ``make tester-replay`` replays both pattern files against the final netlist in the simulator and compares
-every strobe. Both pattern files passed with no mismatch, and each failed on a copy with one expected value flipped
-(run 13).
+``make eco-tester-files`` writes three files from the ECO's final netlist, and ``make handoff`` copies them into the
+hand-off folder. ``make eco-tester-replay`` replays both pattern files against that netlist in the simulator and
+compares every strobe, a Z strobe as a pad that reads high impedance with no load. Both passed with no mismatch
+(run 17), and each failed on a copy with one released strobe flipped. Release 1.0's files, written by ``make
+tester-files``, had no Z strobe and failed on a copy with one expected value flipped (run 13). A tester needs a way
+to tell high impedance for the Z strobes, for example a load to mid supply or two strobes against a switched load;
+where it has none, a Z on ``tdo`` and ``spi_miso`` can be read as X.
 
 ``chain_order.tsv`` gives the eight chains as traced on the final netlist, from each scan-in pad through buffers,
 delay cells, inverters and multiplexers to the scan-out pad. It is tab-separated with the columns chain, position,
@@ -857,15 +877,16 @@ applied k shifts before the last one. A lockup latch adds no shift. Clock and ed
 the cell in scan mode (for a latch, the level at which it is open). Parity is 1 where the cell holds the complement
 of the applied bit, and the scan_out row gives the parity of the unloaded bits. On this netlist every parity is 0,
 chain 0 has 1131 flops and chains 1 to 7 have 1130. The scan shift simulation loads three patterns from this file
-and checks all 9,046 flops and latches by instance name.
+and checks all 9,046 flops and latches by instance name. The order traced on the ECO's netlist is the same file,
+line for line (run 17).
 
 The two pattern files share one text format. Lines that start with ``#`` are comments and name the steps. The
 header gives the tester period and the strobe time in ns. A ``pulse`` line gives a pin and the times in the period
 at which its pulse rises and falls, and a ``free`` line gives a free-running clock and its period. The ``inputs``
 and ``outputs`` lines list the columns. After ``vectors``, each row is one tester cycle with one character a
 column (spaces only aid reading). An input takes 0 or 1, and on a pulse pin 1 gives one pulse and 0 holds the pin
-low. Inputs other than pulse pins change at 0 ns. An output takes L or H, or X where it is not compared. The file
-ends with ``end``.
+low. Inputs other than pulse pins change at 0 ns. An output takes L or H, Z where the line must be released (high
+impedance), or X where it is not compared. The file ends with ``end``.
 
 ``mbist_patterns.txt`` runs MBIST through the TAP from power-up at a 50 ns period, one row a TCK cycle, with TCK
 high from 25 to 50 ns and outputs strobed at 40 ns. It resets the chip and the TAP, reads IDCODE, sets
@@ -886,6 +907,11 @@ second row while ``clk`` stands. Outputs are strobed at 15 ns, before the row's 
 sees the state after k edges. ``out_data[c]`` is compared from the row equal to chain c's length on, and
 ``out_clk`` is never compared.
 
+In the files of release 1.1, ``tdo`` is strobed Z in every row where the TAP is not in Shift-IR or Shift-DR, and
+``spi_miso`` is strobed Z in every compared row of both files, since neither selects the SPI slave (9,007 of 59,382
+strobes of the MBIST file and 2,505 of 3,851 of the flush file, run 17). Read as L, every Z of the MBIST file gives
+the file of release 1.0.
+
 The simulations have no delays, so the strobe times rest on the pin budgets and the static timing, not on these
 runs. The scan outputs are strobed 35 ns after their launching edge against a 20 ns output budget, and ``tdo`` 40 ns
 (MBIST) or 55 ns (flush) after its falling TCK edge against 25 ns. The files are cycle tables, not STIL, and may
@@ -894,9 +920,15 @@ need converting for a given tester.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final layout into ``build/cpmd_chip/handoff``, with a SHA-256 sum of
+``make handoff`` writes every view from the ECO's final layout into ``build/eco1/handoff``, with a SHA-256 sum of
 each in ``SHA256SUMS``, and ``make readback`` reads each view once with a tool other than its writer. It fails on
-any miss and on any warning of the reader (run 13).
+any miss and on any warning of the reader. The table describes the views as run 13 read them from release 1.0
+(``make handoff-1.0``, ``build/cpmd_chip/handoff``). Release 1.1 adds the three-state outputs: the abstract gives
+``tdo`` and ``spi_miso`` as ``DIRECTION OUTPUT TRISTATE``, and the timing models give each a ``three_state``
+function of the pin that releases it (``!trst_n`` and ``spi_cs_n``). The rest of each enable is internal (the TAP
+state, the synchronized select), so a timer that reads the model takes the lines as driven in states where the
+interface document releases them. The Liberty readback requires exactly the ports of three-state pads in the
+netlist to be three-state in the model.
 
 .. list-table::
    :header-rows: 1
@@ -1008,7 +1040,8 @@ Other gaps
      - Figure, or what is needed
    * - Output slew and load
      - The kit's views allow the 16 mA output pad 2.10 pF (slow), 4.21 pF (typical) and 6.50 pF (fast). Sign-off
-       holds the 14 outputs only to the range of their delay tables, up to 15 pF, and does not judge their slew.
+       holds the 14 outputs only to the range of their delay tables, up to 15 pF for the always-driven pad and
+       10 pF for the three-state pad of ``tdo`` and ``spi_miso``, and does not judge their slew.
      - 10 pF gives edges of 3.55 to 3.75 ns at the slow corner (run 11), which the board and receiver must
        accept.
    * - Power at the slow and fast corners

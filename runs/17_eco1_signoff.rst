@@ -99,3 +99,39 @@ Mutants
 106 and 108, and a new one, 90: ``cs_n_q is never reset`` in the SPI slave. With the 1.0 testbench nothing
 observes it. With the three-state pad the select decides whether ``spi_miso`` is released while ``rst_n`` is low,
 which the patched testbench checks (run 18).
+
+Project checks on the ECO's netlist
+-----------------------------------
+
+``make eco-checks``, ``make eco-tester-files``, ``make eco-tester-replay`` and ``make eco-check-failures`` ran on the
+final netlist of run 16 with the patched benches, from the same patches as this run plus the testbench patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Chain order traced on the ECO netlist
+     - equal to the 1.0 file line for line
+   * - Chains against the 1.0 stitch list
+     - all 9,046 elements found, 9,041 scan flops, 0 failed
+   * - Utilization, hold buffers
+     - 55.13% placed, 56.90% routed; hold buffers 1.93%
+   * - Scan shift through every chain
+     - 27,138 cell checks by name, 0 wrong; released lines checked at 7,302 sample points
+   * - Four-state reset simulation
+     - ``spi_miso z tdo z`` at the pads, 1 and 1 on the pulled-up lines; no control output unknown
+   * - MBIST on the netlist
+     - pass
+   * - MBIST pattern replay at two ``clk`` phases
+     - 59,382 strobes, 9,007 of them released, 0 mismatches, at each phase
+   * - Scan-flush pattern replay
+     - 3,851 strobes, 2,505 of them released, 0 mismatches
+   * - Bad cases
+     - all ten fail as expected, among them a flipped released strobe of each line, a pad enable tied high or left
+       open, a missing pull-up and a swapped chain order
+
+The 1.0 reset simulation on the ECO netlist reports ``spi_miso`` and ``tdo`` unknown, and the 1.0 scan bench stops
+on ``tdo is high while trst_n is low``, which is the finding DR-24 that the patched benches cover. The new MBIST
+pattern file equals the 1.0 file once every Z is read as L, and the flush file differs from 1.0 only in the
+``spi_miso`` column.

@@ -158,6 +158,36 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385
      - 1,239,905
+   * - 15
+     - The chip GDS made repeatable by sorting each tile's fill (:doc:`15_gds_order`)
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68,385
+     - 1,239,905
+   * - 16
+     - ECO 1 on the 1.0 layout: trial swap, electrical check, routing of 13 nets (:doc:`16_eco1_layout`)
+     - ECO routed, filled
+     - +0.395 (flow's own)
+     - 0
+     - +0.058 (fast, flow's own)
+     - n/a
+     - 0 (router)
+     - 68,385 + 4
+     - 1,239,981
+   * - 17
+     - ECO 1 sign-off with the ECO's record (:doc:`17_eco1_signoff`)
+     - every check, SIGNOFF PASS
+     - +0.332 (f/m/t), +1.427 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385 + 4
+     - 1,239,981
 
 RTL freeze
 ----------
