@@ -10,8 +10,11 @@ specification.
 Ports
 -----
 
-Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut16mA``. The board load is 10 pF on every output.
+Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn``. ``tdo`` and
+``spi_miso`` use the three-state ``sg13g2_IOPadTriOut16mA``, so that other devices can share their lines, and the
+other outputs use ``sg13g2_IOPadOut16mA``. The board load is at most 9 pF on ``tdo`` and ``spi_miso`` and 10 pF on
+every other output. The three-state pad's delay tables end at 10 pF, and that must also cover the pad's own 0.25 pF
+and its bond pad.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +80,8 @@ Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg
    * - ``spi_miso``
      - out
      - N
-     - SPI data out. Low outside the data phase of a read.
+     - SPI data out, three-state. Driven only while the chip is selected, and then low outside the data phase
+       of a read.
    * - ``tck``
      - in
      - N
@@ -89,7 +93,8 @@ Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg
    * - ``tdo``
      - out
      - N
-     - TAP data out, changed on the falling edge of ``tck``. Low when not shifting.
+     - TAP data out, three-state, changed on the falling edge of ``tck``. Driven only in Shift-IR and
+       Shift-DR.
    * - ``trst_n``
      - in
      - N
@@ -100,6 +105,65 @@ Every signal passes through a pad of the IHP SG13G2 I/O library. Inputs use ``sg
      - Scan enable. It acts only while the TAP has selected scan mode.
 
 The remaining 20 pads are five each of core VDD, core VSS, I/O VDD and I/O VSS, spread over all four sides.
+
+Three-state outputs
+~~~~~~~~~~~~~~~~~~~
+
+``tdo`` and ``spi_miso`` are driven only while they carry data of this chip and are released (high impedance)
+otherwise. The chip does not hold a released line at any level, so an external pull-up or the board's bus must set
+it. The previous release drove both lines at all times, low outside data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Output
+     - Driven
+     - Released
+   * - ``tdo``
+     - From the falling ``tck`` edge in Shift-IR or Shift-DR, together with the first bit.
+     - At the falling ``tck`` edge in every other state, which is the first falling edge in Exit1-IR or Exit1-DR
+       after a shift, and at once when ``trst_n`` falls.
+   * - ``spi_miso``
+     - While the chip is selected, from the time its synchronized select has followed ``spi_cs_n`` low: two to
+       three core cycles after ``spi_cs_n`` falls, well before the first data bit.
+     - At once when ``spi_cs_n`` rises, without the core clock, and whenever ``rst_n`` is low.
+
+The enable of ``tdo`` is a register on the same falling ``tck`` edge as the data. The enable of ``spi_miso`` is
+the synchronized select, a register on ``clk``, gated with ``spi_cs_n`` straight from its input pad, so the line is
+taken after the synchronizer and given back without it. The pad's own times are taken from the kit's Liberty at a
+load of 9 pF plus the pad's 0.25 pF, for an input slew of 0.1 to 0.33 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 28
+
+   * - Event
+     - Pad, slow corner
+     - Pad, fast corner
+     - Bound for the chip
+   * - ``tdo`` driven after the falling ``tck`` edge
+     - 3.98 to 4.30 ns
+     - 1.50 to 1.88 ns
+     - 25 ns, the output budget
+   * - ``tdo`` released after the falling ``tck`` edge
+     - 2.07 to 2.70 ns
+     - 0.82 to 0.93 ns
+     - 25 ns, the output budget
+   * - ``spi_miso`` driven after ``spi_cs_n`` falls
+     - 3.98 to 4.30 ns
+     - 1.50 to 1.88 ns
+     - 3 core cycles (21.8 ns) and one core period (7.27 ns)
+   * - ``spi_miso`` released after ``spi_cs_n`` rises
+     - 2.07 to 2.70 ns
+     - 0.82 to 0.93 ns
+     - one core period (7.27 ns)
+
+The data path through the three-state pad takes 4.10 to 4.30 ns at the slow corner into the same load, against
+4.05 to 4.37 ns for the previous pad into 10 pF, so the budgets of the interface are unchanged. The path from
+``spi_cs_n`` through the input pad, the enable gate and the pad's enable to ``spi_miso``, and the enable path from
+the select register, are bounded by one core period, and sign-off gives at most 6.52 ns for the pin-to-pin path at
+the slow corner (run 17).
 
 Clocks
 ------
@@ -147,27 +211,33 @@ Resets
    * - ``rst_n`` low
      - Resets the core clock domain, the output domain and the ADC capture. Registers return to their reset
        values, lock is cleared, the input buffers are emptied and the output FIFO is cleared. While it is low,
-       samples are dropped without being counted, SPI frames are ignored with ``spi_miso`` low, and ``out_valid``,
-       ``lock`` and ``irq`` are low. The TAP is not affected. After release the tap stores are initialized (see
-       below) before the first sample is taken.
+       samples are dropped without being counted, SPI frames are ignored with ``spi_miso`` released, and
+       ``out_valid``, ``lock`` and ``irq`` are low. The TAP and ``tdo`` are not affected. After release the tap
+       stores are initialized (see below) before the first sample is taken.
    * - ``trst_n`` low
      - Resets the TAP alone: Test-Logic-Reset, IR = IDCODE, scan mode off (functional mode), MBIST_CTRL.RUN = 0,
-       which ends a running MBIST. TAP shifts do nothing while it is low. The data path keeps running.
+       which ends a running MBIST. ``tdo`` is released at once, and TAP shifts do nothing while it is low. The data
+       path and the SPI slave keep running, with ``spi_miso`` as usual.
    * - CTRL.SOFT_RESET = 1
      - A level. Holds the data path (pilot search, equalizer, trellis, traceback, output FIFO) and the ADC capture in
        reset. It reaches the ADC capture asynchronously, so the input buffers are emptied even with ``adc_clk``
        stopped. Lock and TRAINED are cleared, no byte is delivered, and incoming samples are dropped without being
        counted. Registers and the TAP keep their state, except TAP_I and TAP_Q, which are snapshots of the data path
-       and read 0 until the next snapshot. When the bit is cleared, the tap stores are initialized and
-       acquisition starts again on fresh samples.
+       and read 0 until the next snapshot. SPI frames and TAP shifts work as usual, and so do ``spi_miso`` and
+       ``tdo``. When the bit is cleared, the tap stores are initialized and acquisition starts again on fresh
+       samples.
 
 At power-up the registers hold arbitrary values, so ``out_valid``, ``out_data``, ``lock``, ``irq`` and ``tdo`` are
 undefined until the chip has been reset: ``rst_n`` low for at least 16 core cycles with ``clk`` running, and
-``trst_n`` low for the TAP. A receiver ignores the output word until then.
+``trst_n`` low for the TAP. A receiver ignores the output word until then. ``tdo`` may be driven until the TAP has
+been reset by ``trst_n`` or by five ``tck`` cycles with ``tms`` high. ``spi_miso`` stays released from power-up as
+long as ``spi_cs_n`` is high, because its enable needs the select.
 
 Each reset is released synchronously inside its domain. The first SPI frame may start as soon as ``rst_n`` is
-high. The ADC capture leaves reset through its synchronizer on ``adc_clk``, so up to four samples after a reset ends
-are dropped without being counted. ``trst_n`` is released through a two-flop synchronizer on ``tck``, so the TAP
+high. Its select then passes the two cycles of the reset synchronizer first, so ``spi_miso`` is driven at most five
+core cycles (36.4 ns) after ``rst_n`` rises or three after ``spi_cs_n`` falls, whichever comes later. The ADC
+capture leaves reset through its synchronizer on ``adc_clk``, so up to four samples after a reset ends are dropped
+without being counted. ``trst_n`` is released through a two-flop synchronizer on ``tck``, so the TAP
 ignores the first two rising ``tck`` edges after ``trst_n`` rises, and ``tms`` must be held high over them.
 
 Tap initialization. After every reset of the data path (``rst_n``, SOFT_RESET, and the end of MBIST) the equalizer
@@ -218,7 +288,9 @@ A frame starts with ``spi_cs_n`` falling and has 24 clock cycles: a command byte
 followed by 16 data bits, most significant bit first. A write takes effect after the 24th rising edge. A read
 captures the register after the 8th rising edge, and ``spi_miso`` gives data bit 15 after the 8th falling edge.
 ``spi_cs_n`` rising before the 24th rising edge ends the frame without a write. Further clock edges before
-``spi_cs_n`` rises are ignored. ``spi_miso`` is low outside the data phase of a read.
+``spi_cs_n`` rises are ignored. While the chip is selected, ``spi_miso`` is driven and is low outside the data
+phase of a read. While ``spi_cs_n`` is high the line is released, so a master can select another slave on the same
+line as soon as ``spi_cs_n`` has risen.
 
 Timing. ``spi_miso`` changes one core cycle after the synchronized falling edge of ``spi_sck``. From the falling
 edge at the pin this is at most two synchronizer cycles, one cycle to detect the edge and one to drive the output
@@ -227,6 +299,12 @@ pad paths with them, so the chip's delay is at most 5 x 7.27 = 36.4 ns. At 10 MH
 the falling edge, which leaves 13.6 ns for the board in both directions and the master's setup time. A slower SCK
 adds to that margin. The minimum SCK high and low times are 3 core periods each (21.8 ns) so that every edge is
 seen by the synchronizers.
+
+The release of ``spi_miso`` does not wait for ``clk``. With ``clk`` stopped the line is released as soon as
+``spi_cs_n`` rises, and a line driven when the clock stopped holds its last bit until then. The synchronized select
+keeps its last value while ``clk`` is stopped: a chip that was not selected when the clock stopped does not drive the
+line until ``clk`` has run three cycles with ``spi_cs_n`` low, while a chip whose frame was cut by the stop drives
+it again at once when it is selected.
 
 Registers
 ---------
@@ -329,6 +407,10 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register,
 boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented. Data registers shift least significant bit
 first.
 
+``tdo`` is driven from the falling ``tck`` edge in Shift-IR or Shift-DR up to the falling edge in the state that
+follows, and released in every other state, Pause-IR and Pause-DR included. The TAP runs on ``tck`` alone, so
+``tdo`` does not depend on ``clk`` or ``rst_n``.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 10 62
@@ -382,6 +464,9 @@ have acknowledged. When the march ends, BIST_EN falls first and the reset is rel
 macro is accessed in the cycle before or after BIST_EN changes. The tap stores are then initialized, lock is clear and
 acquisition starts again. DONE rises at the end and stays set, with PASS and CYCLES, until RUN is written 0.
 
+MBIST is started and read through the TAP, so ``tdo`` is driven only in the Shift-IR and Shift-DR states of those
+accesses. The SPI slave keeps working during MBIST, with ``spi_miso`` as in functional mode.
+
 .. list-table::
    :header-rows: 1
 
@@ -410,11 +495,14 @@ MBIST:
 
 Scan:
 
-1. Stop ``clk`` and ``adc_clk``. Load IR = 0x8 and update SCAN_MODE with 1. Keep ``rst_n`` high.
+1. Stop ``clk`` and ``adc_clk``. Load IR = 0x8 and update SCAN_MODE with 1. Keep ``rst_n`` and ``spi_cs_n``
+   high.
 2. Shift with ``test_en`` high and ``clk`` and ``adc_clk`` at 40 ns (25 MHz), in phase. Scan data enters on
    ``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` and leaves on ``out_data[7:0]``. The chain order and lengths are
    given with the hand-off files.
 3. Capture with ``test_en`` low and one pulse of the test clocks.
 4. To leave, stop the clocks, update SCAN_MODE with 0 (or pulse ``trst_n``), then pulse ``rst_n``.
 
-Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period.
+Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period. ``spi_miso`` stays released
+during scan because ``spi_cs_n`` is high, whatever the chains hold, and ``tdo`` is released while the TAP waits in
+Run-Test/Idle.

@@ -203,10 +203,14 @@ I/O budgets
   output delay, so the path from the ``out_clk`` edge at the pin to the data at the pins may take 29.09 - 12 = 17.09 ns.
   A falling-edge launch would leave about 0.5 ns after pads and OCV.
 - TAP: ``tms`` and ``tdi`` 20 ns input delay at 50 ns. ``tdo`` is launched on the falling edge of ``tck`` and has a
-  25 ns output delay against the next falling edge, where the tester strobes it.
+  25 ns output delay against the next falling edge, where the tester strobes it. Its pad enable is launched on the
+  same edge and meets the same budget.
 - Scan pins: 16 ns input and 20 ns output delay at 40 ns in shift and capture.
 - ``lock`` and ``irq`` are quasi-static levels for the board. ``spi_miso`` is bounded by set_max_delay, and the SPI
-  budget is derived in the interface document.
+  budget is derived in the interface document. The path from ``spi_cs_n`` through the enable of the ``spi_miso``
+  pad has the same one-period bound, so the line is released within a core period of the select rising.
+- Board load: 9 pF on the three-state ``tdo`` and ``spi_miso``, whose pad is characterized up to 10 pF including
+  its own 0.25 pF, and 10 pF on every other output.
 
 .. include:: sections/signal.rst
 

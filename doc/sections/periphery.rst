@@ -105,14 +105,15 @@ clk.
 What each reset does on its own:
 
 - ``rst_n`` resets every domain except the TAP. The registers return to their reset values, SPI frames are
-  ignored with ``spi_miso`` low, ADC samples are dropped without being counted, and ``out_valid`` is low from the
-  first clk_div4 edge of the reset.
+  ignored with ``spi_miso`` released, ADC samples are dropped without being counted, and ``out_valid`` is low from
+  the first clk_div4 edge of the reset.
 - The soft reset (CTRL.SOFT_RESET or the MBIST hold) clears the data path, both input buffers' pointers, the ADC
   capture and the output FIFO. It keeps the registers, the SPI slave and the TAP. Lock and training status are
   lost, samples are dropped and not counted, and ``out_valid`` falls at the next clk_div4 edge because the staging
   register is cleared. STATUS.DP_RESET reads 1 until the soft reset has ended and the tap initialization is done.
 - ``trst_n`` puts the TAP into Test-Logic-Reset, selects IDCODE and clears SCAN_MODE and MBIST_CTRL. Clearing
-  MBIST_CTRL aborts a running MBIST. The core keeps running.
+  MBIST_CTRL aborts a running MBIST. The TDO enable is cleared at once, so ``tdo`` is released. The core keeps
+  running.
 
 ADC capture and input buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,9 +164,17 @@ rising-edge pulse sees the MOSI value sampled together with SCK.
 - The eighth rising edge latches the command {rw, addr[6:0]}. For a read, the register is captured into the
   transmit shift register in the next clk cycle.
 - The 8th to 23rd falling edges shift the read data out on ``spi_miso``, MSB first. The 24th falling edge, a write
-  command and CS_N high all drive ``spi_miso`` low.
+  command and CS_N high all set the MISO register low.
 - The 24th rising edge of a write gives a one-cycle write strobe with the 16 data bits.
 - CS_N high clears the bit counter, so a short frame writes nothing. Edges after the 24th are ignored.
+
+The ``spi_miso`` pad is three-state. Its enable is ``~spi_cs_n & ~cs_n_q``, the select pin from its input pad gated
+with the registered, synchronized select. The line is taken two to three clk cycles after CS_N falls, once
+``cs_n_q`` follows, which is long before the first data bit. It is released within a few nanoseconds of CS_N
+rising, without a clk edge, so a stopped clk or a master that selects another slave at once finds the line free.
+The gate cannot glitch, because on each edge of the select one input moves well before the other. ``rst_clk_n``
+sets ``cs_n_q``, which releases the line during ``rst_n``. During scan the tester holds ``spi_cs_n`` high, and the
+line stays released whatever the chains shift through ``cs_n_q``.
 
 ``spi_miso`` changes one clk cycle after the registered falling-edge pulse. The falling SCK edge is sampled at the
 first clk edge after it, up to one clk period later, and the second synchronizer stage, the edge register and the
@@ -198,7 +207,10 @@ TAP
 ``tap_ctrl`` holds the IEEE 1149.1 state machine and the 4-bit instruction register, and ``tap_regs`` the data
 registers. The instruction register captures 0101. Shift registers move on the rising edge of TCK. The
 instruction, SCAN_MODE and MBIST_CTRL are updated on the falling edge in Update-IR or Update-DR, and TDO is
-launched on the falling edge. TDO is low outside Shift-IR and Shift-DR.
+launched on the falling edge. TDO is low outside Shift-IR and Shift-DR. The pad is three-state, and its enable is a
+falling-edge flop of its own, set in Shift-IR and Shift-DR and cleared in every other state and by the TAP reset. It
+changes on the same edge as TDO, so the line is taken with the first bit and released half a TCK period after
+Exit1-IR or Exit1-DR is entered.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +247,9 @@ edges. Test-Logic-Reset, reached by ``trst_n`` or by TMS, clears SCAN_MODE and M
 
 ``test_mode`` is the SCAN_MODE register itself and reaches the core without a synchronizer. It changes only while
 the tester holds clk and adc_clk still, which is the reason its crossing is listed as static. The TAP registers are
-not scanned. The MBIST status enters the TCK domain through one two-flop synchronizer per bit. The controller holds
-cycles and pass flags still once done is set, so a status read with done set is consistent.
+not scanned, the TDO enable included. The MBIST status enters the TCK domain through one two-flop synchronizer per
+bit. The controller holds cycles and pass flags still once done is set, so a status read with done set is
+consistent.
 
 MBIST
 ~~~~~
