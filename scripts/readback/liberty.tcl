@@ -28,7 +28,7 @@ set ports [get_ports *]
 foreach port $ports {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
     if {$direction eq "output" && [get_property $pin direction] eq "tristate"} {
       set direction tristate
       lappend three_state $name

@@ -11,19 +11,7 @@ LEFS=(--lef "$LEF_DIR/sg13g2_tech.lef" --lef "$LEF_DIR/sg13g2_stdcell.lef")
 mkdir -p "$OUT"
 missed=0
 
-# Runs a check that must exit with the given status and print the given line.
-expect() {
-  local name=$1 status=$2 line=$3
-  shift 3
-  "$@" > "$OUT/$name.log" 2>&1
-  local actual=$?
-  if [ "$actual" -eq "$status" ] && grep -qF -- "$line" "$OUT/$name.log"; then
-    echo "as expected  $name: $line"
-  else
-    echo "NOT AS EXPECTED  $name: exit $actual, wanted $status and '$line' ($OUT/$name.log)"
-    missed=$((missed + 1))
-  fi
-}
+source tests/cases/checks/expect.sh
 
 # CHAINS
 expect chains_good 0 "0 failed" $PYTHON scripts/check_chains.py $CASES/chains_good.tsv

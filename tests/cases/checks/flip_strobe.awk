@@ -1,5 +1,6 @@
 # Flips the expected value of output PIN in the row OFFSET rows after the COUNTth label that contains
-# LABEL. Exits 2 when that row does not strobe PIN.
+# LABEL, or with RELEASED set turns its released strobe (Z) into that value. Exits 2 when that row
+# does not strobe PIN so.
 $1 == "inputs" { inputs = NF - 1 }
 $1 == "outputs" { for (field = 2; field <= NF; field++) if ($field == pin) column = field - 2 }
 $1 == "vectors" { in_vectors = 1; print; next }
@@ -14,8 +15,14 @@ in_vectors && $1 != "end" && armed {
     gsub(/[ \t]/, "", row)
     position = inputs + column + 1
     old = substr(row, position, 1)
-    if (column == "" || (old != "L" && old != "H")) { print "no strobe of " pin " in that row" > "/dev/stderr"; exit 2 }
-    new = old == "L" ? "H" : "L"
+    if (column != "" && released == "" && (old == "L" || old == "H"))
+      new = old == "L" ? "H" : "L"
+    else if (column != "" && released != "" && old == "Z")
+      new = released
+    else {
+      print "no " (released == "" ? "" : "released ") "strobe of " pin " in that row" > "/dev/stderr"
+      exit 2
+    }
     print substr(row, 1, position - 1) new substr(row, position + 1)
     flipped = 1
     next

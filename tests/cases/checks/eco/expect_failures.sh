@@ -12,19 +12,7 @@ PYTHON=${PYTHON:-python3}
 mkdir -p "$OUT"
 missed=0
 
-# Runs a check that must exit with the given status and print the given line.
-expect() {
-  local name=$1 status=$2 line=$3
-  shift 3
-  "$@" > "$OUT/$name.log" 2>&1
-  local actual=$?
-  if [ "$actual" -eq "$status" ] && grep -qF -- "$line" "$OUT/$name.log"; then
-    echo "as expected  $name: $line"
-  else
-    echo "NOT AS EXPECTED  $name: exit $actual, wanted $status and '$line' ($OUT/$name.log)"
-    missed=$((missed + 1))
-  fi
-}
+source tests/cases/checks/expect.sh
 
 # Simulates a copy of the ECO netlist with one pad enable broken by the named edit.
 netlist_case() {
@@ -42,14 +30,14 @@ REPLAY_BENCH=($BENCH/tester/tester_pins.sv $BENCH/tester/chip_socket.sv $BENCH/t
 replay_changed() {
   local name=$1 file=$2
   shift 2
-  awk "$@" -f $CASES/flip_released_strobe.awk "$TESTER/$file" > "$OUT/$name.txt" &&
+  awk "$@" -f tests/cases/checks/flip_strobe.awk "$TESTER/$file" > "$OUT/$name.txt" &&
     tools/sim/run.sh "$OUT/$name/sim.log" 300 pattern_replay_tb "$NETLIST" "${REPLAY_BENCH[@]}" +pattern="$OUT/$name.txt"
 }
 
 expect replay_tdo_released 1 "tdo is z, expected H" replay_changed replay_tdo_released mbist_patterns.txt \
-  -v label=IDCODE -v count=1 -v offset=0 -v pin=tdo -v value=H
+  -v label=IDCODE -v count=1 -v offset=0 -v pin=tdo -v released=H
 expect replay_miso_released 1 "spi_miso is z, expected L" replay_changed replay_miso_released \
-  scan_flush_patterns.txt -v label="0011 flush" -v count=1 -v offset=100 -v pin=spi_miso -v value=L
+  scan_flush_patterns.txt -v label="0011 flush" -v count=1 -v offset=100 -v pin=spi_miso -v released=L
 expect writer_tdo_enable_high 1 "tdo is 0 at a strobe, where the chip releases it" netlist_case \
   writer_tdo_enable_high tdo_enable_high mbist_pattern_tb $BENCH/tester/tester_pins.sv $BENCH/tester/chip_socket.sv \
   $BENCH/tester/pattern_writer.sv $BENCH/tester/mbist_pattern_tb.sv +pattern="$OUT/writer_tdo_enable_high.txt"
