@@ -189,4 +189,4 @@ same way before any ECO work, and its findings are DR-22 to DR-25.
      - The enable is ``~spi_cs_n & ~cs_n_q``: driven after the synchronized select and released by the pin itself.
        The pin-to-pin path through the enable is bounded by one core period.
      - Bench cases that raise ``spi_cs_n`` with ``clk`` stopped and that select the second driver right after
-       deselect; the constrained and exceptions checks (run 17).
+       deselect (run 18); the constrained and exceptions checks (runs 17 and 18).
