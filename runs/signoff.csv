@@ -24,7 +24,7 @@ cpmd_chip_eco1,exceptions,31
 cpmd_chip_eco1,hold_slack_ns,0.026837
 cpmd_chip_eco1,max_delays_ns,7.2727
 cpmd_chip_eco1,period_ns,7.2727
-cpmd_chip_eco1,power_mw,97.1209
+cpmd_chip_eco1,power_mw,99.3013
 cpmd_chip_eco1,setup_slack_ns,0.331939
 cpmd_chip_eco1,synth_cells,68698
 cpmd_chip_eco1,timed_endpoints,123935
