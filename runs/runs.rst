@@ -188,6 +188,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385 + 4
      - 1,239,981
+   * - 18
+     - Release 1.1: make signoff from clean checkouts, then the release run (:doc:`18_release_1_1`)
+     - GDS; every check, release SIGNOFF PASS
+     - +0.332 (f/m/t), +1.427 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385 + 4
+     - 1,239,981
 
 RTL freeze
 ----------
