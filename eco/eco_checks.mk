@@ -1,12 +1,11 @@
 # ECO 1 CHECKS
-# The project checks run again in a second make, on the ECO's final database and with the
-# patched benches, and write under $(ECO_DIR). The chains are held to the 1.0 stitch list and the
-# utilization to the 1.0 placement, because the ECO keeps both.
+# The project checks run again in a second make with the same settings as the ECO's views: the
+# ECO's final database, the patched benches and the 1.0 stitch list, writing under $(ECO_DIR).
+# The utilization is held to the 1.0 placement, because the ECO keeps it.
 ECO_FINAL := $(ECO_DIR)/final
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_TESTER_DIR := $(ECO_DIR)/tester
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory BENCH_DIR=$(ECO_SRC)/tb FINAL_NETLIST=$(ECO_FINAL)/cpmd_chip.v \
-  FINAL_DEF=$(ECO_FINAL)/cpmd_chip.def CHECKS_DIR=$(ECO_CHECKS_DIR) TESTER_DIR=$(ECO_TESTER_DIR)
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_VARS) $(ECO_OLD) PLACED_DEF=$(PLACED_DEF)
 
 .PHONY: eco-checks eco-tester-files eco-tester-replay eco-check-failures eco-chain-order eco-compare-chain-order
 
