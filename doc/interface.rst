@@ -256,11 +256,11 @@ engine reads on the core clock.
 The engine processes a symbol in a slot of 24 core cycles. A slot starts only when both input buffers hold at least
 two samples, CTRL.RUN is 1 and the data path is out of reset, and it takes two samples from each buffer. The two
 buffers therefore always hold the same number of samples. When either buffer is full, the arriving sample of both
-antennas is dropped and counted once in OVERFLOW_COUNT. The write pointer reaches the core clock domain one
-``adc_clk`` edge after a sample is written, so while ``adc_clk`` is stopped the last sample may be missing from
-BUFFER_LEVEL, and after the engine has freed room in a full buffer up to three more samples can be dropped before
-the capture side sees it. At 90 ns the antennas deliver a symbol every 24.75 core
-cycles, so the engine keeps up with 3% in hand.
+antennas is dropped and counted once in OVERFLOW_COUNT. A sample enters the write stage on the ``adc_clk`` edge
+after its Q half, and its write pointer reaches the core clock domain on the edge after that. While ``adc_clk`` is
+stopped the last two samples may therefore be missing from BUFFER_LEVEL and from the engine. After the engine has
+freed room in a full buffer, up to three more samples can be dropped before the capture side sees it. At 90 ns the
+antennas deliver a symbol every 24.75 core cycles, so the engine keeps up with 3% in hand.
 
 Output port
 -----------
@@ -273,6 +273,9 @@ are dropped. Bytes come in bursts of 16 (one 64-symbol traceback segment), at mo
 on the next rising edge. The chip's output delay budget is 12 ns against ``out_clk`` at the pins, so the receiver has
 the rest of the 29.09 ns period for setup. Hold at the receiver is given by the data's clock-to-output against the
 bare ``out_clk`` path.
+
+Between bytes ``out_data`` holds the last byte. ``rst_n`` sets it to 0x00 at once, and SOFT_RESET or the start of
+MBIST at the next ``out_clk`` edge. It then stays 0x00 until the next byte.
 
 Bytes are delivered only while the chip is locked and has completed at least one training pass, and only from
 symbols that were detected in that state. The first bytes after lock therefore come about two frames after the
@@ -481,7 +484,9 @@ accesses. The SPI slave keeps working during MBIST, with ``spi_miso`` as in func
    * - 8, 9, 10
      - Survivor bank 0, 1, 2 (single-port)
 
-CYCLES counts core cycles from the start (the synchronized RUN edge) to DONE.
+CYCLES counts core cycles from the start (the synchronized RUN edge) to DONE. While RUNNING is 1 it gives the count
+so far. Each bit enters the TCK domain through its own synchronizer, so a bit that changed in the last few core
+cycles before Capture-DR may read either value.
 
 Tester sequences
 ----------------
@@ -503,6 +508,7 @@ Scan:
 3. Capture with ``test_en`` low and one pulse of the test clocks.
 4. To leave, stop the clocks, update SCAN_MODE with 0 (or pulse ``trst_n``), then pulse ``rst_n``.
 
-Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period. ``spi_miso`` stays released
+Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period. In scan mode the output
+registers run on ``clk`` instead of the divided clock, so ``out_clk`` follows ``clk``. ``spi_miso`` stays released
 during scan because ``spi_cs_n`` is high, whatever the chains hold, and ``tdo`` is released while the TAP waits in
 Run-Test/Idle.
