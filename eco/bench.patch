@@ -1,6 +1,6 @@
 diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
---- a/tb/cpmd_tb.sv	2026-12-20 21:14:03.804223202 +0000
-+++ b/tb/cpmd_tb.sv	2026-12-20 21:14:03.811637495 +0000
+--- a/tb/cpmd_tb.sv	2026-12-21 03:13:00.504073858 +0000
++++ b/tb/cpmd_tb.sv	2026-12-21 03:13:00.512203464 +0000
 @@ -197,12 +197,12 @@
  
    always @(posedge clk) begin
@@ -17,7 +17,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
          fail("a control output is unknown after reset");
      end
    end
-@@ -433,6 +433,8 @@
+@@ -455,6 +455,8 @@
      $display("%s: %0d bytes delivered, %0d checked in %0d segments, %0d SPI frames, worst MISO delay %.1f ns",
               test_name, u_checker.bytes_seen, u_checker.bytes_checked, u_checker.segments_checked, u_spi.frames,
               u_spi.worst_miso_delay);
@@ -26,7 +26,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed || u_checker.failed))
        $display("BENCH PASS");
      $finish;
-@@ -625,6 +627,7 @@
+@@ -647,6 +649,7 @@
  
      // RUN written in scan mode holds MBIST at RUNNING, for longer than a whole test takes
      set_scan_mode(1'b1);
@@ -34,7 +34,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      mbist_start();
      started = u_tap.last_update_dr;
      u_tap.load_ir(IR_MBIST_STATUS);
-@@ -749,10 +752,34 @@
+@@ -786,10 +789,34 @@
      if (captured[31:0] !== IDCODE)
        fail($sformatf("IDCODE after trst_n in a shift reads 0x%08h", captured[31:0]));
  
@@ -69,7 +69,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
    endtask
  
    task automatic tap_shift_with_pause(output logic [63:0] captured);
-@@ -877,6 +904,7 @@
+@@ -914,6 +941,7 @@
  
      // Aborted and long frames
      test_spi_frames();
@@ -77,7 +77,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
  
      // Write-one-to-clear, clear-on-write and the interrupt pin
      u_adc.set_noise(1'b1);
-@@ -937,9 +965,57 @@
+@@ -974,9 +1002,57 @@
      reg_write(REG_SYNC_THRESHOLD, 16'h0080);
    endtask
  
@@ -135,7 +135,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      int          last_before;
  
      start_watchdog(8.0 * FRAME_US);
-@@ -950,11 +1026,12 @@
+@@ -987,11 +1063,12 @@
      if (lock !== 1'b1 || irq !== 1'b1)
        fail("lock and irq should be high before the reset");
  
@@ -149,7 +149,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
        begin
          #(30.0 * u_spi.half_ns + 1.3);
          u_checker.clock_checks = 1'b0;
-@@ -962,13 +1039,17 @@
+@@ -999,13 +1076,17 @@
          u_checker.set_quiet(1'b1, "while rst_n is low");
        end
      join
@@ -171,7 +171,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
  
      // Release with an SPI frame starting at once
      u_checker.set_quiet(1'b0, "");
-@@ -1013,7 +1094,10 @@
+@@ -1050,7 +1131,10 @@
      lock_must_hold = 1'b1;
  
      u_tap.load_ir(IR_BYPASS);
@@ -183,7 +183,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      u_tap.shift_dr(32, 64'd0, captured);
      if (captured[31:0] !== IDCODE)
        fail($sformatf("IDCODE after trst_n in traffic reads 0x%08h", captured[31:0]));
-@@ -1033,6 +1117,7 @@
+@@ -1106,6 +1190,7 @@
    // SOFT RESET
    task automatic test_reset_soft();
      logic [15:0] value;
@@ -191,7 +191,7 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      int          last_before;
  
      start_watchdog(9.0 * FRAME_US);
-@@ -1053,6 +1138,9 @@
+@@ -1127,6 +1212,9 @@
        fail("lock is high under SOFT_RESET");
      reg_expect_masked(REG_STATUS, STATUS_LOCK | STATUS_TRAINED | STATUS_DP_RESET, STATUS_DP_RESET,
                        "STATUS under SOFT_RESET");
@@ -202,8 +202,8 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      reg_expect(REG_BUFFER_LEVEL, 16'h0000, "BUFFER_LEVEL under SOFT_RESET");
      reg_expect(REG_OVERFLOW_COUNT, 16'h0000, "OVERFLOW_COUNT under SOFT_RESET");
 diff -ruN a/tb/spi_master.sv b/tb/spi_master.sv
---- a/tb/spi_master.sv	2026-12-20 21:14:03.804599098 +0000
-+++ b/tb/spi_master.sv	2026-12-20 21:14:03.812492805 +0000
+--- a/tb/spi_master.sv	2026-12-21 03:13:00.523744603 +0000
++++ b/tb/spi_master.sv	2026-12-21 03:13:00.529041007 +0000
 @@ -5,7 +5,7 @@
    output logic spi_sck,
    output logic spi_cs_n,
@@ -553,8 +553,8 @@ diff -ruN a/tb/spi_master.sv b/tb/spi_master.sv
      logic [15:0] unused;
      frame(1'b0, address, data, 24, unused);
 diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
---- a/tb/tap_master.sv	2026-12-20 21:14:03.804643010 +0000
-+++ b/tb/tap_master.sv	2026-12-20 21:14:03.812039908 +0000
+--- a/tb/tap_master.sv	2026-12-21 03:13:00.535370529 +0000
++++ b/tb/tap_master.sv	2026-12-21 03:13:00.547824849 +0000
 @@ -5,23 +5,41 @@
    output logic tms,
    output logic tdi,

@@ -57,6 +57,17 @@ module adc_source (
     present_i();
   endtask
 
+  // Words built by the testbench, in the file's layout without the end mark
+  task automatic load_words(input logic [39:0] words [$]);
+    for (int index = 0; index < CAPACITY; index++)
+      samples[index] = {1'b1, 40'd0};
+    foreach (words[index])
+      samples[index] = {1'b0, words[index]};
+    sample_count = words.size();
+    pointer = 0;
+    present_i();
+  endtask
+
   function automatic logic [9:0] noise_value();
     noise_state ^= noise_state << 13;
     noise_state ^= noise_state >> 17;

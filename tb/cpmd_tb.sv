@@ -372,6 +372,27 @@ module cpmd_tb;
     status = captured[28:0];
   endtask
 
+  // CYCLES counts from 1 at the synchronized start, and each of its bits crosses into tck on its
+  // own. A bit read during the run therefore shows its value at one of the last 30 core cycles
+  // before Capture-DR, and only bits that change within that window may read either way.
+  task automatic check_running_cycles(input logic [15:0] cycles, input realtime started, input realtime captured);
+    int          newest;
+    logic [15:0] may_be_high;
+    logic [15:0] may_be_low;
+
+    newest = int'((captured - started) / clk_period_ns);
+    if (newest < 31)
+      fail("MBIST_STATUS was captured too soon after the start to judge CYCLES");
+    may_be_high = '0;
+    may_be_low = '0;
+    for (int count = newest - 30; count <= newest; count++) begin
+      may_be_high |= 16'(count);
+      may_be_low |= ~16'(count);
+    end
+    if ((cycles & ~may_be_high) !== 16'h0000 || (~cycles & ~may_be_low) !== 16'h0000)
+      fail($sformatf("MBIST CYCLES reads %0d during the run, %0d core cycles after the start", cycles, newest));
+  endtask
+
   // Polls until DONE and checks the flags and the cycle count against the polling times
   task automatic mbist_finish(input realtime started, output int cycles);
     logic [28:0] status;
@@ -389,6 +410,7 @@ module cpmd_tb;
       if (!status[0])
         fail($sformatf("MBIST_STATUS shows neither RUNNING nor DONE after the start (0x%08h)", status));
       last_busy = u_tap.last_capture_dr;
+      check_running_cycles(status[28:13], started, last_busy);
       if (polls > 200)
         fail("MBIST did not finish");
     end
@@ -638,6 +660,7 @@ module cpmd_tb;
     mbist_status(status);
     if (status[1:0] !== 2'b00)
       fail($sformatf("MBIST_STATUS 0x%08h after RUN was written 0 in scan mode", status));
+    check_scan_out_clk();
     leave_scan_mode();
 
     // Scan mode entered in the port A pass of a march, with adc_clk stopped
@@ -661,6 +684,20 @@ module cpmd_tb;
     // Back in functional mode every macro passes again
     mbist_complete(cycles);
     mbist_stop();
+  endtask
+
+  // The clk_div4 branch runs on clk in scan mode, so out_clk must follow clk in phase.
+  task automatic check_scan_out_clk();
+    repeat (4) begin
+      @(posedge clk);
+      wait_ns(clk_period_ns / 4.0);
+      if (out_clk !== 1'b1)
+        fail($sformatf("out_clk %b a quarter period after a rising clk edge in scan mode", out_clk));
+      @(negedge clk);
+      wait_ns(clk_period_ns / 4.0);
+      if (out_clk !== 1'b0)
+        fail($sformatf("out_clk %b a quarter period after a falling clk edge in scan mode", out_clk));
+    end
   endtask
 
   // TAP
@@ -1030,6 +1067,42 @@ module cpmd_tb;
     lock_must_hold = 1'b0;
   endtask
 
+  // OUTPUT WORD IN RESET
+  // The soft reset clears the staging register, and the output registers take it at the next
+  // out_clk edge, so out_data shows 0 and not the last byte
+  task automatic expect_output_cleared(input string what);
+    @(negedge out_clk);
+    if (out_data !== 8'h00 || out_valid !== 1'b0)
+      fail($sformatf("out_data 0x%02h out_valid %b %s, expected 0x00 and low", out_data, out_valid, what));
+  endtask
+
+  // FRAME POSITION UNDER SOFT RESET
+  // RUN and SOFT_RESET reach CTRL by the same path, so commits exactly 15 slots apart put the soft reset
+  // into the first cycle of slot 15 of a back-to-back run from a stocked buffer. The cycles on either
+  // side are tried too. FRAME_POSITION must keep the position of a slot that ran, 14 or 15.
+  localparam int CUT_SLOT = 15;
+
+  task automatic check_position_under_soft_reset();
+    realtime     start;
+    realtime     commit;
+    logic [15:0] position;
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      reg_write(REG_CTRL, CTRL_RESET);
+      u_adc.run_cycles(2 * CUT_SLOT + 10);
+      wait_ns(500.0);
+      @(negedge clk);
+      start = $realtime;
+      aligned_write(REG_CTRL, CTRL_RESET | CTRL_RUN, commit);
+      #(start + (24 * CUT_SLOT + offset) * clk_period_ns - $realtime);
+      aligned_write(REG_CTRL, CTRL_RESET | CTRL_RUN | CTRL_SOFT, commit);
+      reg_read(REG_FRAME_POSITION, position);
+      if (position != CUT_SLOT - 1 && position != CUT_SLOT)
+        fail($sformatf("FRAME_POSITION %0d under a SOFT_RESET %0d cycles from the start of slot %0d, expected %0d or %0d",
+                       position, offset, CUT_SLOT, CUT_SLOT - 1, CUT_SLOT));
+    end
+  endtask
+
   // SOFT RESET
   task automatic test_reset_soft();
     logic [15:0] value;
@@ -1049,6 +1122,7 @@ module cpmd_tb;
     wait_ns(60.0);
     u_checker.set_quiet(1'b1, "under SOFT_RESET");
     wait_ns(200.0);
+    expect_output_cleared("under SOFT_RESET");
     if (lock !== 1'b0)
       fail("lock is high under SOFT_RESET");
     reg_expect_masked(REG_STATUS, STATUS_LOCK | STATUS_TRAINED | STATUS_DP_RESET, STATUS_DP_RESET,
@@ -1083,6 +1157,7 @@ module cpmd_tb;
     wait_ns(500.0);
     if (lock !== 1'b0)
       fail("lock is high under SOFT_RESET with adc_clk stopped");
+    check_position_under_soft_reset();
     reg_write(REG_CTRL, CTRL_RESET);
     reg_expect(REG_BUFFER_LEVEL, 16'h0000, "BUFFER_LEVEL after SOFT_RESET with adc_clk stopped");
     u_adc.run_cycles(40);
@@ -1232,12 +1307,19 @@ module cpmd_tb;
   endtask
 
   // OVERFLOW
+  // Drops into a full buffer are counted exactly, so the count is taken on to 0x2000
+  task automatic check_overflow_carry(input int count);
+    u_adc.run_cycles(16'h2000 - count);
+    wait_ns(300.0);
+    reg_expect(REG_OVERFLOW_COUNT, 16'h2000, "OVERFLOW_COUNT after 8192 samples into a full buffer");
+  endtask
+
   task automatic test_overflow();
     logic [15:0] level;
     logic [15:0] count;
     int          extra;
 
-    start_watchdog(300.0);
+    start_watchdog(1100.0);
     power_up();
     reg_write(REG_IRQ_ENABLE, IRQ_OVERFLOW);
     u_adc.set_noise(1'b1);
@@ -1270,6 +1352,7 @@ module cpmd_tb;
     reg_expect(REG_IRQ_STATUS, IRQ_OVERFLOW, "IRQ_STATUS after the overflow");
     if (irq !== 1'b1)
       fail("irq is low with OVERFLOW set and enabled");
+    check_overflow_carry(50);
 
     // Any write clears the count, and the status bit stays until its own write
     reg_write(REG_OVERFLOW_COUNT, 16'hBEEF);
@@ -1297,6 +1380,27 @@ module cpmd_tb;
     u_adc.stop();
     wait_buffer_drained();
     reg_expect(REG_OVERFLOW_COUNT, count, "OVERFLOW_COUNT while the engine keeps up");
+    check_deep_drain();
+  endtask
+
+  // Fills the buffer past half its capacity from empty pointers, then drains it with adc_clk
+  // stopped. The write pointer then sits in the upper half of its range while the level passes 128.
+  task automatic check_deep_drain();
+    logic [15:0] level;
+    int          samples;
+
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_SOFT);
+    reg_write(REG_CTRL, CTRL_RESET);
+    samples = 140;
+    u_adc.run_cycles(samples);
+    wait_ns(300.0);
+
+    // Up to four samples go to the capture's reset synchronizer, and two may not be shown yet
+    reg_read(REG_BUFFER_LEVEL, level);
+    if (level < samples - 6 || level > samples)
+      fail($sformatf("BUFFER_LEVEL %0d after %0d samples following SOFT_RESET", level, samples));
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    wait_buffer_drained();
   endtask
 
   // WRITE-ONE-TO-CLEAR AGAINST A HARDWARE EVENT
@@ -1459,8 +1563,63 @@ module cpmd_tb;
     reg_expect_masked(REG_STATUS, STATUS_TRAINED | STATUS_LOCK, STATUS_TRAINED | STATUS_LOCK, "STATUS after training");
 
     u_adc.stop();
+    check_search_restart();
     check_noisy();
     check_carrier();
+    check_metric_reset();
+  endtask
+
+  // PILOT SEARCH AFTER A SOFT RESET
+  localparam logic [63:0] TEMPLATE_I = 64'hFCE0_007F_FC3F_1C63;
+  localparam logic [63:0] TEMPLATE_Q = 64'h61F0_7E1F_0F01_C706;
+  localparam int          SEARCH_FILL_SAMPLES = 40;   // 20 slots at most, well inside the 31 of the window fill
+
+  // The stimulus is 64 zeros and two copies of the template, one sample apart, on both antennas.
+  // The capture drops up to four samples after the reset, so either copy may be the one that starts
+  // on a slot boundary and gives the full metric of 256.
+  task automatic check_search_restart();
+    logic [39:0] words [$];
+    logic [9:0]  sign_i;
+    logic [9:0]  sign_q;
+    logic [15:0] position;
+    logic [15:0] later;
+
+    repeat (64)
+      words.push_back(40'd0);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int index = 0; index < 64; index++) begin
+        sign_i = TEMPLATE_I[index] ? 10'h380 : 10'h080;
+        sign_q = TEMPLATE_Q[index] ? 10'h380 : 10'h080;
+        words.push_back({sign_i, sign_q, sign_i, sign_q});
+      end
+      words.push_back(40'd0);
+    end
+    repeat (8)
+      words.push_back(40'd0);
+    u_adc.load_words(words);
+
+    // A zero threshold passes every metric, yet the stale window may not set a frame position
+    reg_write(REG_SYNC_THRESHOLD, 16'h0000);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN | CTRL_SOFT);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.run_cycles(SEARCH_FILL_SAMPLES);
+    wait_ns(1000.0);
+    reg_read(REG_FRAME_POSITION, position);
+    if (position > SEARCH_FILL_SAMPLES / 2 - 1)
+      fail($sformatf("FRAME_POSITION %0d after %0d samples from SOFT_RESET, the window fill allows no peak yet",
+                     position, SEARCH_FILL_SAMPLES));
+
+    // Only a whole template reaches the largest metric. The last slot then lies 68 or 69 positions
+    // past the first copy's pilot start, or 36 or 37 past the second's, because the last samples
+    // may still wait in the capture with adc_clk stopped.
+    reg_write(REG_SYNC_THRESHOLD, 16'h0100);
+    u_adc.run_cycles(words.size() - 1 - SEARCH_FILL_SAMPLES);
+    wait_ns(1000.0);
+    reg_read(REG_FRAME_POSITION, later);
+    $display("search restart: FRAME_POSITION %0d after the window fill, %0d after the template", position, later);
+    if (later != 68 && later != 69 && later != 36 && later != 37)
+      fail($sformatf("FRAME_POSITION %0d after the template at the largest threshold, expected 68, 69, 36 or 37",
+                     later));
   endtask
 
   // EXACT DECISIONS AND TAPS AT LOW SNR
@@ -1553,9 +1712,39 @@ module cpmd_tb;
   // order in which equal states are compared, and they must still be the model's.
   task automatic check_carrier();
     start_exact_case("carrier");
+
+    // The first pilot of the case gives a metric of exactly 192 and every later one more, so the model
+    // delivers the same bytes at this threshold as at the default. At 193 its lock comes a frame later.
+    reg_write(REG_SYNC_THRESHOLD, 16'd192);
     reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
     u_adc.start();
     finish_exact_case("carrier");
+  endtask
+
+  // EXACT DECISIONS AFTER A RESET WITH METRICS LEFT
+  // A constant input makes paths that never merge, so a path metric left over from before a reset
+  // would change every later decision. Eight symbols before the second reset leave metrics of about
+  // 20 to 70 in the trellis, which must all return to zero. Two more samples are sent because the
+  // last two wait at the pins while adc_clk is stopped.
+  localparam int CONSTANT_FIRST_SYMBOLS = 8;
+
+  task automatic check_metric_reset();
+    u_adc.load("tests/cases/constant/adc.hex");
+    u_checker.load_expected("tests/cases/constant/expect.hex");
+    u_checker.clock_checks = 1'b0;
+    power_up();
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.run_cycles(NOISY_DROPPED + 2 * CONSTANT_FIRST_SYMBOLS + 2);
+    wait_ns(2000.0);
+
+    power_up();
+    reg_write(REG_SYNC_THRESHOLD, 16'h0000);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.start();
+    finish_exact_case("constant");
+    if (u_checker.exact_index != u_checker.expect_count)
+      fail($sformatf("%0d of the model's %0d bytes of the constant case were delivered", u_checker.exact_index,
+                     u_checker.expect_count));
   endtask
 
 endmodule
