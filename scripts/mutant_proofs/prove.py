@@ -22,6 +22,14 @@ PROOFS = {
         "cut": ["rtl/branch_metric.sv", "rtl/survivor_tail.sv", "rtl/acs_unit.sv",
                 "rtl/traceback.sv", "rtl/mem/mem_1p_256x32.sv"],
     },
+    "spi_slave": {
+        "read": ["rtl/spi_slave.sv", "rtl/lib/synchronizer.sv"],
+        "cut": [],
+    },
+    "output_port": {
+        "read": ["rtl/output_port.sv", "rtl/lib/clock_divider.sv"],
+        "cut": ["rtl/lib/scan_out_mux.sv", "rtl/lib/clock_mux.sv"],
+    },
 }
 
 SOLVER_LIMIT = 2400                               # seconds, above the timeout in the .sby files
@@ -133,11 +141,21 @@ def prove(mutant):
     lines = log.read_text().splitlines()
     done = [line for line in lines if " DONE (" in line]
     if run.returncode == 0 and done and "DONE (PASS, rc=0)" in done[-1]:
-        return seconds, "proved by k-induction"
-    failed = [line[line.index("Assert failed"):] for line in lines if "Assert failed" in line]
+        if any("successful proof by k-induction" in line for line in lines):
+            return seconds, "proved by k-induction"
+        engines = re.findall(r"summary: engine_\d+ \((.+?)\) returned PASS", "\n".join(lines))
+        if not engines:
+            raise ProofError(f"sby passed with no engine or induction result after {seconds:.0f} s ({log})")
+        return seconds, f"proved by {engines[0]}"
+
+    # The summary names the failed assertion for every engine, and smtbmc also logs it on its own.
+    failed = [line[line.index("failed assertion"):] for line in lines if "failed assertion" in line]
+    failed = failed or [line[line.index("Assert failed"):] for line in lines if "Assert failed" in line]
     status = done[-1].split("DONE ", 1)[1] if done else f"sby exit {run.returncode}"
     if "UNKNOWN" in status:
-        status += " undecided, the induction step fails"
+        status += " undecided"
+        if any(".induction: " in line for line in lines):
+            status += ", the induction step fails"
     detail = "; ".join(dict.fromkeys(failed[:3]))
     raise ProofError(f"{status} after {seconds:.0f} s{', ' + detail if detail else ''} ({log})")
 
