@@ -198,6 +198,26 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385 + 4
      - 1,239,981
+   * - 19
+     - Two further mutant draws and the testbench checks for their survivors (:doc:`19_mutant_draws`)
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 20
+     - ECO 1 sign-off with the strengthened testbench (:doc:`20_signoff_new_bench`)
+     - every check, SIGNOFF PASS; hand-off and readback
+     - +0.332 (f/m/t), +1.427 (s/c)
+     - 0
+     - +0.027 (capture, fast)
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 68,385 + 4
+     - 1,239,981
 
 RTL freeze
 ----------
