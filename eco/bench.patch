@@ -1,6 +1,6 @@
 diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
---- a/tb/cpmd_tb.sv	2026-12-21 03:13:00.504073858 +0000
-+++ b/tb/cpmd_tb.sv	2026-12-21 03:13:00.512203464 +0000
+--- a/tb/cpmd_tb.sv	2026-12-21 04:54:45.618143675 +0000
++++ b/tb/cpmd_tb.sv	2026-12-21 04:54:45.620733869 +0000
 @@ -197,12 +197,12 @@
  
    always @(posedge clk) begin
@@ -202,8 +202,8 @@ diff -ruN a/tb/cpmd_tb.sv b/tb/cpmd_tb.sv
      reg_expect(REG_BUFFER_LEVEL, 16'h0000, "BUFFER_LEVEL under SOFT_RESET");
      reg_expect(REG_OVERFLOW_COUNT, 16'h0000, "OVERFLOW_COUNT under SOFT_RESET");
 diff -ruN a/tb/spi_master.sv b/tb/spi_master.sv
---- a/tb/spi_master.sv	2026-12-21 03:13:00.523744603 +0000
-+++ b/tb/spi_master.sv	2026-12-21 03:13:00.529041007 +0000
+--- a/tb/spi_master.sv	2026-12-21 04:54:45.623224636 +0000
++++ b/tb/spi_master.sv	2026-12-21 04:54:45.625541819 +0000
 @@ -5,7 +5,7 @@
    output logic spi_sck,
    output logic spi_cs_n,
@@ -553,9 +553,9 @@ diff -ruN a/tb/spi_master.sv b/tb/spi_master.sv
      logic [15:0] unused;
      frame(1'b0, address, data, 24, unused);
 diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
---- a/tb/tap_master.sv	2026-12-21 03:13:00.535370529 +0000
-+++ b/tb/tap_master.sv	2026-12-21 03:13:00.547824849 +0000
-@@ -5,23 +5,41 @@
+--- a/tb/tap_master.sv	2026-12-21 04:54:45.627823437 +0000
++++ b/tb/tap_master.sv	2026-12-21 04:54:45.630024595 +0000
+@@ -5,19 +5,37 @@
    output logic tms,
    output logic tdi,
    output logic trst_n,
@@ -567,11 +567,7 @@ diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
  
 +  localparam real PROBE_LEAD_NS = 3.0;      // before each rising edge
 +
-   typedef enum logic [3:0] {
-     TEST_LOGIC_RESET, RUN_TEST_IDLE,
-     SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-   } tap_state_t;
+   `include "tap_states.svh"
  
 -  tap_state_t state;                     // reference state machine
 -  bit         armed;                     // set once trst_n has reset the TAP
@@ -604,7 +600,7 @@ diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
  
    initial begin
      tck = 1'b0;
-@@ -33,7 +51,15 @@
+@@ -29,7 +47,15 @@
      last_capture_dr = 0;
      last_update_dr = 0;
      tdo_edges = 0;
@@ -620,9 +616,9 @@ diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
    end
  
    task automatic fail(input string message);
-@@ -70,13 +96,70 @@
-     endcase
-   endfunction
+@@ -45,13 +71,70 @@
+     #(HALF_PERIOD_NS) tck = 1'b0;
+   end
  
 +  task automatic probe(output line_state_t line_state);
 +    logic idle_level;
@@ -693,7 +689,7 @@ diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
        if (state == CAPTURE_DR)
          last_capture_dr = $realtime;
        if (state == UPDATE_DR)
-@@ -85,10 +168,6 @@
+@@ -60,10 +143,6 @@
      end
    end
  
@@ -704,7 +700,7 @@ diff -ruN a/tb/tap_master.sv b/tb/tap_master.sv
    always @(negedge trst_n)
      armed = 1'b1;
  
-@@ -100,13 +179,27 @@
+@@ -75,13 +154,27 @@
    endfunction
  
    always @(tdo) begin

@@ -1,6 +1,6 @@
 diff -ruN a/tb/reset/reset_x_tb.sv b/tb/reset/reset_x_tb.sv
---- a/tb/reset/reset_x_tb.sv	2026-12-20 19:54:43.335175033 +0000
-+++ b/tb/reset/reset_x_tb.sv	2026-12-20 20:07:20.492019607 +0000
+--- a/tb/reset/reset_x_tb.sv	2026-12-21 04:54:45.632301088 +0000
++++ b/tb/reset/reset_x_tb.sv	2026-12-21 04:54:45.634513310 +0000
 @@ -1,4 +1,4 @@
 -// Starts the chip from unknown state and checks that every control output is 0 or 1 after reset.
 +// Starts the chip from unknown state and checks that every control output is 0 or 1, or released, after reset.
@@ -105,8 +105,8 @@ diff -ruN a/tb/reset/reset_x_tb.sv b/tb/reset/reset_x_tb.sv
    end
  
 diff -ruN a/tb/scan/scan_shift_tb.sv b/tb/scan/scan_shift_tb.sv
---- a/tb/scan/scan_shift_tb.sv	2026-12-20 19:54:43.335273398 +0000
-+++ b/tb/scan/scan_shift_tb.sv	2026-12-20 20:07:49.515015080 +0000
+--- a/tb/scan/scan_shift_tb.sv	2026-12-21 04:54:45.636794811 +0000
++++ b/tb/scan/scan_shift_tb.sv	2026-12-21 04:54:45.638971247 +0000
 @@ -30,6 +30,8 @@
    wire        tdi;
    wire        tdo;
@@ -214,8 +214,8 @@ diff -ruN a/tb/scan/scan_shift_tb.sv b/tb/scan/scan_shift_tb.sv
      if (errors == 0 && !u_tap.failed)
        $display("BENCH PASS");
 diff -ruN a/tb/tester/pattern_replay_tb.sv b/tb/tester/pattern_replay_tb.sv
---- a/tb/tester/pattern_replay_tb.sv	2026-12-20 19:54:43.335651976 +0000
-+++ b/tb/tester/pattern_replay_tb.sv	2026-12-20 19:55:32.651767246 +0000
+--- a/tb/tester/pattern_replay_tb.sv	2026-12-21 04:54:45.641177961 +0000
++++ b/tb/tester/pattern_replay_tb.sv	2026-12-21 04:54:45.643289249 +0000
 @@ -29,6 +29,7 @@
    // RESULTS
    int      rows = 0;
@@ -270,8 +270,8 @@ diff -ruN a/tb/tester/pattern_replay_tb.sv b/tb/tester/pattern_replay_tb.sv
        $display("BENCH PASS");
      else
 diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
---- a/tb/tester/pattern_writer.sv	2026-12-20 19:54:43.335707042 +0000
-+++ b/tb/tester/pattern_writer.sv	2026-12-20 19:55:36.995797070 +0000
+--- a/tb/tester/pattern_writer.sv	2026-12-21 04:54:45.645451070 +0000
++++ b/tb/tester/pattern_writer.sv	2026-12-21 04:54:45.647555061 +0000
 @@ -27,6 +27,7 @@
    bit   [INPUTS-1:0]  pulsed = '0;     // inputs given as pulses
    bit   [OUTPUTS-1:0] strobed = '0;    // outputs compared in the next row
@@ -280,7 +280,7 @@ diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
    int                 file = 0;
    int                 rows = 0;
    int                 strobes = 0;
-@@ -53,6 +54,41 @@
+@@ -53,6 +54,16 @@
      if (FREE_CLOCK_NS > 0.0)
        drive[CLK] = free_clock;
  
@@ -289,40 +289,15 @@ diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
 +  // unless the last falling TCK edge found the TAP in Shift-IR or Shift-DR, and spi_miso while
 +  // spi_cs_n is high or rst_n low. The reference skips the two TCK edges of the trst_n
 +  // synchronizer, so the benches hold TMS high over them.
-+  typedef enum logic [3:0] {
-+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
-+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-+  } tap_state_t;
++  `include "../tap_states.svh"
 +
 +  tap_state_t tap_state = TEST_LOGIC_RESET;
 +  bit         tdo_enabled = 1'b0;
 +
-+  function automatic tap_state_t next_state(input tap_state_t current, input logic select);
-+    case (current)
-+      TEST_LOGIC_RESET: return select ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-+      RUN_TEST_IDLE:    return select ? SELECT_DR : RUN_TEST_IDLE;
-+      SELECT_DR:        return select ? SELECT_IR : CAPTURE_DR;
-+      CAPTURE_DR:       return select ? EXIT1_DR : SHIFT_DR;
-+      SHIFT_DR:         return select ? EXIT1_DR : SHIFT_DR;
-+      EXIT1_DR:         return select ? UPDATE_DR : PAUSE_DR;
-+      PAUSE_DR:         return select ? EXIT2_DR : PAUSE_DR;
-+      EXIT2_DR:         return select ? UPDATE_DR : SHIFT_DR;
-+      UPDATE_DR:        return select ? SELECT_DR : RUN_TEST_IDLE;
-+      SELECT_IR:        return select ? TEST_LOGIC_RESET : CAPTURE_IR;
-+      CAPTURE_IR:       return select ? EXIT1_IR : SHIFT_IR;
-+      SHIFT_IR:         return select ? EXIT1_IR : SHIFT_IR;
-+      EXIT1_IR:         return select ? UPDATE_IR : PAUSE_IR;
-+      PAUSE_IR:         return select ? EXIT2_IR : PAUSE_IR;
-+      EXIT2_IR:         return select ? UPDATE_IR : SHIFT_IR;
-+      default:          return select ? SELECT_DR : RUN_TEST_IDLE;
-+    endcase
-+  endfunction
-+
    function automatic void fail(input string message);
      errors++;
      $display("BENCH FAIL: %s (row %0d)", message, rows);
-@@ -81,12 +117,15 @@
+@@ -81,12 +92,15 @@
    endfunction
  
    task automatic open_file(input string path, input string title);
@@ -338,7 +313,7 @@ diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
      $fdisplay(file, "period %.4f", PERIOD_NS);
      $fdisplay(file, "strobe %.4f", STROBE_NS);
      for (int index = 0; index < INPUTS; index++)
-@@ -131,7 +170,7 @@
+@@ -131,7 +145,7 @@
        index = position == 0 ? TDO : position <= 8 ? OUT_DATA + 8 - position : position;
        if (position == 1 || position == 9)
          text = {text, " "};
@@ -347,7 +322,7 @@ diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
      end
      return text;
    endfunction
-@@ -143,26 +182,39 @@
+@@ -143,26 +157,39 @@
      for (int index = 0; index < INPUTS; index++)
        if (!(index == CLK && FREE_CLOCK_NS > 0.0))
          drive[index] = pulsed[index] ? 1'b0 : level[index];
@@ -389,8 +364,8 @@ diff -ruN a/tb/tester/pattern_writer.sv b/tb/tester/pattern_writer.sv
            end
        end
 diff -ruN a/tb/tester/scan_flush_pattern_tb.sv b/tb/tester/scan_flush_pattern_tb.sv
---- a/tb/tester/scan_flush_pattern_tb.sv	2026-12-20 19:54:43.335755916 +0000
-+++ b/tb/tester/scan_flush_pattern_tb.sv	2026-12-20 19:55:32.651992056 +0000
+--- a/tb/tester/scan_flush_pattern_tb.sv	2026-12-21 04:54:45.649756606 +0000
++++ b/tb/tester/scan_flush_pattern_tb.sv	2026-12-21 04:54:45.651894291 +0000
 @@ -108,6 +108,7 @@
                               flush_rows));
      strobe_static(1'b0);

@@ -56,3 +56,28 @@ next to this run. The 1.0 configuration's bench, coverage and mutants passed the
 For the base configuration, ``signoff run signoff/cpmd_chip.toml --only gatesim`` on the 1.0 netlists of run 14
 passed 24 of 24 items with the new testbench, so the checks hold on both releases' netlists. The rest of the 1.0
 sign-off was not run again, because its netlist and DEF are unchanged.
+
+Shared TAP state machine
+------------------------
+
+After this run the TAP driver of the testbench and the patched pattern writer were made to share one copy of the
+IEEE 1149.1 state machine (``tb/tap_states.svh``), and the two ECO patches were written again from the patched
+sources. The checks that use either file were run again on that tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, 1.0 and patched (``--only bench``)
+     - 17 of 17 items each
+   * - ``make eco-checks`` on the ECO's netlist
+     - every check passed; scan shift 0 wrong in all 8 chains; ``spi_miso z tdo z`` after reset
+   * - Tester patterns written again from the ECO's netlist
+     - MBIST and scan-flush files byte for byte as before (SHA-256), replays with 0 mismatches
+   * - ``make scan-shift`` on the 1.0 netlist
+     - 0 wrong in all 8 chains
+   * - ``make eco-check-failures``, ``make check-failures``
+     - 10 of 10 and 27 of 27 bad cases failed as expected
+
+The sign-off command was not run again after this change, because it reads neither file outside the bench check.
