@@ -80,4 +80,5 @@ sources. The checks that use either file were run again on that tree:
    * - ``make eco-check-failures``, ``make check-failures``
      - 10 of 10 and 27 of 27 bad cases failed as expected
 
-The sign-off command was not run again after this change, because it reads neither file outside the bench check.
+The sign-off command's gate simulation, which also compiles the testbench, was not run again after this change.
+CI ran the bench, coverage and mutants of both configurations on it (see the README for the commit).
