@@ -80,5 +80,7 @@ sources. The checks that use either file were run again on that tree:
    * - ``make eco-check-failures``, ``make check-failures``
      - 10 of 10 and 27 of 27 bad cases failed as expected
 
-The sign-off command's gate simulation, which also compiles the testbench, was not run again after this change.
-CI ran the bench, coverage and mutants of both configurations on it (see the README for the commit).
+``signoff run signoff/cpmd_chip_eco1.toml --only gatesim`` on the ECO's netlists then passed 24 of 24 items with
+the shared file, and ``.ci/run`` passed from a clean clone of commit 38d1c88 with an empty HOME in 19.0 minutes
+(bench of both configurations, mutants of 1.0 at 96.7% and 80%, layout to placement, equivalence, early sign-off
+and the floorplan check). The rest of the sign-off was not run again after this change.
