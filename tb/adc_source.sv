@@ -44,9 +44,13 @@ module adc_source (
     wait (1'b0);
   endtask
 
-  task automatic load(input string path);
+  task automatic clear_samples();
     for (int index = 0; index < CAPACITY; index++)
       samples[index] = {1'b1, 40'd0};
+  endtask
+
+  task automatic load(input string path);
+    clear_samples();
     $readmemh(path, samples);
     sample_count = 0;
     while (sample_count < CAPACITY && !samples[sample_count][40])
@@ -59,8 +63,7 @@ module adc_source (
 
   // Words built by the testbench, in the file's layout without the end mark
   task automatic load_words(input logic [39:0] words [$]);
-    for (int index = 0; index < CAPACITY; index++)
-      samples[index] = {1'b1, 40'd0};
+    clear_samples();
     foreach (words[index])
       samples[index] = {1'b0, words[index]};
     sample_count = words.size();

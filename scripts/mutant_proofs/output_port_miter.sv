@@ -100,7 +100,8 @@ module output_port_miter (
     if (byte_valid)
       assume (byte_gap == 2'd3);
 
-  // OUTPUTS AND CUT INPUTS
+  // OUTPUTS
+  // The scan output muxes are cut, so the output registers stand in for out_data.
   always_comb begin
     assert (out_valid[1] == out_valid[0]);
     assert (out_clk[1] == out_clk[0]);
