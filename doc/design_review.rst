@@ -3,10 +3,14 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
 reading of the plan followed later. Each finding below came with a failing case. The table gives the fix that the
-specification now carries, or the reason for none, and the test or run that covers it. Every cover named here exists
-in this repository and has run. The latest results, from the whole sign-off run and the project's own checks on the
-final layout, are in run 10 of runs/. ECO 1 (three-state ``tdo`` and ``spi_miso``, release 1.1) was reviewed the
-same way before any ECO work, and its findings are DR-22 to DR-25.
+specification now carries, or the reason for none, and the test or run that covers it. Every cover named for DR-01
+to DR-25 exists in this repository and has run. The latest results, from the whole sign-off run and the project's
+own checks on the final layout, are in run 10 of runs/. ECO 1 (three-state ``tdo`` and ``spi_miso``, release 1.1)
+was reviewed the same way before any ECO work, and its findings are DR-22 to DR-25.
+
+The stuck-at patterns of the 1.1 hand-off were reviewed before the test generator was written, by one reading of the
+plan against the 1.1 RTL, benches and tester scripts and a count of the faults on the 1.1 final netlist. The
+findings are DR-26 to DR-29, and their covers are checks of the patterns that have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +194,42 @@ same way before any ECO work, and its findings are DR-22 to DR-25.
        The pin-to-pin path through the enable is bounded by one core period.
      - Bench cases that raise ``spi_cs_n`` with ``clk`` stopped and that select the second driver right after
        deselect (run 18); the constrained and exceptions checks (runs 17 and 18).
+   * - DR-26
+     - Stuck-at patterns. If faults on clock and reset paths are classed ATPG-untestable and ``rst_n`` is held high
+       in every pattern, about 22,000 fault classes on clock pins and the clock tree (6.1%) and 4,100 on the reset
+       tree (1.1%), with those of the TAP and the SRAM pins, stay in the denominator and can never be detected.
+       Test coverage then cannot rise above about 91.6%, under the 95% target.
+     - high
+     - Faults on clock pins, the clock tree and the scan path are detected by the chain test, a class given only
+       from a fault simulation of the chain test's own shift cycles. Capture cycles that pulse ``rst_n`` with the
+       clocks stopped test the reset tree.
+     - The class table of the coverage report, which names the chain test's fault simulation; the ``rst_n``
+       capture patterns in the replay.
+   * - DR-27
+     - Stuck-at patterns. Calling a fault redundant where the generator's search finds no test under the capture
+       constraints (``test_en`` low, ``test_mode`` 1, the held pins, SRAM outputs unknown) removes every ``SCD``
+       fault and every ``SCE`` stuck-at 0 from the denominator (27,123 classes, 7.5%), and with them real faults
+       such as a reset stuck at 1 or the logic in the shadow of the SRAMs. The coverage is inflated, and nothing
+       checks the class.
+     - high
+     - A fault is redundant only where the search finds no test with every test constraint lifted, or the
+       equivalence check proves a planted copy equal to the netlist. Every other untested fault is
+       ATPG-untestable with its cause, and a seeded sample of the redundant class is proved equal.
+     - The equivalence proofs of the redundant sample; the class counts reconciled with the netlist's pin count.
+   * - DR-28
+     - Stuck-at patterns. A planted fault may fail at an earlier pattern than the one the generator names, because
+       compaction and random fill catch easy faults early, and the replay bench reports only its first 10
+       mismatches. A sample drawn from collapsed representatives never tests the collapsing, and a netlist reader
+       that skips pins shrinks the fault list unseen.
+     - medium
+     - A final fault simulation without fault dropping names each fault's first detecting pattern, and a planted
+       fault is replayed on scan entry and that pattern alone. The sample is drawn from the uncollapsed faults, and
+       the fault total is reconciled with the netlist's pin count.
+     - The planted-fault runs, each with its pattern; the fault-list total against the netlist.
+   * - DR-29
+     - Stuck-at patterns. The replay bench takes about 13 ms a row and stops at 300 s. A pattern is about 1,132
+       rows, about 15 s, so 1,000 patterns take about 4 hours in one run and time out.
+     - medium
+     - The replay has a stated time budget and runs in parallel chunks, each from scan entry. A planted fault is
+       replayed with one pattern.
+     - The replay's run time against its budget; its chunks passing in ``make signoff``.

@@ -773,8 +773,9 @@ Scan
 
 Scan is entered through the TAP with ``clk`` and ``adc_clk`` stopped, by updating SCAN_MODE (IR 0x8) with 1. The
 tester then shifts with ``test_en`` high and ``clk`` and ``adc_clk`` pulsed together at 40 ns, and captures with
-``test_en`` low and one pulse. ``rst_n`` stays high throughout, and leaving scan mode ends with a pulse of
-``rst_n``. The steps are in the interface document, section Tester sequences.
+``test_en`` low and one pulse of one clock, or with a pulse of ``rst_n`` while the clocks stand. ``rst_n`` stays
+high otherwise, and leaving scan mode ends with a pulse of ``rst_n``. The steps are in the interface document,
+section Tester sequences.
 
 There are eight chains of 9,041 flops in all, with five lockup latches, one at each change of clock domain along
 a chain. A full load takes 1,131 shift cycles, 45.2 us at 25 MHz. The domains are
@@ -917,6 +918,77 @@ runs. The scan outputs are strobed 35 ns after their launching edge against a 20
 (MBIST) or 55 ns (flush) after its falling TCK edge against 25 ns. The files are cycle tables, not STIL, and may
 need converting for a given tester.
 
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 also hands off stuck-at scan patterns and their coverage report, made by the project's test generator
+from the ECO's final netlist. The specification gives the fault model, the target and the checks that prove the
+patterns in section Test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``atpg_patterns_00.txt``, ``atpg_patterns_01.txt``, ...
+     - The patterns in chunks of about 50, in the cycle-table format above. Each file starts with scan entry and
+       ends by leaving scan mode.
+   * - ``atpg_coverage.txt``
+     - The coverage report: the count of each fault class, fault and test coverage, the pattern count, the tester
+       time at 25 MHz and the causes of the untestable faults.
+
+Each pattern file runs alone from power-up, so the tester may apply the files in any order, or repeat one. A file
+opens with the flush pattern's rows up to and including the two that raise ``test_en`` (72 rows), which reset the
+chip with the clocks running, stop them and select scan mode through the TAP. Each pattern then has a load of 1,131
+shift rows (which also unloads the previous pattern), a measure row, a capture of one or two rows and one row with
+``test_en`` high and no clock. Comment lines ``# pattern K load`` and ``# pattern K capture clk`` (or ``adc_clk``,
+``rst_n``) introduce the rows of each pattern. After the last pattern the file unloads with 1,131 shifts of 0 and
+ends with the flush pattern's rows that leave scan mode. The steps are in the interface document, section Tester
+sequences.
+
+The inputs in the pattern rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Input
+     - Shift rows
+     - Measure and capture rows
+   * - ``test_en``
+     - 1
+     - 0
+   * - ``clk``, ``adc_clk``
+     - one pulse each, together
+     - none, or one pulse of one of them in a clock capture
+   * - ``adc_a_data[3:0]``, ``adc_b_data[3:0]``
+     - scan in, chains 0 to 3 and 4 to 7
+     - the pattern's values
+   * - ``adc_a_data[9:4]``, ``adc_b_data[9:4]``, ``spi_sck``, ``spi_mosi``
+     - 0
+     - the pattern's values
+   * - ``rst_n``
+     - 1
+     - 1, low in the first row of a reset capture
+   * - ``trst_n``, ``spi_cs_n``
+     - 1
+     - 1
+   * - ``tck``, ``tms``, ``tdi``
+     - 0
+     - 0
+
+The outputs are strobed at 15 ns as in the flush pattern, before the row's own clock edge. In the shift rows
+``out_data[c]`` gives the previous pattern's response from chain c, one bit a row, and the measure row strobes
+``out_valid``, ``lock``, ``irq`` and ``out_clk``. ``tdo`` and ``spi_miso`` are X in every pattern row, while the
+rows of scan entry and leave keep the flush pattern's strobes, Z included.
+
+A pattern takes 1,134 rows, or 1,135 with a reset capture: the 1,131 shifts of its load (45.2 us at 40 ns) and three
+or four more rows, 45.4 us in all. Each file adds its 72 rows of scan entry and, at its end, the 1,131 unload rows
+and the leave rows, about 49 us. The pattern count, the tester time of the whole set and the coverage figures are
+in the coverage report. Every pattern file is replayed on the ECO's final netlist in the simulator, like the other
+tester files.
+
 Hand-off views
 --------------
 
@@ -928,7 +1000,8 @@ any miss and on any warning of the reader. The table describes the views as run 
 function of the pin that releases it (``!trst_n`` and ``spi_cs_n``). The rest of each enable is internal (the TAP
 state, the synchronized select), so a timer that reads the model takes the lines as driven in states where the
 interface document releases them. The Liberty readback requires exactly the ports of three-state pads in the
-netlist to be three-state in the model.
+netlist to be three-state in the model. Release 1.1 also hands off the stuck-at pattern files and their coverage
+report, described under Stuck-at patterns.
 
 .. list-table::
    :header-rows: 1
@@ -1067,9 +1140,9 @@ Other gaps
      - The LEF views of the bond pad and the output pad carry no gate area.
      - None.
    * - Scan fault coverage
-     - No test pattern generation was run. Scan was simulated on the final netlist with 0011 and random flushes
-       through every chain (runs 10 and 11).
-     - Coverage unknown.
+     - Only stuck-at faults are graded, by the test generator on the final netlist of release 1.1. No
+       transition-fault patterns are made, because capture runs at the 25 MHz test clock.
+     - Stuck-at figures in the coverage report. Transition-fault coverage unknown.
    * - Equivalence in scan mode
      - The netlists were compared with ``test_en`` low and the scan output multiplexers in functional position
        only, and 462 of the 30,067 compare points against the RTL rest on 20,000 random cycles rather than a proof

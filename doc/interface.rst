@@ -500,13 +500,25 @@ MBIST:
 
 Scan:
 
-1. Stop ``clk`` and ``adc_clk``. Load IR = 0x8 and update SCAN_MODE with 1. Keep ``rst_n`` and ``spi_cs_n``
-   high.
-2. Shift with ``test_en`` high and ``clk`` and ``adc_clk`` at 40 ns (25 MHz), in phase. Scan data enters on
-   ``adc_a_data[3:0]`` and ``adc_b_data[3:0]`` and leaves on ``out_data[7:0]``. The chain order and lengths are
-   given with the hand-off files.
-3. Capture with ``test_en`` low and one pulse of the test clocks.
-4. To leave, stop the clocks, update SCAN_MODE with 0 (or pulse ``trst_n``), then pulse ``rst_n``.
+1. Enter. Hold ``rst_n`` and ``trst_n`` low with ``clk`` and ``adc_clk`` running, release ``rst_n``, stop both
+   clocks, release ``trst_n`` with ``tms`` high, load IR = 0x8, update SCAN_MODE with 1 and raise ``test_en``.
+   From here on ``rst_n``, ``trst_n`` and ``spi_cs_n`` stay high and ``tck``, ``tms`` and ``tdi`` low, except for
+   ``rst_n`` in a reset capture.
+2. Load. Shift 1,131 cycles (the longest chain) with ``test_en`` high and ``clk`` and ``adc_clk`` pulsed together
+   at 40 ns (25 MHz). Scan data enters on ``adc_a_data[3:0]`` (chains 0 to 3) and ``adc_b_data[3:0]`` (chains 4
+   to 7), and ``adc_a_data[9:4]``, ``adc_b_data[9:4]``, ``spi_sck`` and ``spi_mosi`` are held low. The previous
+   pattern's response leaves on ``out_data[7:0]`` and is strobed before each clock edge. The chain order and
+   lengths are given with the hand-off files.
+3. Measure. One cycle with ``test_en`` low and no clock. The pattern's values are applied to ``adc_a_data[9:0]``,
+   ``adc_b_data[9:0]``, ``spi_sck`` and ``spi_mosi``, and ``out_valid``, ``lock``, ``irq`` and ``out_clk`` are
+   strobed.
+4. Capture. One cycle with the inputs of step 3 and exactly one pulse of one test clock (``clk`` or
+   ``adc_clk``). A reset capture instead takes one cycle with ``rst_n`` low and no clock, then one with ``rst_n``
+   high and no clock. In scan mode ``rst_n`` resets every domain directly, without its synchronizer, and it does
+   not reach the TAP, so scan mode holds.
+5. One cycle with ``test_en`` high and no clock, then step 2 for the next pattern.
+6. After the last pattern, unload with 1,131 shifts of 0. To leave, lower ``test_en``, update SCAN_MODE with 0 (or
+   pulse ``trst_n``), then pulse ``rst_n``.
 
 Scan pins are timed at 16 ns input and 20 ns output delay against a 40 ns period. In scan mode the output
 registers run on ``clk`` instead of the divided clock, so ``out_clk`` follows ``clk``. ``spi_miso`` stays released

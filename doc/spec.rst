@@ -184,6 +184,112 @@ flops after the floorplan and stitches by location after the first global placem
 MBIST runs March C- on every port of every macro through the BIST ports, on ``clk``, and is started and read through
 the TAP.
 
+Stuck-at test
+~~~~~~~~~~~~~
+
+Release 1.1 hands off stuck-at scan patterns beside the chain order, the MBIST pattern and the scan flush pattern.
+They are made for the final netlist of release 1.1, and the design does not change for them. Its netlist, DEF and
+GDS keep the SHA-256 sums of the release. The project's test generator under ``scripts/atpg/`` reads the final
+netlist, each cell's function from the kit's Liberty and the traced chain order, and writes the patterns in the
+tester's cycle-table format with their expected strobes. The interface document gives the steps of a pattern in
+section Tester sequences. No transition-fault patterns are made, because capture runs at the 25 MHz test clock and
+not at the core's 137.5 MHz.
+
+The fault list holds a stuck-at 0 and a stuck-at 1 on every pin of every standard cell in the final netlist (79,402
+cells in release 1.1). Tie cells count, so a tie output stuck at its own value is a redundant fault. The netlist
+holds no fill, tap or other physical cell, and the pads and SRAM macros are not standard cells. A fault on an input
+pin acts on that pin alone, and a fault on an output pin acts on the whole net. The total of the list must equal
+twice the netlist's count of standard-cell pins, so a pin that the netlist reader skips cannot shrink the list unseen.
+
+Faults are collapsed by equivalence in two cases:
+
+- Inside a cell, an input fault that forces the output to a constant is equivalent to that output fault (an input
+  of an AND stuck at 0 and its output stuck at 0). The generator finds these pairs from the cell's Liberty function.
+- On a net with exactly one load, the driver's output fault is equivalent to the same fault on the load pin.
+
+The generator targets each collapsed class once through its representative. Each fault of the uncollapsed list then
+gets one class, and the counts below are of uncollapsed faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Class
+     - Name
+     - Rule
+   * - DC
+     - detected by capture
+     - A capture pattern detects the fault in the fault simulation of the final pattern file.
+   * - DT
+     - detected by the chain test
+     - The fault simulation of the scan flush pattern detects the fault in that pattern's own cycles, from scan
+       entry through the 0011 flush. The class is given only from this simulation, never from the structure, so a
+       fault on a clock pin, the clock tree, the scan path (``SCD``, ``SCE``) or the scan-enable tree is DT only if
+       the flush shows it.
+   * - RE
+     - redundant
+     - The generator's SAT search finds no test with every test constraint lifted, or the equivalence check proves
+       a copy of the netlist with the fault planted equal to the netlist.
+   * - AU
+     - ATPG-untestable
+     - No test is found under the test constraints, and the fault is not redundant. It carries one of the causes
+       below.
+   * - AB
+     - aborted
+     - The search reached its limit.
+   * - UD
+     - undetected
+     - None of the above.
+
+With the test constraints lifted, ``test_en``, ``test_mode``, the other outputs of the TAP registers, the pins that
+the scan tester holds and the SRAM outputs are free, and the SRAM inputs and the non-scanned flops are observable.
+Under the test constraints the generator treats each SRAM as a black box and keeps the TAP in scan mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - AU cause
+     - Fault
+   * - SRAM
+     - Needs an SRAM output to be set, or an SRAM input to be observed.
+   * - TAP
+     - On the non-scanned TAP flops or ``test_mode``, or needs them to change.
+   * - held pin
+     - Needs a value on a pin that the scan tester holds.
+   * - clock
+     - On a clock path, and not detected by the chain test.
+   * - unobserved
+     - Has no path to a scan flop or an output.
+
+Fault coverage is (DC + DT) / all faults, and test coverage is (DC + DT) / (all faults - RE). The stuck-at test
+coverage must be at least 95% on the final netlist of release 1.1. The coverage report (``atpg_coverage.txt``)
+gives it with the fault coverage, the count of each class, the fault total against the pin count, the pattern count
+and the tester time at 25 MHz. Faults that only a design change could test, such as those behind the SRAMs or in the
+TAP, are listed with their cause for the next release, and release 1.1 keeps its design.
+
+The generator also writes every uncollapsed fault with its class, cause, first detecting pattern and collapsed
+representative to ``atpg_faults.tsv``, a build file from which the samples below are drawn. The patterns are proved
+by these checks on the final netlist:
+
+- Replay. Every pattern is replayed in the gate-level simulator with no mismatch. The patterns are split into
+  chunk files that each start from scan entry, and the replay runs the chunks in parallel. It must finish within 30
+  minutes of wall time at 8 parallel runs. A chunk with one expected bit flipped must fail.
+- First detection. After compaction, a fault simulation of the final pattern file without fault dropping names the
+  first pattern that detects each fault.
+- Detected sample. A seeded sample of at least 100 uncollapsed faults of classes DC and DT, with both classes in
+  it. Each fault is planted in a copy of the netlist, which must fail the replay of scan entry and the fault's first
+  detecting pattern (DC), or of the scan flush pattern (DT).
+- Redundant sample. A seeded sample of at least 20 RE faults, or all of them if there are fewer. Each fault is
+  planted in a copy of the netlist, and the equivalence check must prove the copy equal to the netlist. A proof that
+  does not finish fails.
+- Determinism. Two runs of the generator on one netlist at a pinned thread count give pattern files with the same
+  SHA-256.
+
+The samples are drawn from the uncollapsed faults and not from the class representatives, so a planted fault also
+tests the collapsing. At about 15 s a pattern in the simulator, 8 runs of 30 minutes hold somewhat fewer than 960
+patterns, since each chunk repeats scan entry and a full unload.
+
 Corners and margins
 -------------------
 
