@@ -100,3 +100,65 @@ tester-replay: $(TESTER_DIR)/mbist_patterns.txt $(TESTER_DIR)/scan_flush_pattern
 # Every check above must fail on its bad case in tests/cases/checks.
 check-failures: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
 	$(SIM_ENV) tests/cases/checks/expect_failures.sh
+
+# SCAN TEST PATTERNS OF RELEASE 1.1
+# The test generator writes the raw patterns, the fault list and the coverage report into the
+# tester folder. The chunk files start from scan entry each, so each runs alone. Their names are
+# known only once the writer has run, so ATPG_FILES may be used in recipes only.
+ifdef ECO_VIEWS
+ATPG_RAW := $(TESTER_DIR)/atpg_patterns.raw
+ATPG_FAULTS := $(TESTER_DIR)/atpg_faults.tsv
+ATPG_LIST := $(TESTER_DIR)/atpg_patterns.list
+ATPG_CHUNKS = $(shell cat $(ATPG_LIST))
+ATPG_FILES = $(ATPG_CHUNKS) atpg_coverage.txt
+ATPG_CHUNK_SIZE := 50
+ATPG_CHECKS := $(CHECKS_DIR)/atpg
+ATPG_LIBERTY := $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
+
+.PHONY: atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks
+
+atpg-files: $(ATPG_LIST)
+
+$(ATPG_LIST): $(ATPG_RAW) $(TESTER_DIR)/scan_flush_patterns.txt scripts/atpg/write_tester.py
+	$(PYTHON) scripts/atpg/write_tester.py --raw $(ATPG_RAW) --flush $(TESTER_DIR)/scan_flush_patterns.txt \
+	  --chunk-size $(ATPG_CHUNK_SIZE) --out-dir $(TESTER_DIR) --list $@
+
+# Eight chunks of 50 patterns took 90 s and 114 s as eight runs of one simulator thread each,
+# against 93 s and 115 s with two threads each, so the replays run single-threaded. The simulator
+# keeps its compiled netlist in a cache beside each log, 160 MB a run, which goes once the run has
+# ended.
+ATPG_JOBS := 8
+ATPG_SIM_THREADS := 1
+ATPG_REPLAY_BUDGET := 1800
+ATPG_CHECK_BUDGET := 1800
+ATPG_RUN = SIM_THREADS=$(ATPG_SIM_THREADS) POPPY=$(POPPY) $(PYTHON)
+ATPG_REPLAY_COMMAND = tools/sim/run.sh {log} $(1) pattern_replay_tb {netlist} $(TESTER_BENCH) \
+  $(BENCH_DIR)/tester/pattern_replay_tb.sv +pattern={pattern}
+
+atpg-replay: $(ATPG_LIST)
+	$(ATPG_RUN) scripts/atpg/replay_chunks.py --list $(ATPG_LIST) --netlist $(FINAL_NETLIST) \
+	  --work $(ATPG_CHECKS)/replay --summary $(ATPG_CHECKS)/replay_summary.txt --jobs $(ATPG_JOBS) \
+	  --run-seconds 900 --budget $(ATPG_REPLAY_BUDGET) --remove cache -- $(call ATPG_REPLAY_COMMAND,900)
+
+# PLANTED FAULTS
+# A seeded sample of the detected faults is planted one at a time. A fault of class DC must fail
+# the replay of its first detecting pattern alone, which passes on the netlist as it is, and a
+# fault of class DT must fail the scan flush.
+ATPG_SAMPLE_SEED := 11
+
+atpg-planted: $(ATPG_FAULTS) $(ATPG_RAW) $(TESTER_DIR)/scan_flush_patterns.txt
+	$(ATPG_RUN) scripts/atpg/planted_faults.py --faults $(ATPG_FAULTS) --raw $(ATPG_RAW) \
+	  --flush $(TESTER_DIR)/scan_flush_patterns.txt --netlist $(FINAL_NETLIST) --liberty $(ATPG_LIBERTY) \
+	  --classes DC DT --count 100 --minimum 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/planted \
+	  --table $(ATPG_CHECKS)/planted.txt --jobs $(ATPG_JOBS) --run-seconds 300 --budget $(ATPG_CHECK_BUDGET) \
+	  --remove cache -- $(call ATPG_REPLAY_COMMAND,300)
+
+# Each planted redundant fault must be proved equal to the netlist, one checker thread a job.
+atpg-redundant: $(ATPG_FAULTS)
+	EQCHECK=$(EQCHECK) $(PYTHON) scripts/atpg/redundant_faults.py --faults $(ATPG_FAULTS) --netlist $(FINAL_NETLIST) \
+	  --liberty $(ATPG_LIBERTY) --count 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/redundant \
+	  --table $(ATPG_CHECKS)/redundant.txt --jobs $(ATPG_JOBS) --run-seconds 900 --budget $(ATPG_CHECK_BUDGET) \
+	  -- tools/eqcheck/prove_planted.sh {golden} {candidate} {work} 1 600
+
+atpg-checks: atpg-replay atpg-planted atpg-redundant
+endif
