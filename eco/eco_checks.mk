@@ -10,13 +10,27 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_VARS) $(ECO_OLD) PLACED_DEF=
 .PHONY: eco-checks eco-tester-files eco-tester-replay eco-check-failures eco-chain-order eco-compare-chain-order
 
 eco-checks: eco-chain-order
-	$(ECO_CHECK_MAKE) checks
+	$(ECO_CHECK_MAKE) checks atpg-checks
 
 eco-tester-files: eco-chain-order
 	$(ECO_CHECK_MAKE) tester-files
 
 eco-tester-replay: eco-chain-order
 	$(ECO_CHECK_MAKE) tester-replay
+
+# SCAN TEST PATTERNS
+# The pattern targets of release 1.1 are defined only in the second make, so each name here runs
+# its namesake there.
+ATPG_TARGETS := atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-repeat
+
+.PHONY: $(ATPG_TARGETS) atpg
+
+ifndef ECO_VIEWS
+$(ATPG_TARGETS): eco-chain-order
+	$(ECO_CHECK_MAKE) $@
+
+atpg: atpg-files
+endif
 
 # CHAIN ORDER
 # The ECO adds no scan flop and moves none, so the order traced on its netlist must equal the
@@ -36,6 +50,7 @@ eco-compare-chain-order:
 
 # BAD CASES
 # Each ECO check must fail on its bad case in tests/cases/checks/eco.
-eco-check-failures: eco-tester-files
+eco-check-failures: eco-tester-files atpg-files
 	ECO_NETLIST=$(ECO_FINAL)/cpmd_chip.v ECO_TESTER=$(ECO_TESTER_DIR) ECO_BENCH=$(ECO_SRC)/tb \
-	  ECO_FAILURES=$(ECO_CHECKS_DIR)/failures MAKE="$(MAKE)" $(SIM_ENV) tests/cases/checks/eco/expect_failures.sh
+	  ECO_FAILURES=$(ECO_CHECKS_DIR)/failures MAKE="$(MAKE)" EQCHECK=$(EQCHECK) $(SIM_ENV) \
+	  tests/cases/checks/eco/expect_failures.sh

@@ -42,6 +42,43 @@ expect writer_tdo_enable_high 1 "tdo is 0 at a strobe, where the chip releases i
   writer_tdo_enable_high tdo_enable_high mbist_pattern_tb $BENCH/tester/tester_pins.sv $BENCH/tester/chip_socket.sv \
   $BENCH/tester/pattern_writer.sv $BENCH/tester/mbist_pattern_tb.sv +pattern="$OUT/writer_tdo_enable_high.txt"
 
+# SCAN TEST PATTERNS
+# The replay case flips the first expected scan-out bit of an unload in a copy of the first
+# chunk, so the chunks must have been written first. The fault cases plant the output of an
+# inverter in the functional logic, which the scan flush does not reach and which changes the
+# function, under a class that it does not have.
+KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+CELL_LIBERTY=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FIRST_CHUNK=$(head -n 1 "$TESTER/atpg_patterns.list" 2>/dev/null)
+
+atpg_unload_flipped() {
+  awk -f "$CASES/flip_unload.awk" "$TESTER/${FIRST_CHUNK:?no chunk list in $TESTER}" > "$OUT/atpg_unload_flipped.txt" &&
+    tools/sim/run.sh "$OUT/atpg_unload_flipped/sim.log" 900 pattern_replay_tb "$NETLIST" "${REPLAY_BENCH[@]}" \
+      +pattern="$OUT/atpg_unload_flipped.txt"
+}
+
+atpg_planted_undetected() {
+  rm -rf "$OUT/atpg_planted"
+  $PYTHON scripts/atpg/planted_faults.py --faults "$CASES/atpg_faults_undetected.tsv" \
+    --flush "$TESTER/scan_flush_patterns.txt" --netlist "$NETLIST" --liberty "$CELL_LIBERTY" --classes DT --count 1 \
+    --minimum 1 --seed 1 --work "$OUT/atpg_planted" --table "$OUT/atpg_planted/table.txt" --jobs 1 \
+    --run-seconds 300 --budget 600 --remove cache -- tools/sim/run.sh {log} 300 pattern_replay_tb {netlist} \
+    "${REPLAY_BENCH[@]}" +pattern={pattern}
+}
+
+atpg_redundant_not_equal() {
+  rm -rf "$OUT/atpg_redundant"
+  $PYTHON scripts/atpg/redundant_faults.py --faults "$CASES/atpg_faults_not_redundant.tsv" --netlist "$NETLIST" \
+    --liberty "$CELL_LIBERTY" --count 20 --seed 1 --work "$OUT/atpg_redundant" \
+    --table "$OUT/atpg_redundant/table.txt" --jobs 1 --run-seconds 900 --budget 900 \
+    -- tools/eqcheck/prove_planted.sh {golden} {candidate} {work} 1 600
+}
+
+expect atpg_unload_flipped 1 "the replay failed: 1 of" atpg_unload_flipped
+expect atpg_planted_undetected 1 "FAIL atpg_planted: 1 not detected" atpg_planted_undetected
+expect atpg_redundant_not_equal 1 "FAIL atpg_redundant: 1 of 1 planted faults not proved equal" \
+  atpg_redundant_not_equal
+
 # RESET
 expect reset_tdo_enable_high 1 "tdo driven at" netlist_case reset_tdo_enable_high tdo_enable_high reset_x_tb \
   $BENCH/reset/reset_x_tb.sv
