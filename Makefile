@@ -14,6 +14,7 @@ include tools/checks.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/eco_checks.mk
+include scripts/atpg/atpg.mk
 
 # REFERENCE MODEL AND TEST CASES
 model:
@@ -43,7 +44,7 @@ check-floorplan: $(BUILD)/place/cpmd_chip.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --setup flow/cpmd_chip/setup.tcl
 
 # CONTINUOUS INTEGRATION
-ci: function eco-bench place equivalence early check-floorplan
+ci: function eco-bench place equivalence early check-floorplan atpg-engine
 
 # FULL SIGN-OFF
 # Release 1.1 is the ECO on the 1.0 layout, which make builds and checks against release 1.0

@@ -1,0 +1,51 @@
+# STUCK-AT PATTERNS
+ATPG_SOURCES := $(sort $(wildcard scripts/atpg/*.cpp scripts/atpg/*.hpp))
+ATPG_ENGINE := build/atpg/engine
+CXXFLAGS_ATPG := -O2 -std=c++17 -pthread -Wall
+
+.PHONY: atpg-engine atpg-generate
+
+atpg-engine: $(ATPG_ENGINE)
+
+$(ATPG_ENGINE): $(ATPG_SOURCES)
+	@mkdir -p $(@D)
+	$(CXX) $(CXXFLAGS_ATPG) -o $@.new $(filter %.cpp,$^)
+	mv $@.new $@
+
+# Release 1.1 only: the rules below exist in the second make that the ECO checks start. The
+# generator runs on the final netlist, its traced chain order and the scan flush pattern, with a
+# pinned thread count and seed, so one netlist gives one set of files.
+ifdef ECO_VIEWS
+ATPG_THREADS ?= 8
+ATPG_GENERATOR_SEED ?= 1
+ATPG_MODEL := $(TESTER_WORK)/atpg_model.txt
+ATPG_OUTPUTS := $(TESTER_DIR)/atpg_patterns.raw $(TESTER_DIR)/atpg_faults.tsv $(TESTER_DIR)/atpg_coverage.txt
+
+$(ATPG_MODEL): $(TESTER_NETLIST) $(TESTER_DIR)/chain_order.tsv scripts/atpg/build_model.py scripts/trace_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/atpg/build_model.py $(FINAL_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+	  --chains $(TESTER_DIR)/chain_order.tsv --output $@.new
+	mv $@.new $@
+
+# Timings go to the log only, so that the report repeats byte for byte.
+atpg_run = $(ATPG_ENGINE) --model $(ATPG_MODEL) --flush $(TESTER_DIR)/scan_flush_patterns.txt \
+  --threads $(ATPG_THREADS) --seed $(ATPG_GENERATOR_SEED) --raw $(1)/atpg_patterns.raw.new \
+  --faults $(1)/atpg_faults.tsv.new --report $(1)/atpg_coverage.txt.new > $(1)/atpg.log 2>&1 \
+  || { tail -n 20 $(1)/atpg.log; exit 1; }; \
+  for file in atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt; do mv $(1)/$$file.new $(1)/$$file; done
+
+$(ATPG_OUTPUTS) &: $(ATPG_ENGINE) $(ATPG_MODEL) $(TESTER_DIR)/scan_flush_patterns.txt
+	$(call atpg_run,$(TESTER_DIR))
+	@grep -E '^(FIGURE|PASS)' $(TESTER_DIR)/atpg.log
+
+atpg-generate: $(ATPG_OUTPUTS)
+
+# A second run into its own folder must give the same files.
+atpg-repeat: $(ATPG_OUTPUTS)
+	@mkdir -p $(TESTER_WORK)/repeat
+	$(call atpg_run,$(TESTER_WORK)/repeat)
+	@cd $(TESTER_DIR) && sha256sum atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt > $(TESTER_WORK)/repeat/first.sha256
+	@cd $(TESTER_WORK)/repeat && sha256sum --check --quiet first.sha256 \
+	  && echo "PASS atpg_repeat: two runs give the same patterns, faults and report" \
+	  || { echo "FAIL atpg_repeat: a second run differs"; exit 1; }
+endif
