@@ -143,15 +143,17 @@ atpg-replay: $(ATPG_LIST)
 # PLANTED FAULTS
 # A seeded sample of the detected faults is planted one at a time. A fault of class DC must fail
 # the replay of its first detecting pattern alone, which passes on the netlist as it is, and a
-# fault of class DT must fail the scan flush.
+# fault of class DT must fail the scan flush. A fault that shows only as unknowns is run again
+# with every register of the chip starting at 0, and again at 1.
 ATPG_SAMPLE_SEED := 11
+ATPG_KNOWN_START := --two-state={start} --two-state-module cpmd_chip
 
 atpg-planted: $(ATPG_FAULTS) $(ATPG_RAW) $(TESTER_DIR)/scan_flush_patterns.txt
 	$(ATPG_RUN) scripts/atpg/planted_faults.py --faults $(ATPG_FAULTS) --raw $(ATPG_RAW) \
 	  --flush $(TESTER_DIR)/scan_flush_patterns.txt --netlist $(FINAL_NETLIST) --liberty $(ATPG_LIBERTY) \
 	  --classes DC DT --count 100 --minimum 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/planted \
 	  --table $(ATPG_CHECKS)/planted.txt --jobs $(ATPG_JOBS) --run-seconds 300 --budget $(ATPG_CHECK_BUDGET) \
-	  --remove cache -- $(call ATPG_REPLAY_COMMAND,300)
+	  --known-start="$(ATPG_KNOWN_START)" --remove cache -- $(call ATPG_REPLAY_COMMAND,300)
 
 # Each planted redundant fault must be proved equal to the netlist, one checker thread a job.
 atpg-redundant: $(ATPG_FAULTS)
