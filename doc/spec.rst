@@ -287,8 +287,8 @@ by these checks on the final netlist:
   SHA-256.
 
 The samples are drawn from the uncollapsed faults and not from the class representatives, so a planted fault also
-tests the collapsing. At about 15 s a pattern in the simulator, 8 runs of 30 minutes hold somewhat fewer than 960
-patterns, since each chunk repeats scan entry and a full unload.
+tests the collapsing. The review's estimate of about 15 s a pattern in the simulator did not hold. The replay of run
+21 took about 1.9 s a pattern, so the 30-minute budget holds several thousand patterns.
 
 Corners and margins
 -------------------

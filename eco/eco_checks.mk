@@ -10,7 +10,7 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_VARS) $(ECO_OLD) PLACED_DEF=
 .PHONY: eco-checks eco-tester-files eco-tester-replay eco-check-failures eco-chain-order eco-compare-chain-order
 
 eco-checks: eco-chain-order
-	$(ECO_CHECK_MAKE) checks atpg-checks
+	$(ECO_CHECK_MAKE) checks atpg-checks atpg-repeat
 
 eco-tester-files: eco-chain-order
 	$(ECO_CHECK_MAKE) tester-files

@@ -227,9 +227,7 @@ void CycleSim::settle() {
       uint64_t unknown = ~enable.zero & ~enable.one;
       result = word_select(unknown, word_merge(held, data), result);
       if (model_.has_field(instance, Model::F_CLEAR)) {
-        Word clear = model_.evaluate_field(instance, Model::F_CLEAR, inputs, held);
-        result = word_select(clear.one, word_constant(0), result);
-        result = word_select(~clear.zero & ~clear.one, word_merge(result, word_constant(0)), result);
+        result = word_apply(result, model_.evaluate_field(instance, Model::F_CLEAR, inputs, held), 0);
       }
     }
     if (faulty_[instance])
@@ -263,20 +261,12 @@ bool CycleSim::update_flops() {
     uint64_t maybe = ~clock_[index].one & ~clock.zero & ~rising;
     Word result = word_select(rising, next_[index], state);
     result = word_select(maybe, word_merge(state, next_[index]), result);
-    if (pins.clock >= 0) {
-      Word clear = word_not(inputs[pins.reset]);
-      result = word_select(clear.one, word_constant(0), result);
-      result = word_select(~clear.zero & ~clear.one, word_merge(result, word_constant(0)), result);
-    } else if (model_.has_field(instance, Model::F_CLEAR)) {
-      Word clear = model_.evaluate_field(instance, Model::F_CLEAR, inputs, state);
-      result = word_select(clear.one, word_constant(0), result);
-      result = word_select(~clear.zero & ~clear.one, word_merge(result, word_constant(0)), result);
-    }
-    if (model_.has_field(instance, Model::F_PRESET)) {
-      Word preset = model_.evaluate_field(instance, Model::F_PRESET, inputs, state);
-      result = word_select(preset.one, word_constant(1), result);
-      result = word_select(~preset.zero & ~preset.one, word_merge(result, word_constant(1)), result);
-    }
+    if (pins.clock >= 0)
+      result = word_apply(result, word_not(inputs[pins.reset]), 0);
+    else if (model_.has_field(instance, Model::F_CLEAR))
+      result = word_apply(result, model_.evaluate_field(instance, Model::F_CLEAR, inputs, state), 0);
+    if (model_.has_field(instance, Model::F_PRESET))
+      result = word_apply(result, model_.evaluate_field(instance, Model::F_PRESET, inputs, state), 1);
     if (faulty_[instance])
       result = force_output(faults_[instance], result);
     clock_[index] = clock;

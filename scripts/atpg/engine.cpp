@@ -130,6 +130,7 @@ struct Generator {
   void deterministic_phase();
   void classify_untested(const std::vector<int>& untested);
   std::string sink_kind(const Fault& fault) const;
+  void mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets) const;
   void chain_test();
   void compact_and_grade();
   void write_outputs();
@@ -636,6 +637,22 @@ void Generator::deterministic_phase() {
   untested_after_search = untested;
 }
 
+// Marks the logic cells that drive the given nets, back to registers, ports and macros.
+void Generator::mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets) const {
+  while (!nets.empty()) {
+    int net = nets.back();
+    nets.pop_back();
+    if (net < 0)
+      continue;
+    int driver = model.driver[net];
+    if (driver < 0 || model.kind[driver] == static_cast<uint8_t>(Kind::flop) || marks[driver])
+      continue;
+    marks[driver] = 1;
+    for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++)
+      nets.push_back(model.input_nets[pin]);
+  }
+}
+
 // The one kind of pin that a fault's effect can reach, or empty when it reaches several.
 std::string Generator::sink_kind(const Fault& fault) const {
   std::set<std::string> kinds;
@@ -674,8 +691,11 @@ std::string Generator::sink_kind(const Fault& fault) const {
       kinds.insert(output ? "output" : "sram");
     }
     for (const Load& load : model.loads[net]) {
+      const std::string& pin = model.type_of(load.instance).pins[load.pin];
       if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop))
         add_pin(load.instance, load.pin);
+      else if (model.kind[load.instance] == static_cast<uint8_t>(Kind::latch) && (pin == "GATE_N" || pin == "GATE"))
+        kinds.insert("clock");
       else
         work.push_back(model.output_net[load.instance]);
     }
@@ -705,18 +725,7 @@ void Generator::classify_untested(const std::vector<int>& untested) {
         if (type.pins[pin] == "GATE_N" || type.pins[pin] == "GATE")
           stack.push_back(model.instances[instance].nets[pin]);
     }
-  while (!stack.empty()) {
-    int net = stack.back();
-    stack.pop_back();
-    if (net < 0)
-      continue;
-    int driver = model.driver[net];
-    if (driver < 0 || model.kind[driver] == static_cast<uint8_t>(Kind::flop) || clock_logic[driver])
-      continue;
-    clock_logic[driver] = 1;
-    for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++)
-      stack.push_back(model.input_nets[pin]);
-  }
+  mark_fanin_logic(clock_logic, stack);
 
   std::vector<std::unique_ptr<TestSearch>> searches;
   for (int worker = 0; worker < options.threads; worker++)
@@ -796,21 +805,7 @@ void Generator::chain_test() {
     stack.push_back(port.net);
     stack.push_back(port.enable);
   }
-  auto close_cone = [&](std::vector<uint8_t>& marks, std::vector<int>& work) {
-    while (!work.empty()) {
-      int net = work.back();
-      work.pop_back();
-      if (net < 0)
-        continue;
-      int driver = model.driver[net];
-      if (driver < 0 || model.kind[driver] == static_cast<uint8_t>(Kind::flop) || marks[driver])
-        continue;
-      marks[driver] = 1;
-      for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++)
-        work.push_back(model.input_nets[pin]);
-    }
-  };
-  close_cone(shift_logic, stack);
+  mark_fanin_logic(shift_logic, stack);
   long cone_size = std::count(shift_logic.begin(), shift_logic.end(), 1);
 
   // Candidates: faults in that logic or on a scan cell's pins other than D
@@ -936,7 +931,7 @@ void Generator::chain_test() {
       }
       std::vector<int> logic;
       if (!full) {
-        close_cone(marks, work);
+        mark_fanin_logic(marks, work);
         for (int instance : model.order)
           if (marks[instance])
             logic.push_back(instance);
@@ -971,14 +966,19 @@ void Generator::chain_test() {
         fault_class[candidates[index]] = C_DT;
         fault_cause[candidates[index]] = "-";
         detected++;
-      } else if (!frozen[index].empty()) {
+      } else if (!frozen[index].empty() || (!reached[index].empty() &&
+                                             static_cast<int>(reached[index].size()) <= CHAIN_GROUP_FULL)) {
+        // A flop that loses its scan enable may also keep its first value, through its hold path.
+        frozen[index].insert(frozen[index].end(), reached[index].begin(), reached[index].end());
         stopped.push_back(index);
       }
     }
 
-  // STOPPED CLOCKS
-  // A flop whose clock stops keeps its first value. It is credited when the flush shows the
-  // fault with that value 0 and again with it 1, every other scan cell starting unknown.
+  // HELD FIRST VALUES
+  // A flop whose clock stops, or that loads its own value while its scan enable is lost, keeps its
+  // first value. The fault is credited when the flush shows it with the flops that it reaches
+  // starting at 0 and again at 1, every other scan cell starting unknown. That covers every start
+  // where the fault reaches one flop; where it reaches several, see below.
   std::vector<std::vector<int>> stopped_groups;
   for (size_t position = 0; position < stopped.size(); position += 64)
     stopped_groups.emplace_back(stopped.begin() + position,
@@ -986,17 +986,29 @@ void Generator::chain_test() {
   std::vector<uint64_t> with_zero = run_groups(stopped_groups, 0);
   std::vector<uint64_t> with_one = run_groups(stopped_groups, 1);
   long by_stopped = 0;
+  long by_several = 0;
   for (size_t group = 0; group < stopped_groups.size(); group++)
     for (size_t lane = 0; lane < stopped_groups[group].size(); lane++)
       if ((with_zero[group] & with_one[group]) >> lane & 1) {
-        int id = candidates[stopped_groups[group][lane]];
+        int index = stopped_groups[group][lane];
+        int id = candidates[index];
+        std::sort(frozen[index].begin(), frozen[index].end());
+        bool several = std::unique(frozen[index].begin(), frozen[index].end()) - frozen[index].begin() > 1;
+        // Several held flops are credited only for a fault that reaches clock pins alone: each
+        // chain then shows the constant of its last stopped element, so the two uniform starts
+        // stand for every start.
+        if (several && sink_kind(fault_of(id)) != "clock")
+          continue;
         fault_class[id] = C_DT;
-        fault_cause[id] = "-";
+        fault_cause[id] = several ? "uniform_start" : "-";
         detected++;
         by_stopped++;
+        by_several += several;
       }
-  say("chain test: " + std::to_string(stopped.size()) + " classes stop a clock and were simulated with that flop's "
-      "value 0 and 1, " + std::to_string(by_stopped) + " detected both ways");
+  say("chain test: " + std::to_string(stopped.size()) + " classes may hold a flop's first value and were simulated "
+      "with it 0 and 1, " + std::to_string(by_stopped) + " detected both ways, " + std::to_string(by_several) +
+      " of them reaching several flops");
+  figures["dt_uniform_start"] = by_several;
   say("chain test: " + std::to_string(detected) + " of " + std::to_string(candidates.size()) +
       " candidate classes detected", start);
 }
@@ -1169,15 +1181,17 @@ void Generator::write_outputs() {
 
   // Classes of the uncollapsed faults
   std::vector<long> by_class(7, 0);
+  long uniform_start = 0;
   std::map<std::string, long> causes;
   std::ofstream table(options.faults);
   table << "instance\tcell\tpin\tstuck\tclass\tcause\tpattern\trepresentative\n";
   for (long id = 0; id < fault_count; id++) {
     int root = representative[id];
-    int classification = fault_class[root] == C_NONE ? C_UD : fault_class[root];
+    int classification = fault_class[root] == C_NONE ? static_cast<int>(C_UD) : fault_class[root];
     by_class[classification]++;
     if (classification == C_AU || classification == C_AB || classification == C_UD)
       causes[std::string(CLASS_NAMES[classification]) + " " + fault_cause[root]]++;
+    uniform_start += classification == C_DT && fault_cause[root] == "uniform_start";
     Fault fault = fault_of(static_cast<int>(id));
     const CellType& type = model.type_of(fault.instance);
     table << model.instances[fault.instance].name << '\t' << type.name << '\t' << type.pins[fault.pin] << '\t'
@@ -1229,6 +1243,9 @@ void Generator::write_outputs() {
                   100.0 * by_class[classification] / fault_count);
     report << line;
   }
+  std::snprintf(line, sizeof line,
+                "\n  DT faults credited on the two uniform start values of several held flops: %ld\n", uniform_start);
+  report << line;
   report << "\nCauses of the faults not detected\n";
   for (auto& [name, count] : causes) {
     std::snprintf(line, sizeof line, "  %-36s %8ld\n", name.c_str(), count);

@@ -31,6 +31,11 @@ inline Word word_select(uint64_t mask, Word when_set, Word otherwise) {
 inline Word word_force(Word a, uint64_t mask, int bit) {
   return bit ? Word{a.zero & ~mask, a.one | mask} : Word{a.zero | mask, a.one & ~mask};
 }
+// An asynchronous clear or preset: known where the control is known, merged where it is not.
+inline Word word_apply(Word value, Word control, int bit) {
+  value = word_select(control.one, word_constant(bit), value);
+  return word_select(~control.zero & ~control.one, word_merge(value, word_constant(bit)), value);
+}
 inline bool word_equal(Word a, Word b) { return a.zero == b.zero && a.one == b.one; }
 inline uint64_t word_differs(Word good, Word faulty) { return (good.one & faulty.zero) | (good.zero & faulty.one); }
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import shlex
 import sys
 from pathlib import Path
 
 from plant import pin_directions, plant
-from runs import Run, RunError, fill, read_faults, run_all, sample_faults, write_table
+from runs import (Run, RunError, add_run_options, command_template, fill, read_faults, run_all, sample_faults,
+                  write_table)
 from write_tester import FlushFile, FormatError, RawPatterns, Writer, single_lines
 
 
@@ -21,16 +23,12 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--jobs", type=int, required=True)
-    parser.add_argument("--run-seconds", type=float, required=True)
-    parser.add_argument("--budget", type=float, required=True)
-    parser.add_argument("--remove", action="append", default=[], help="folder beside each log removed after its run")
-    parser.add_argument("command", nargs=argparse.REMAINDER,
-                        help="-- then the replay command, with {log}, {netlist} and {pattern} filled in")
+    parser.add_argument("--known-start", default="",
+                        help="simulator arguments for a start from known values, with {start}")
+    parser.add_argument("--known-starts", nargs="+", default=["0", "1"])
+    add_run_options(parser, "the replay command, with {log}, {netlist} and {pattern} filled in")
     arguments = parser.parse_args()
-    template = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
-    if not template:
-        parser.error("no replay command")
+    template = command_template(parser, arguments)
 
     # SAMPLE
     try:
@@ -99,6 +97,41 @@ def main():
         runs.append(run)
     wall = run_all(runs, arguments.jobs, arguments.run_seconds, arguments.budget, arguments.remove)
 
+    # KNOWN STARTS
+    # The simulator counts an unknown at a strobe as a mismatch. A planted fault whose reported
+    # mismatches are all unknown (a flop whose clock stops keeps its unknown first value) is
+    # replayed again with every register starting at 0, and again at 1, and must fail both times.
+    # The same file must pass on the netlist as it is from those starts.
+    again = [run for run in runs if run.fault is not None and run.replayed and run.mismatches > 0
+             and not run.known_mismatch]
+    known_runs = []
+    if again and not arguments.known_start:
+        print("FAIL atpg_planted: faults detected only as unknowns and no --known-start given")
+        return 1
+    extra = shlex.split(arguments.known_start)
+    references = {}
+    for run in again:
+        run.known = []
+        pattern = pattern_files[run.fault.pattern] if run.fault.kind == "DC" else Path(arguments.flush)
+        for start in arguments.known_starts:
+            log = run.log.parent / f"known_{start}" / "sim.log"
+            log.unlink(missing_ok=True)
+            netlist = log.parent / "netlist.v"
+            words = fill(template + extra, log=log, netlist=netlist, pattern=pattern, start=start)
+            known = Run(f"{run.name} from {start}", words, log, planting(run.fault))
+            known.netlist = netlist
+            run.known.append(known)
+            known_runs.append(known)
+            if (pattern, start) not in references:
+                log = work / f"unplanted_known_{pattern.stem}_{start}" / "sim.log"
+                log.unlink(missing_ok=True)
+                words = fill(template + extra, log=log, netlist=arguments.netlist, pattern=pattern, start=start)
+                references[(pattern, start)] = Run(f"unplanted {pattern.name} from {start}", words, log)
+                known_runs.append(references[(pattern, start)])
+    if known_runs:
+        wall += run_all(known_runs, arguments.jobs, arguments.run_seconds, max(arguments.budget - wall, 1.0),
+                        arguments.remove)
+
     # TABLE
     # Only a replay that ran to its end with mismatches detects the fault. A time-out, a crash or a
     # file that the bench refused fails the check, as does a clean replay.
@@ -112,7 +145,21 @@ def main():
             rows.append(["-", "unplanted", "-", run.pattern, outcome, f"{run.seconds:.1f}"])
             continue
         fault = run.fault
-        if run.replayed and run.mismatches > 0 and not run.timed_out:
+        known = getattr(run, "known", None)
+        if known is not None:
+            if all(rerun.replayed and rerun.mismatches > 0 and not rerun.timed_out for rerun in known):
+                detected += 1
+                outcome = (f"detected from starts {' and '.join(arguments.known_starts)}, "
+                           f"{', '.join(str(rerun.mismatches) for rerun in known)} mismatches")
+                for rerun in [run] + known:
+                    rerun.netlist.unlink(missing_ok=True)
+            elif all(rerun.replayed for rerun in known):
+                undetected += 1
+                outcome = "NOT DETECTED from a known start"
+            else:
+                broken += 1
+                outcome = "no verdict from a known start"
+        elif run.replayed and run.mismatches > 0 and not run.timed_out:
             detected += 1
             outcome = f"detected, {run.mismatches} mismatches"
             run.netlist.unlink(missing_ok=True)
@@ -123,14 +170,20 @@ def main():
             broken += 1
             outcome = f"no verdict: {run.note or f'exit {run.status}'}"
         rows.append([fault.index, fault.site, fault.kind, fault.pattern, outcome, f"{run.seconds:.1f}"])
+    for (pattern, start), reference in sorted(references.items(), key=lambda item: (str(item[0][0]), item[0][1])):
+        passed = reference.status == 0 and reference.replayed and reference.mismatches == 0
+        reference_failed += not passed
+        outcome = "pass" if passed else f"fail: {reference.note or f'exit {reference.status}'}"
+        rows.append(["-", f"unplanted, registers from {start}", "-", pattern.name, outcome, f"{reference.seconds:.1f}"])
     write_table(arguments.table, ["fault", "site", "class", "pattern", "outcome", "seconds"], rows)
     with open(arguments.table, "a") as table:
         table.write(f"seed {arguments.seed}, {drawn}, {arguments.jobs} runs at a time, wall {wall:.1f} s\n")
 
     planted = len(picked)
-    print(f"FIGURE atpg_planted {planted} faults ({drawn}): {detected} detected, {undetected} not detected, "
-          f"{broken} without verdict; {len(pattern_files) - reference_failed} of {len(pattern_files)} pattern files "
-          f"pass unplanted; {wall:.1f} s wall")
+    references_run = len(pattern_files) + len(references)
+    print(f"FIGURE atpg_planted {planted} faults ({drawn}): {detected} detected, {len(again)} of them only from "
+          f"known starts, {undetected} not detected, {broken} without verdict; {references_run - reference_failed} of "
+          f"{references_run} unplanted replays pass; {wall:.1f} s wall")
     for row in rows:
         if row[4] != "pass" and not row[4].startswith("detected"):
             print(f"  {row[0]}  {row[1]}  {row[2]}  pattern {row[3]}: {row[4]}")

@@ -4,7 +4,8 @@ import sys
 from pathlib import Path
 
 from plant import pin_directions, plant
-from runs import Run, RunError, fill, read_faults, run_all, sample_faults, write_table
+from runs import (Run, RunError, add_run_options, command_template, fill, read_faults, run_all, sample_faults,
+                  write_table)
 
 
 def main():
@@ -17,16 +18,10 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--jobs", type=int, required=True)
-    parser.add_argument("--run-seconds", type=float, required=True)
-    parser.add_argument("--budget", type=float, required=True)
-    parser.add_argument("command", nargs=argparse.REMAINDER,
-                        help="-- then the proof command, with {golden}, {candidate} and {work} filled in; "
-                             "only exit 0 is a proof")
+    add_run_options(parser, "the proof command, with {golden}, {candidate} and {work} filled in; only exit 0 is a "
+                    "proof", remove=False)
     arguments = parser.parse_args()
-    template = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
-    if not template:
-        parser.error("no proof command")
+    template = command_template(parser, arguments)
 
     try:
         faults = read_faults(arguments.faults)

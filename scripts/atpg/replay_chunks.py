@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from runs import Run, fill, run_all, write_table
+from runs import Run, add_run_options, command_template, fill, run_all, write_table
 
 
 def main():
@@ -12,16 +12,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--jobs", type=int, required=True)
-    parser.add_argument("--run-seconds", type=float, required=True)
-    parser.add_argument("--budget", type=float, required=True, help="wall time of the whole replay, in seconds")
-    parser.add_argument("--remove", action="append", default=[], help="folder beside each log removed after its run")
-    parser.add_argument("command", nargs=argparse.REMAINDER,
-                        help="-- then the replay command, with {log}, {netlist} and {pattern} filled in")
+    add_run_options(parser, "the replay command, with {log}, {netlist} and {pattern} filled in")
     arguments = parser.parse_args()
-    template = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
-    if not template:
-        parser.error("no replay command")
+    template = command_template(parser, arguments)
 
     list_path = Path(arguments.list)
     if not list_path.is_file():

@@ -1,3 +1,4 @@
+import argparse
 import os
 import random
 import re
@@ -10,12 +11,31 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 REPLAY_LINE = re.compile(r"replayed (\d+) rows of .*: (\d+) strobes, \d+ of them released, (\d+) mismatches")
+MISMATCH_LINE = re.compile(r"BENCH FAIL: .*: row \d+, \S+ is (\S+), expected [LHZ]")
 FAULT_COLUMNS = ["instance", "cell", "pin", "stuck", "class", "cause", "pattern", "representative"]
 FAULT_CLASSES = ("DC", "DT", "RE", "AU", "AB", "UD")
 
 
 class RunError(Exception):
     pass
+
+
+# COMMAND LINE
+def add_run_options(parser, command_help, remove=True):
+    parser.add_argument("--jobs", type=int, required=True)
+    parser.add_argument("--run-seconds", type=float, required=True)
+    parser.add_argument("--budget", type=float, required=True, help="wall time of all runs, in seconds")
+    if remove:
+        parser.add_argument("--remove", action="append", default=[],
+                            help="folder beside each log removed after its run")
+    parser.add_argument("command", nargs=argparse.REMAINDER, help=f"-- then {command_help}")
+
+
+def command_template(parser, arguments):
+    template = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
+    if not template:
+        parser.error("no command after --")
+    return template
 
 
 # FAULT LIST
@@ -86,6 +106,7 @@ class Run:
         self.timed_out = False
         self.seconds = 0.0
         self.rows = self.strobes = self.mismatches = None
+        self.known_mismatch = False
         self.note = ""
 
     @property
@@ -128,9 +149,11 @@ def execute(run, timeout, remove):
             run.note = f"killed after {timeout:.0f} s"
     run.seconds = time.monotonic() - started
     if run.log.exists():
-        found = REPLAY_LINE.search(run.log.read_text(errors="replace"))
+        text = run.log.read_text(errors="replace")
+        found = REPLAY_LINE.search(text)
         if found:
             run.rows, run.strobes, run.mismatches = (int(value) for value in found.groups())
+        run.known_mismatch = any(value in ("0", "1") for value in MISMATCH_LINE.findall(text))
     for name in remove:
         shutil.rmtree(run.log.parent / name, ignore_errors=True)
     return run
