@@ -137,7 +137,24 @@ struct Generator {
   void check_file(const std::string& path);
   std::vector<uint64_t> simulate_faults(const std::vector<const Pattern*>& block, int kind,
                                         const std::vector<int>& targets);
+  template <typename Visit> void for_each_block(Visit visit) const;
 };
+
+// Calls visit(begin, kind, pointers) for each run of up to 64 patterns of one capture kind, in
+// order, as the simulator takes them.
+template <typename Visit> void Generator::for_each_block(Visit visit) const {
+  for (size_t begin = 0; begin < patterns.size();) {
+    int kind = patterns[begin].kind;
+    size_t end = begin;
+    while (end < patterns.size() && end - begin < 64 && patterns[end].kind == kind)
+      end++;
+    std::vector<const Pattern*> pointers;
+    for (size_t index = begin; index < end; index++)
+      pointers.push_back(&patterns[index]);
+    visit(begin, kind, pointers);
+    begin = end;
+  }
+}
 
 // SETUP
 void Generator::setup() {
@@ -1062,14 +1079,7 @@ void Generator::compact_and_grade() {
     first_pattern[id] = -1;
     detections[id] = 0;
   }
-  for (size_t begin = 0; begin < patterns.size();) {
-    int kind = patterns[begin].kind;
-    size_t end = begin;
-    while (end < patterns.size() && end - begin < 64 && patterns[end].kind == kind)
-      end++;
-    std::vector<const Pattern*> pointers;
-    for (size_t index = begin; index < end; index++)
-      pointers.push_back(&patterns[index]);
+  for_each_block([&](size_t begin, int kind, const std::vector<const Pattern*>& pointers) {
     std::vector<uint64_t> masks = simulate_faults(pointers, kind, detected_ids);
     for (size_t index = 0; index < detected_ids.size(); index++) {
       uint64_t mask = masks[index];
@@ -1080,8 +1090,7 @@ void Generator::compact_and_grade() {
         first_pattern[id] = static_cast<int>(begin) + __builtin_ctzll(mask);
       detections[id] += __builtin_popcountll(mask);
     }
-    begin = end;
-  }
+  });
   long lost = 0;
   for (int id : detected_ids)
     if (first_pattern[id] < 0) {
@@ -1117,17 +1126,10 @@ void Generator::write_outputs() {
     cell_at[chain].assign(model.chains[chain].length, -1);
   for (size_t cell = 0; cell < cell_instance.size(); cell++)
     cell_at[cell_chain_bit[cell].first][cell_chain_bit[cell].second] = static_cast<int>(cell);
-  for (size_t begin = 0; begin < patterns.size();) {
-    int kind = patterns[begin].kind;
-    size_t end = begin;
-    while (end < patterns.size() && end - begin < 64 && patterns[end].kind == kind)
-      end++;
-    std::vector<const Pattern*> pointers;
-    for (size_t index = begin; index < end; index++)
-      pointers.push_back(&patterns[index]);
+  for_each_block([&](size_t begin, int kind, const std::vector<const Pattern*>& pointers) {
     Block block;
     simulate_block(frames[kind], pointers, static_cast<int>(cell_instance.size()), block);
-    for (size_t index = begin; index < end; index++) {
+    for (size_t index = begin; index < begin + pointers.size(); index++) {
       int lane = static_cast<int>(index - begin);
       const Pattern& pattern = patterns[index];
       raw << "pattern " << index << ' ' << KIND_NAMES[kind] << "\nfree ";
@@ -1172,8 +1174,7 @@ void Generator::write_outputs() {
       }
       raw << "\n";
     }
-    begin = end;
-  }
+  });
   raw << "end\n";
   raw.close();
   if (!raw)

@@ -111,6 +111,15 @@ def plant(text, instance, pin, stuck, directions, cell=None):
     return text, change
 
 
+def planting(netlist_text, fault, directions):
+    """A run's preparation: writes the netlist with the fault planted, and planted.txt beside the log."""
+    def prepare(run):
+        text, change = plant(netlist_text, fault.instance, fault.pin, fault.stuck, directions, fault.cell)
+        run.netlist.write_text(text)
+        (run.log.parent / "planted.txt").write_text(change + "\n")
+    return prepare
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one stuck-at fault planted.")
     parser.add_argument("netlist")

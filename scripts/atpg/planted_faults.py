@@ -4,7 +4,7 @@ import shlex
 import sys
 from pathlib import Path
 
-from plant import pin_directions, plant
+from plant import pin_directions, planting
 from runs import (Run, RunError, add_run_options, command_template, fill, read_faults, run_all, sample_faults,
                   write_table)
 from write_tester import FlushFile, FormatError, RawPatterns, Writer, single_lines
@@ -70,13 +70,6 @@ def main():
 
     # RUNS
     # Each planted netlist is written just before its run and removed after a detection.
-    def planting(fault):
-        def prepare(run):
-            text, change = plant(netlist_text, fault.instance, fault.pin, fault.stuck, directions, fault.cell)
-            run.netlist.write_text(text)
-            (run.log.parent / "planted.txt").write_text(change + "\n")
-        return prepare
-
     runs = []
     for fault in picked:
         folder = work / f"fault_{fault.index}"
@@ -84,7 +77,7 @@ def main():
         log = folder / "sim.log"
         log.unlink(missing_ok=True)
         run = Run(f"fault {fault.index}", fill(template, log=log, netlist=folder / "netlist.v", pattern=pattern), log,
-                  planting(fault))
+                  planting(netlist_text, fault, directions))
         run.fault = fault
         run.netlist = folder / "netlist.v"
         runs.append(run)
@@ -118,7 +111,7 @@ def main():
             log.unlink(missing_ok=True)
             netlist = log.parent / "netlist.v"
             words = fill(template + extra, log=log, netlist=netlist, pattern=pattern, start=start)
-            known = Run(f"{run.name} from {start}", words, log, planting(run.fault))
+            known = Run(f"{run.name} from {start}", words, log, planting(netlist_text, run.fault, directions))
             known.netlist = netlist
             run.known.append(known)
             known_runs.append(known)

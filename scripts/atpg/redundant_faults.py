@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from plant import pin_directions, plant
+from plant import pin_directions, planting
 from runs import (Run, RunError, add_run_options, command_template, fill, read_faults, run_all, sample_faults,
                   write_table)
 
@@ -35,13 +35,6 @@ def main():
 
     # Each job folder holds the planted netlist, the proof's own files and run.out, which the
     # runner writes beside the log.
-    def planting(fault):
-        def prepare(run):
-            text, change = plant(netlist_text, fault.instance, fault.pin, fault.stuck, directions, fault.cell)
-            run.netlist.write_text(text)
-            (run.log.parent / "planted.txt").write_text(change + "\n")
-        return prepare
-
     work = Path(arguments.work)
     runs = []
     for fault in picked:
@@ -49,7 +42,7 @@ def main():
         run = Run(f"fault {fault.index}", fill(template, golden=Path(arguments.netlist).resolve(),
                                                candidate=(folder / "netlist.v").resolve(),
                                                work=(folder / "proof").resolve()),
-                  folder / "proof.log", planting(fault))
+                  folder / "proof.log", planting(netlist_text, fault, directions))
         run.fault = fault
         run.netlist = folder / "netlist.v"
         runs.append(run)
