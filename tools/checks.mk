@@ -32,7 +32,10 @@ check-hold-buffers:
 
 # SIMULATIONS ON THE FINAL NETLIST
 # The simulator runs four-state from X with the kit's cell and macro models (tools/sim/run.sh).
-SIM_ENV = SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY)
+# SIM_KNOWN_START holds the options of a run with every register of the chip starting at {start}
+# (0 or 1), which the planted-fault checks fill in.
+ATPG_KNOWN_START := --two-state={start} --two-state-module cpmd_chip
+SIM_ENV = SIM_THREADS=$(TOOL_THREADS) POPPY=$(POPPY) SIM_KNOWN_START="$(ATPG_KNOWN_START)"
 SIM_RUN = $(SIM_ENV) tools/sim/run.sh
 SCAN_SEED ?= 1
 
@@ -146,7 +149,6 @@ atpg-replay: $(ATPG_LIST)
 # fault of class DT must fail the scan flush. A fault that shows only as unknowns is run again
 # with every register of the chip starting at 0, and again at 1.
 ATPG_SAMPLE_SEED := 11
-ATPG_KNOWN_START := --two-state={start} --two-state-module cpmd_chip
 
 atpg-planted: $(ATPG_FAULTS) $(ATPG_RAW) $(TESTER_DIR)/scan_flush_patterns.txt
 	$(ATPG_RUN) scripts/atpg/planted_faults.py --faults $(ATPG_FAULTS) --raw $(ATPG_RAW) \
