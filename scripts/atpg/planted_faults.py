@@ -129,7 +129,7 @@ def main():
     # Only a replay that ran to its end with mismatches detects the fault. A time-out, a crash or a
     # file that the bench refused fails the check, as does a clean replay.
     rows = []
-    detected = undetected = broken = reference_failed = 0
+    detected = known_detected = undetected = broken = reference_failed = 0
     for run in runs:
         if run.fault is None:
             passed = run.status == 0 and run.replayed and run.mismatches == 0
@@ -142,6 +142,7 @@ def main():
         if known is not None:
             if all(rerun.replayed and rerun.mismatches > 0 and not rerun.timed_out for rerun in known):
                 detected += 1
+                known_detected += 1
                 outcome = (f"detected from starts {' and '.join(arguments.known_starts)}, "
                            f"{', '.join(str(rerun.mismatches) for rerun in known)} mismatches")
                 for rerun in [run] + known:
@@ -174,9 +175,9 @@ def main():
 
     planted = len(picked)
     references_run = len(pattern_files) + len(references)
-    print(f"FIGURE atpg_planted {planted} faults ({drawn}): {detected} detected, {len(again)} of them only from "
-          f"known starts, {undetected} not detected, {broken} without verdict; {references_run - reference_failed} of "
-          f"{references_run} unplanted replays pass; {wall:.1f} s wall")
+    print(f"FIGURE atpg_planted {planted} faults ({drawn}): {detected} detected, {known_detected} of them only from "
+          f"known starts ({len(again)} replayed from them), {undetected} not detected, {broken} without verdict; "
+          f"{references_run - reference_failed} of {references_run} unplanted replays pass; {wall:.1f} s wall")
     for row in rows:
         if row[4] != "pass" and not row[4].startswith("detected"):
             print(f"  {row[0]}  {row[1]}  {row[2]}  pattern {row[3]}: {row[4]}")

@@ -66,6 +66,18 @@ atpg_planted_undetected() {
     "${REPLAY_BENCH[@]}" +pattern={pattern}
 }
 
+# The clear of the out_valid register stuck inactive: from an unknown start out_valid shows only
+# unknowns during reset, and from a start at 0 the flush passes, so the known-start step must
+# refuse the chain-test credit.
+atpg_planted_known_start() {
+  rm -rf "$OUT/atpg_known_start"
+  $PYTHON scripts/atpg/planted_faults.py --faults "$CASES/atpg_faults_known_start.tsv" \
+    --flush "$TESTER/scan_flush_patterns.txt" --netlist "$NETLIST" --liberty "$CELL_LIBERTY" --classes DT --count 1 \
+    --minimum 1 --seed 1 --work "$OUT/atpg_known_start" --table "$OUT/atpg_known_start/table.txt" --jobs 2 \
+    --run-seconds 300 --budget 900 --known-start="${SIM_KNOWN_START:?SIM_KNOWN_START is not set}" --remove cache \
+    -- tools/sim/run.sh {log} 300 pattern_replay_tb {netlist} "${REPLAY_BENCH[@]}" +pattern={pattern}
+}
+
 atpg_redundant_not_equal() {
   rm -rf "$OUT/atpg_redundant"
   $PYTHON scripts/atpg/redundant_faults.py --faults "$CASES/atpg_faults_not_redundant.tsv" --netlist "$NETLIST" \
@@ -76,6 +88,7 @@ atpg_redundant_not_equal() {
 
 expect atpg_unload_flipped 1 "the replay failed: 1 of" atpg_unload_flipped
 expect atpg_planted_undetected 1 "FAIL atpg_planted: 1 not detected" atpg_planted_undetected
+expect atpg_planted_known_start 1 "NOT DETECTED from a known start" atpg_planted_known_start
 expect atpg_redundant_not_equal 1 "FAIL atpg_redundant: 1 of 1 planted faults not proved equal" \
   atpg_redundant_not_equal
 
