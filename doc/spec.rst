@@ -288,7 +288,7 @@ by these checks on the final netlist:
 
 The samples are drawn from the uncollapsed faults and not from the class representatives, so a planted fault also
 tests the collapsing. The review's estimate of about 15 s a pattern in the simulator did not hold. The replay of run
-21 took about 1.9 s a pattern, so the 30-minute budget holds several thousand patterns.
+21 took about 1.8 s a pattern, so the 30-minute budget holds several thousand patterns.
 
 Corners and margins
 -------------------

@@ -218,6 +218,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 68,385 + 4
      - 1,239,981
+   * - 21
+     - Stuck-at patterns of the 1.1 hand-off (:doc:`21_stuck_at_patterns`)
+     - generator, replay, samples
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,402 (cells in the fault list)
+     - n/a
 
 RTL freeze
 ----------
