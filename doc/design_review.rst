@@ -10,7 +10,9 @@ was reviewed the same way before any ECO work, and its findings are DR-22 to DR-
 
 The stuck-at patterns of the 1.1 hand-off were reviewed before the test generator was written, by one reading of the
 plan against the 1.1 RTL, benches and tester scripts and a count of the faults on the 1.1 final netlist. The
-findings are DR-26 to DR-29, and their covers are checks of the patterns that have not run yet.
+findings are DR-26 to DR-29. Their covers ran on the 1.1 final netlist in run 21: the class table and its
+reconciliation with the pin count, the replay of all 17 chunks (the 11 ``rst_n`` captures among them) against its
+budget, the 100 planted detected faults and the 20 proofs of planted redundant faults.
 
 .. list-table::
    :header-rows: 1
