@@ -21,7 +21,8 @@ eco-tester-replay: eco-chain-order
 # SCAN TEST PATTERNS
 # The pattern targets of release 1.1 are defined only in the second make, so each name here runs
 # its namesake there.
-ATPG_TARGETS := atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-repeat atpg-uniform-probe
+ATPG_TARGETS := atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-repeat atpg-compare \
+  atpg-uniform-probe
 
 .PHONY: $(ATPG_TARGETS) atpg
 

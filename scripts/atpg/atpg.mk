@@ -3,7 +3,7 @@ ATPG_SOURCES := $(sort $(wildcard scripts/atpg/*.cpp scripts/atpg/*.hpp))
 ATPG_ENGINE := build/atpg/engine
 CXXFLAGS_ATPG := -O2 -std=c++17 -pthread -Wall
 
-.PHONY: atpg-engine atpg-generate
+.PHONY: atpg-engine atpg-generate atpg-repeat atpg-compare
 
 atpg-engine: $(ATPG_ENGINE)
 
@@ -40,12 +40,19 @@ $(ATPG_OUTPUTS) &: $(ATPG_ENGINE) $(ATPG_MODEL) $(TESTER_DIR)/scan_flush_pattern
 
 atpg-generate: $(ATPG_OUTPUTS)
 
-# A second run into its own folder must give the same files.
+# A second run into its own folder must give the same files. atpg-compare compares a folder of
+# such files with the tester folder alone, and its bad case gives it a folder of its own.
+ATPG_REPEAT := $(TESTER_WORK)/repeat
+ATPG_COMPARE_DIR ?= $(ATPG_REPEAT)
+
 atpg-repeat: $(ATPG_OUTPUTS)
-	@mkdir -p $(TESTER_WORK)/repeat
-	$(call atpg_run,$(TESTER_WORK)/repeat)
-	@cd $(TESTER_DIR) && sha256sum atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt > $(TESTER_WORK)/repeat/first.sha256
-	@cd $(TESTER_WORK)/repeat && sha256sum --check --quiet first.sha256 \
+	@mkdir -p $(ATPG_REPEAT)
+	$(call atpg_run,$(ATPG_REPEAT))
+	@$(MAKE) --no-print-directory atpg-compare ATPG_COMPARE_DIR=$(ATPG_REPEAT)
+
+atpg-compare:
+	@(cd $(TESTER_DIR) && sha256sum atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt) > $(ATPG_COMPARE_DIR)/first.sha256
+	@(cd $(ATPG_COMPARE_DIR) && sha256sum --check --quiet first.sha256) \
 	  && echo "PASS atpg_repeat: two runs give the same patterns, faults and report" \
-	  || { echo "FAIL atpg_repeat: a second run differs"; exit 1; }
+	  || { echo "FAIL atpg_repeat: a second run differs ($(ATPG_COMPARE_DIR))"; exit 1; }
 endif

@@ -86,11 +86,22 @@ atpg_redundant_not_equal() {
     -- tools/eqcheck/prove_planted.sh {golden} {candidate} {work} 1 600
 }
 
+# A copy of the generator's three files with one byte added to the pattern file must not compare
+# equal with the tester folder.
+atpg_repeat_changed() {
+  local copy="$OUT/atpg_repeat_changed"
+  rm -rf "$copy" && mkdir -p "$copy" &&
+    cp "$TESTER/atpg_patterns.raw" "$TESTER/atpg_faults.tsv" "$TESTER/atpg_coverage.txt" "$copy/" &&
+    printf '\n' >> "$copy/atpg_patterns.raw" &&
+    $MAKE --no-print-directory -s atpg-compare ATPG_COMPARE_DIR="$copy"
+}
+
 expect atpg_unload_flipped 1 "the replay failed: 1 of" atpg_unload_flipped
 expect atpg_planted_undetected 1 "FAIL atpg_planted: 1 not detected" atpg_planted_undetected
 expect atpg_planted_known_start 1 "NOT DETECTED from a known start" atpg_planted_known_start
 expect atpg_redundant_not_equal 1 "FAIL atpg_redundant: 1 of 1 planted faults not proved equal" \
   atpg_redundant_not_equal
+expect atpg_repeat_changed 2 "FAIL atpg_repeat: a second run differs" atpg_repeat_changed
 
 # RESET
 expect reset_tdo_enable_high 1 "tdo driven at" netlist_case reset_tdo_enable_high tdo_enable_high reset_x_tb \
