@@ -185,10 +185,35 @@ The four of the stuck-at patterns:
 Determinism
 -----------
 
-The pattern file of this run has the SHA-256 2240216c9c4f175a. So had two runs on the earlier machine: one of the
-same generator at 8 threads, and one at 12 threads of an earlier form that differed only in the chain test, which
-does not change the patterns. The file did not change with the thread count or the host. ``make
+The pattern file of this run has the SHA-256 2240216c9c4f175a. So had two runs on the earlier machine: one at 8
+threads of the generator as it was before commit 65107a2, which moved two loops into a helper, and one at 12 threads
+of an earlier form that differed only in the chain test, which does not change the patterns. The file did not change with the thread count or the host. ``make
 atpg-repeat``, which the sign-off runs, writes the files again into a folder of their own and compares all three.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran from a clean clone of 6108f4a with an empty build folder, on 15 cores, beside the checks above.
+It rebuilt release 1.0 and ECO 1: the final netlist (f184a42f57f82555), DEF (c7c19aec0c2a2ce6) and GDS
+(2637d22c191b8b2e) have the SHA-256 sums of the project's own build, and the netlist and GDS those of release 1.1
+in run 18, which did not record the DEF's. The sign-off command gave SIGNOFF PASS with 31 checks passing (rebuilt,
+levels and faults not applicable) in 57 minutes. The project's checks on the ECO's netlist passed, and so did the
+generator (same three files as the project's build), the replay (17 of 17 chunks, 0 mismatches, 362.7 s wall), the
+planted sample (100 of 100) and the redundant sample (20 of 20). The second generator run wrote the same three
+files, as ``sha256sum`` showed, but its comparison step wrote the sums through a path taken relative to the tester
+folder and could not create the file, so ``make signoff`` stopped there after 2 hours 15 minutes, before the clock
+report, the hand-off and the readback.
+
+Commit 666b080 moved the comparison into a target of its own (``atpg-compare``) with a bad case. In the same
+build, updated to 666b080, ``make eco-checks eco-clock-report handoff readback``, the rest of the sign-off target,
+then passed in 45 minutes: every project check, the replay again (0 mismatches, 334.3 s wall), the planted and
+redundant samples again, ``PASS atpg_repeat``, the clock report, the hand-off and its readback (22 of 22). The
+hand-off holds the 17 pattern chunks and the coverage report in its ``SHA256SUMS``, and its 15 views of release 1.1
+(GDS, netlist, LEF, pad list, MBIST sequence, Liberty and SPEF per corner, SDC per mode and the chain order) have
+the sums of run 18.
+
+A ``make signoff`` from a clean clone of 666b080 with an empty build folder was started after that fix and had not
+finished when this record was written.
 
 Not run
 -------
