@@ -158,8 +158,9 @@ values on a sample; it does not prove it, and the probe is not part of the sign-
 Bad case
 --------
 
-``make eco-check-failures`` ran every ECO check on its bad case in 9.5 minutes, and all 14 failed as they should.
-The four of the stuck-at patterns:
+``make eco-check-failures`` ran every ECO check on its bad case, and all failed as they should: 14 cases in 9.5
+minutes at 6108f4a, and 15 in 7.5 minutes at 666b080, which adds the repeat comparison's case. The five of the
+stuck-at patterns:
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +182,9 @@ The four of the stuck-at patterns:
    * - ``atpg_redundant_not_equal``
      - A fault table that calls a fault RE which changes the function
      - ``FAIL atpg_redundant: 1 of 1 planted faults not proved equal``
+   * - ``atpg_repeat_changed``
+     - A copy of the generator's three files with one byte added to the pattern file, given to ``atpg-compare``
+     - ``FAIL atpg_repeat: a second run differs``
 
 Determinism
 -----------
