@@ -190,9 +190,10 @@ Determinism
 -----------
 
 The pattern file of this run has the SHA-256 2240216c9c4f175a. So had two runs on the earlier machine: one at 8
-threads of the generator as it was before commit 65107a2, which moved two loops into a helper, and one at 12 threads
-of an earlier form that differed only in the chain test, which does not change the patterns. The file did not change with the thread count or the host. ``make
-atpg-repeat``, which the sign-off runs, writes the files again into a folder of their own and compares all three.
+threads of the generator as it was before commit 65107a2, which moved two loops into one function, and one at 12
+threads of an earlier form that differed only in the chain test, which does not change the patterns. The file did
+not change with the thread count or the host. ``make atpg-repeat``, which the sign-off runs, writes the files again
+into a folder of their own and compares all three.
 
 Sign-off from a clean checkout
 ------------------------------
