@@ -220,6 +220,10 @@ the sums of run 18.
 A ``make signoff`` from a clean clone of 666b080 with an empty build folder was started after that fix and had not
 finished when this record was written.
 
+``.ci/run`` passed from a clean clone of abd3414 with an empty HOME in 23.9 minutes, at low priority beside a
+sign-off build; compiling the generator is its only new step (17 s). The later commits change no file that CI
+compiles or runs except ``scripts/atpg/atpg.mk`` and the ECO make file, which ``make -n ci`` still reads.
+
 Not run
 -------
 
