@@ -217,8 +217,19 @@ hand-off holds the 17 pattern chunks and the coverage report in its ``SHA256SUMS
 (GDS, netlist, LEF, pad list, MBIST sequence, Liberty and SPEF per corner, SDC per mode and the chain order) have
 the sums of run 18.
 
-A ``make signoff`` from a clean clone of 666b080 with an empty build folder was started after that fix and had not
-finished when this record was written.
+``make signoff`` then ran from a clean clone of 666b080 with an empty build folder and passed in 2 hours 26 minutes,
+beside the rest of the target above: the 1.0 netlist and DEF matched release 1.0, the ECO's netlist, DEF and GDS
+had the sums above, the sign-off command gave SIGNOFF PASS with 31 checks passing in 57 minutes, and no project
+check failed. The generator's figures equalled those of the project's build (95.43% and 93.78%, 846 patterns), the
+replay had 0 mismatches (233.2 s wall), the planted sample 100 of 100 (6 only from known starts), the redundant
+sample 20 of 20, ``PASS atpg_repeat``, and the readback 22 of 22. Its hand-off's ``SHA256SUMS`` equals the one of
+the build above line for line.
+
+::
+
+    SIGNOFF PASS cpmd_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    FIGURE atpg_replay 17 chunks, 980183 rows, 7483934 strobes, 0 mismatches, 233.2 s wall
+    PASS atpg_repeat: two runs give the same patterns, faults and report
 
 ``.ci/run`` passed from a clean clone of abd3414 with an empty HOME in 23.9 minutes, at low priority beside a
 sign-off build; compiling the generator is its only new step (17 s). The later commits change no file that CI
