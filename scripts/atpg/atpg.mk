@@ -3,7 +3,7 @@ ATPG_SOURCES := $(sort $(wildcard scripts/atpg/*.cpp scripts/atpg/*.hpp))
 ATPG_ENGINE := build/atpg/engine
 CXXFLAGS_ATPG := -O2 -std=c++17 -pthread -Wall
 
-.PHONY: atpg-engine atpg-generate atpg-repeat atpg-compare
+.PHONY: atpg-engine atpg-generate
 
 atpg-engine: $(ATPG_ENGINE)
 
@@ -19,7 +19,8 @@ ifdef ECO_VIEWS
 ATPG_THREADS ?= 8
 ATPG_GENERATOR_SEED ?= 1
 ATPG_MODEL := $(TESTER_WORK)/atpg_model.txt
-ATPG_OUTPUTS := $(TESTER_DIR)/atpg_patterns.raw $(TESTER_DIR)/atpg_faults.tsv $(TESTER_DIR)/atpg_coverage.txt
+ATPG_OUTPUT_NAMES := atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt
+ATPG_OUTPUTS := $(addprefix $(TESTER_DIR)/,$(ATPG_OUTPUT_NAMES))
 
 $(ATPG_MODEL): $(TESTER_NETLIST) $(TESTER_DIR)/chain_order.tsv scripts/atpg/build_model.py scripts/trace_chains.py
 	@mkdir -p $(@D)
@@ -32,7 +33,7 @@ atpg_run = $(ATPG_ENGINE) --model $(ATPG_MODEL) --flush $(TESTER_DIR)/scan_flush
   --threads $(ATPG_THREADS) --seed $(ATPG_GENERATOR_SEED) --raw $(1)/atpg_patterns.raw.new \
   --faults $(1)/atpg_faults.tsv.new --report $(1)/atpg_coverage.txt.new > $(1)/atpg.log 2>&1 \
   || { tail -n 20 $(1)/atpg.log; exit 1; }; \
-  for file in atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt; do mv $(1)/$$file.new $(1)/$$file; done
+  for file in $(ATPG_OUTPUT_NAMES); do mv $(1)/$$file.new $(1)/$$file; done
 
 $(ATPG_OUTPUTS) &: $(ATPG_ENGINE) $(ATPG_MODEL) $(TESTER_DIR)/scan_flush_patterns.txt
 	$(call atpg_run,$(TESTER_DIR))
@@ -45,14 +46,16 @@ atpg-generate: $(ATPG_OUTPUTS)
 ATPG_REPEAT := $(TESTER_WORK)/repeat
 ATPG_COMPARE_DIR ?= $(ATPG_REPEAT)
 
+atpg_compare = (cd $(TESTER_DIR) && sha256sum $(ATPG_OUTPUT_NAMES)) > $(1)/first.sha256 \
+  && (cd $(1) && sha256sum --check --quiet first.sha256) \
+  && echo "PASS atpg_repeat: two runs give the same patterns, faults and report" \
+  || { echo "FAIL atpg_repeat: a second run differs ($(1))"; exit 1; }
+
 atpg-repeat: $(ATPG_OUTPUTS)
 	@mkdir -p $(ATPG_REPEAT)
 	$(call atpg_run,$(ATPG_REPEAT))
-	@$(MAKE) --no-print-directory atpg-compare ATPG_COMPARE_DIR=$(ATPG_REPEAT)
+	@$(call atpg_compare,$(ATPG_REPEAT))
 
 atpg-compare:
-	@(cd $(TESTER_DIR) && sha256sum atpg_patterns.raw atpg_faults.tsv atpg_coverage.txt) > $(ATPG_COMPARE_DIR)/first.sha256
-	@(cd $(ATPG_COMPARE_DIR) && sha256sum --check --quiet first.sha256) \
-	  && echo "PASS atpg_repeat: two runs give the same patterns, faults and report" \
-	  || { echo "FAIL atpg_repeat: a second run differs ($(ATPG_COMPARE_DIR))"; exit 1; }
+	@$(call atpg_compare,$(ATPG_COMPARE_DIR))
 endif
