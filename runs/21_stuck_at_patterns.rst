@@ -235,6 +235,11 @@ the build above line for line.
 sign-off build; compiling the generator is its only new step (17 s). The later commits change no file that CI
 compiles or runs except ``scripts/atpg/atpg.mk`` and the ECO make file, which ``make -n ci`` still reads.
 
+After this run the repeat comparison became one make function that ``atpg-repeat`` and ``atpg-compare`` share,
+in place of a nested make call, and the three file names are listed once. ``make atpg-compare`` passed on the
+repeated files of the project's build and failed (exit 2) on the bad case's changed copy. ``make signoff`` was not
+run again on that commit.
+
 Not run
 -------
 
