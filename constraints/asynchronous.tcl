@@ -14,6 +14,11 @@ set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi}]
 set_max_delay 7.2727 -ignore_clock_latency -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
 
+# spi_cs_n rising releases spi_miso through the pad's enable without waiting for clk, so the
+# master can select another slave at once. The pin-to-pin path through the enable gate gets the
+# same one-period bound as the data path.
+set_max_delay 7.2727 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
 # STATUS PINS
 # lock and irq are levels that the board reads without a clock.
 set_max_delay 7.2727 -ignore_clock_latency -to [get_ports {lock irq}]

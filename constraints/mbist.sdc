@@ -1,5 +1,5 @@
 # CLOCKS
-source constraints/clocks_functional.tcl
+source [file join [file dirname [info script]] clocks_functional.tcl]
 
 # MODE
 # test_mode is the TAP's own register, without a synchronizer and off the chains. The tester
@@ -11,12 +11,12 @@ set_case_analysis 0 [get_ports test_en]
 set_case_analysis 1 [get_pins {u_core.u_sample_buffer_a.u_write_clk_mux.u_mux/S u_core.u_sample_buffer_b.u_write_clk_mux.u_mux/S}]
 
 # ENVIRONMENT
-source constraints/environment.tcl
+source [file join [file dirname [info script]] environment.tcl]
 
 # PORTS
-source constraints/ports_functional.tcl
-source constraints/ports_tap.tcl
+source [file join [file dirname [info script]] ports_functional.tcl]
+source [file join [file dirname [info script]] ports_tap.tcl]
 
 # CROSSINGS AND ASYNCHRONOUS PINS
-source constraints/asynchronous.tcl
-source constraints/crossings_functional.tcl
+source [file join [file dirname [info script]] asynchronous.tcl]
+source [file join [file dirname [info script]] crossings_functional.tcl]

@@ -37,11 +37,13 @@ module cpmd_chip (
   logic       spi_cs_n_core;
   logic       spi_mosi_core;
   logic       spi_miso_core;
+  logic       spi_miso_en_core;
   logic       tck_core;
   logic       tms_core;
   logic       tdi_core;
   logic       trst_n_core;
   logic       tdo_core;
+  logic       tdo_en_core;
   logic       test_en_core;
 
   // The pads' supply pins are joined by the floorplan's global connections. The kit models
@@ -95,8 +97,12 @@ module cpmd_chip (
   sg13g2_IOPadOut16mA u_pad_out_clk (.pad(out_clk), .c2p(out_clk_core));
   sg13g2_IOPadOut16mA u_pad_lock (.pad(lock), .c2p(lock_core));
   sg13g2_IOPadOut16mA u_pad_irq (.pad(irq), .c2p(irq_core));
-  sg13g2_IOPadOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core));
-  sg13g2_IOPadOut16mA u_pad_tdo (.pad(tdo), .c2p(tdo_core));
+
+  // THREE-STATE OUTPUT PADS
+  // Other devices share the SPI data line and the TAP's data output, so both are released
+  // while this chip is not selected or not shifting.
+  sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core), .c2p_en(spi_miso_en_core));
+  sg13g2_IOPadTriOut16mA u_pad_tdo (.pad(tdo), .c2p(tdo_core), .c2p_en(tdo_en_core));
 
   // SUPPLY AND CORNER CELLS
   // Nothing in the netlist reads these cells, so they are kept through synthesis.
@@ -140,11 +146,13 @@ module cpmd_chip (
     .spi_cs_n   (spi_cs_n_core),
     .spi_mosi   (spi_mosi_core),
     .spi_miso   (spi_miso_core),
+    .spi_miso_en (spi_miso_en_core),
     .tck        (tck_core),
     .tms        (tms_core),
     .tdi        (tdi_core),
     .trst_n     (trst_n_core),
     .tdo        (tdo_core),
+    .tdo_en     (tdo_en_core),
     .test_en    (test_en_core)
   );
 

@@ -14,11 +14,13 @@ module cpmd_core (
   input  logic       spi_cs_n,
   input  logic       spi_mosi,
   output logic       spi_miso,
+  output logic       spi_miso_en,
   input  logic       tck,
   input  logic       tms,
   input  logic       tdi,
   input  logic       trst_n,
   output logic       tdo,
+  output logic       tdo_en,
   input  logic       test_en
 );
 
@@ -323,7 +325,8 @@ module cpmd_core (
     .spi_sck   (spi_sck),
     .spi_cs_n  (spi_cs_n),
     .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
+    .spi_miso    (spi_miso),
+    .spi_miso_en (spi_miso_en),
     .reg_addr  (reg_addr),
     .reg_write (reg_write),
     .reg_wdata (reg_wdata),
@@ -368,6 +371,7 @@ module cpmd_core (
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),
+    .tdo_en       (tdo_en),
     .test_mode    (test_mode),
     .mbist_run    (mbist_run),
     .mbist_status (mbist_status)

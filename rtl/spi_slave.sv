@@ -6,6 +6,7 @@ module spi_slave (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
+  output logic        spi_miso_en,
   output logic [6:0]  reg_addr,
   output logic        reg_write,
   output logic [15:0] reg_wdata,
@@ -109,5 +110,11 @@ module spi_slave (
       end
     end
   end
+
+  // MISO ENABLE
+  // The line is driven once the synchronized select has followed the pin low, and released by
+  // the pin itself, so a stopped clk or a master that selects another slave at once finds it
+  // free. Each input of the gate moves well before the other, so the enable cannot glitch.
+  assign spi_miso_en = ~spi_cs_n & ~cs_n_q;
 
 endmodule

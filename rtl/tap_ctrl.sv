@@ -5,6 +5,7 @@ module tap_ctrl (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
   output logic        test_mode,
   output logic        mbist_run,
   input  logic [28:0] mbist_status   // clk domain
@@ -128,6 +129,18 @@ module tap_ctrl (
       tdo <= dr_tdo;
     else
       tdo <= 1'b0;
+  end
+
+  // TDO ENABLE
+  // The pad drives tdo only while data is shifted. The enable changes on the same falling edge
+  // as tdo, so the line is released half a TCK period after Exit1-IR or Exit1-DR is entered.
+  always_ff @(negedge tck or negedge rst_tap_n) begin
+    if (!rst_tap_n)
+      tdo_en <= 1'b0;
+    else if (state == SHIFT_IR || state == SHIFT_DR)
+      tdo_en <= 1'b1;
+    else
+      tdo_en <= 1'b0;
   end
 
 endmodule

@@ -197,12 +197,12 @@ module cpmd_tb;
 
   always @(posedge clk) begin
     if (reset_checks && rst_n === 1'b0 && cycle > reset_fall_cycle + 2) begin
-      if (out_valid !== 1'b0 || lock !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0)
-        fail($sformatf("outputs not quiet while rst_n is low: out_valid %b lock %b irq %b spi_miso %b",
+      if (out_valid !== 1'b0 || lock !== 1'b0 || irq !== 1'b0 || (u_spi.from_chip() && spi_miso !== 1'b1))
+        fail($sformatf("outputs not quiet while rst_n is low: out_valid %b lock %b irq %b spi_miso %b (released reads 1)",
                        out_valid, lock, irq, spi_miso));
     end
     if (reset_checks && rst_n === 1'b1 && cycle > reset_fall_cycle + 200) begin
-      if ($isunknown({out_valid, lock, irq, spi_miso}))
+      if ($isunknown({out_valid, lock, irq}) || (u_spi.from_chip() && $isunknown(spi_miso)))
         fail("a control output is unknown after reset");
     end
   end
@@ -455,6 +455,8 @@ module cpmd_tb;
     $display("%s: %0d bytes delivered, %0d checked in %0d segments, %0d SPI frames, worst MISO delay %.1f ns",
              test_name, u_checker.bytes_seen, u_checker.bytes_checked, u_checker.segments_checked, u_spi.frames,
              u_spi.worst_miso_delay);
+    $display("%s: spi_miso handed over %0d times, taken at most %.1f ns after spi_cs_n fell", test_name,
+             u_spi.handovers, u_spi.worst_enable_delay);
     if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed || u_checker.failed))
       $display("BENCH PASS");
     $finish;
@@ -647,6 +649,7 @@ module cpmd_tb;
 
     // RUN written in scan mode holds MBIST at RUNNING, for longer than a whole test takes
     set_scan_mode(1'b1);
+    u_spi.expect_released("in scan mode with spi_cs_n high");
     mbist_start();
     started = u_tap.last_update_dr;
     u_tap.load_ir(IR_MBIST_STATUS);
@@ -786,10 +789,34 @@ module cpmd_tb;
     if (captured[31:0] !== IDCODE)
       fail($sformatf("IDCODE after trst_n in a shift reads 0x%08h", captured[31:0]));
 
+    // Pause-IR and Exit2-IR, which no instruction load passes
+    tap_walk_ir_states();
+    u_tap.load_ir(IR_IDCODE);
+    u_tap.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("IDCODE after a walk through the IR states reads 0x%08h", captured[31:0]));
+
     // The core keeps working beside the TAP
     reg_expect(REG_ID, CHIP_ID, "ID beside TAP traffic");
     if (u_tap.tdo_edges < 100)
       fail("tdo toggled too rarely to judge its timing");
+    u_tap.check_line_coverage();
+  endtask
+
+  // Shift-IR, Exit1-IR, Pause-IR, Exit2-IR, Shift-IR again and Update-IR, loading BYPASS
+  task automatic tap_walk_ir_states();
+    logic unused;
+    u_tap.clocks(1'b1, 2);
+    u_tap.clocks(1'b0, 1);
+    for (int bit_number = 0; bit_number < 2; bit_number++)
+      u_tap.clock(1'b0, 1'b1, unused);
+    u_tap.clock(1'b1, 1'b1, unused);
+    u_tap.clocks(1'b0, 3);
+    u_tap.clocks(1'b1, 1);
+    u_tap.clock(1'b0, 1'b1, unused);
+    u_tap.clock(1'b1, 1'b1, unused);
+    u_tap.clocks(1'b1, 1);
+    u_tap.clocks(1'b0, 1);
   endtask
 
   task automatic tap_shift_with_pause(output logic [63:0] captured);
@@ -914,6 +941,7 @@ module cpmd_tb;
 
     // Aborted and long frames
     test_spi_frames();
+    test_spi_clock_stopped();
 
     // Write-one-to-clear, clear-on-write and the interrupt pin
     u_adc.set_noise(1'b1);
@@ -974,9 +1002,57 @@ module cpmd_tb;
     reg_write(REG_SYNC_THRESHOLD, 16'h0080);
   endtask
 
+  // MISO WITH CLK STOPPED
+  // A read of ID is cut in its data phase, where the chip drives bit 14 high, and the clock stops
+  // there. The synchronized select then keeps its last value, so selecting the chip again drives
+  // the line at once, while a select that no clock edge has seen since the chip was released
+  // must leave the line free.
+  task automatic stop_clock();
+    wait_cycles(1);
+    clk_enable = 1'b0;
+    wait_ns(10.0 * clk_period_ns);
+  endtask
+
+  task automatic test_spi_clock_stopped();
+    logic [15:0] value;
+
+    u_spi.open_frame(1'b1, REG_ID, 16'h0000, 9, value);
+    if (value[15] !== 1'b1)
+      fail("bit 15 of ID was not read before the clock stopped");
+    wait_cycles(6);
+    stop_clock();
+    u_spi.expect_driven(1'b1, "with clk stopped in the data phase of a read");
+    u_spi.close_frame();
+
+    spi_cs_n_only(1'b0);
+    u_spi.expect_driven(1'b1, "when selected again after a frame cut by the stopped clk");
+    spi_cs_n_only(1'b1);
+    clk_enable = 1'b1;
+    wait_cycles(10);
+
+    stop_clock();
+    spi_cs_n_only(1'b0);
+    wait_ns(20.0 * clk_period_ns);
+    u_spi.expect_released("when selected with clk stopped");
+    spi_cs_n_only(1'b1);
+    clk_enable = 1'b1;
+    wait_cycles(10);
+    reg_expect(REG_ID, CHIP_ID, "ID in the first frame after clk restarted");
+  endtask
+
+  // Moves spi_cs_n with no SCK edge, as the master does on an empty frame
+  task automatic spi_cs_n_only(input logic level);
+    if (level)
+      u_spi.deselect();
+    else
+      u_spi.select();
+    wait_ns(5.0);
+  endtask
+
   // RESET BY RST_N
   task automatic test_reset_rst();
     logic [15:0] value;
+    logic [63:0] captured;
     int          last_before;
 
     start_watchdog(8.0 * FRAME_US);
@@ -987,11 +1063,12 @@ module cpmd_tb;
     if (lock !== 1'b1 || irq !== 1'b1)
       fail("lock and irq should be high before the reset");
 
-    // Assert in the middle of a burst and of a read frame
+    // Assert in the middle of a burst, of a read frame and of a TAP shift
     wait_mid_burst(6);
     last_before = u_checker.last_index;
     fork
       u_spi.read(REG_ID, value);
+      u_tap.shift_dr(32, 64'd0, captured);
       begin
         #(30.0 * u_spi.half_ns + 1.3);
         u_checker.clock_checks = 1'b0;
@@ -999,13 +1076,17 @@ module cpmd_tb;
         u_checker.set_quiet(1'b1, "while rst_n is low");
       end
     join
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("IDCODE shifted across the fall of rst_n reads 0x%08h", captured[31:0]));
 
-    // SPI is ignored in reset
+    // SPI is ignored in reset, with the line released, and the TAP keeps working
     reg_write(REG_SYNC_THRESHOLD, 16'h0123);
     reg_read(REG_ID, value);
-    if (value !== 16'h0000)
-      fail($sformatf("a read in reset returned 0x%04h", value));
-    wait_ns(1500.0);
+    if (value !== 16'hFFFF)
+      fail($sformatf("a read in reset returned 0x%04h, expected the pull-up's 0xFFFF", value));
+    u_tap.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("IDCODE while rst_n is low reads 0x%08h", captured[31:0]));
 
     // Release with an SPI frame starting at once
     u_checker.set_quiet(1'b0, "");
@@ -1050,7 +1131,10 @@ module cpmd_tb;
     lock_must_hold = 1'b1;
 
     u_tap.load_ir(IR_BYPASS);
-    tap_reset_in_shift();
+    fork
+      tap_reset_in_shift();
+      reg_expect(REG_ID, CHIP_ID, "ID read across trst_n");
+    join
     u_tap.shift_dr(32, 64'd0, captured);
     if (captured[31:0] !== IDCODE)
       fail($sformatf("IDCODE after trst_n in traffic reads 0x%08h", captured[31:0]));
@@ -1106,6 +1190,7 @@ module cpmd_tb;
   // SOFT RESET
   task automatic test_reset_soft();
     logic [15:0] value;
+    logic [63:0] captured;
     int          last_before;
 
     start_watchdog(9.0 * FRAME_US);
@@ -1127,6 +1212,9 @@ module cpmd_tb;
       fail("lock is high under SOFT_RESET");
     reg_expect_masked(REG_STATUS, STATUS_LOCK | STATUS_TRAINED | STATUS_DP_RESET, STATUS_DP_RESET,
                       "STATUS under SOFT_RESET");
+    u_tap.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("IDCODE under SOFT_RESET reads 0x%08h", captured[31:0]));
     wait_ns(BUFFER_SAMPLES * 90.0 + 5000.0);
     reg_expect(REG_BUFFER_LEVEL, 16'h0000, "BUFFER_LEVEL under SOFT_RESET");
     reg_expect(REG_OVERFLOW_COUNT, 16'h0000, "OVERFLOW_COUNT under SOFT_RESET");

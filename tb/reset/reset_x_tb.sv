@@ -1,4 +1,4 @@
-// Starts the chip from unknown state and checks that every control output is 0 or 1 after reset.
+// Starts the chip from unknown state and checks that every control output is 0 or 1, or released, after reset.
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -30,6 +30,17 @@ module reset_x_tb;
   wire        irq;
   wire        spi_miso;
   wire        tdo;
+  wire        spi_miso_pad;
+  wire        tdo_pad;
+
+  // RELEASED LINES
+  // Both lines are pulled up as on the board, so a released pad is not an unknown. The pads are
+  // also sampled on their own nets, ahead of the pull-up, because a pulled line reads 1 whether
+  // the pad is released or drives a 1.
+  assign spi_miso = spi_miso_pad;
+  assign tdo = tdo_pad;
+  pullup (spi_miso);
+  pullup (tdo);
 
   cpmd_chip dut (
     .clk        (clk),
@@ -45,11 +56,11 @@ module reset_x_tb;
     .spi_sck    (spi_sck),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
-    .spi_miso   (spi_miso),
+    .spi_miso   (spi_miso_pad),
     .tck        (tck),
     .tms        (tms),
     .tdi        (tdi),
-    .tdo        (tdo),
+    .tdo        (tdo_pad),
     .trst_n     (trst_n),
     .test_en    (test_en)
   );
@@ -81,6 +92,13 @@ module reset_x_tb;
   int      unknown [CONTROLS];
   realtime first_unknown [CONTROLS];
 
+  localparam int RELEASED = 2;
+
+  wire [RELEASED-1:0] pads = {spi_miso_pad, tdo_pad};
+  string   pad_names [RELEASED] = '{"spi_miso", "tdo"};
+  int      driven [RELEASED];
+  realtime first_driven [RELEASED];
+
   task automatic note(input realtime when);
     for (int index = 0; index < CONTROLS; index++) begin
       if ($isunknown(controls[CONTROLS - 1 - index])) begin
@@ -89,10 +107,17 @@ module reset_x_tb;
         unknown[index]++;
       end
     end
+    for (int index = 0; index < RELEASED; index++) begin
+      if (pads[RELEASED - 1 - index] === 1'b0 || pads[RELEASED - 1 - index] === 1'b1) begin
+        if (driven[index] == 0)
+          first_driven[index] = when;
+        driven[index]++;
+      end
+    end
   endtask
 
   // Every edge of every clock, and every change of an output, is a sample point.
-  always @(controls or posedge clk or negedge clk or posedge tck or negedge tck or adc_clk)
+  always @(controls or pads or posedge clk or negedge clk or posedge tck or negedge tck or adc_clk)
     if (watching)
       note($realtime);
 
@@ -113,6 +138,8 @@ module reset_x_tb;
     adc_b_data = '0;
     for (int index = 0; index < CONTROLS; index++)
       unknown[index] = 0;
+    for (int index = 0; index < RELEASED; index++)
+      driven[index] = 0;
 
     #(RESET_NS);
     watching = 1'b1;
@@ -132,12 +159,20 @@ module reset_x_tb;
         failures++;
       end
     end
+    for (int index = 0; index < RELEASED; index++) begin
+      if (driven[index] > 0) begin
+        $display("BENCH FAIL: %s driven at %0d sample points, where it must be released, first at %.1f ns",
+                 pad_names[index], driven[index], first_driven[index]);
+        failures++;
+      end
+    end
     $display("outputs at the end: out_data %b out_valid %b out_clk %b lock %b irq %b spi_miso %b tdo %b",
-             out_data, out_valid, out_clk, lock, irq, spi_miso, tdo);
+             out_data, out_valid, out_clk, lock, irq, spi_miso_pad, tdo_pad);
+    $display("pulled-up lines at the end: spi_miso %b tdo %b", spi_miso, tdo);
     if (failures == 0)
       $display("BENCH PASS");
     else
-      $error("%0d control outputs unknown after reset", failures);
+      $error("%0d control outputs unknown or not released after reset", failures);
     $finish;
   end
 

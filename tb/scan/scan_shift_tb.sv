@@ -30,6 +30,8 @@ module scan_shift_tb;
   wire        tdi;
   wire        tdo;
   wire        trst_n;
+  wire        spi_miso_pad;
+  wire        tdo_pad;
 
   assign adc_a_data = {6'd0, scan_in[3:0]};
   assign adc_b_data = {6'd0, scan_in[7:4]};
@@ -48,11 +50,11 @@ module scan_shift_tb;
     .spi_sck    (spi_sck),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
-    .spi_miso   (spi_miso),
+    .spi_miso   (spi_miso_pad),
     .tck        (tck),
     .tms        (tms),
     .tdi        (tdi),
-    .tdo        (tdo),
+    .tdo        (tdo_pad),
     .trst_n     (trst_n),
     .test_en    (test_en)
   );
@@ -64,6 +66,38 @@ module scan_shift_tb;
     .trst_n (trst_n),
     .tdo    (tdo)
   );
+
+  // RELEASED LINES
+  // Both lines are pulled up as on the board. The pads are checked on their own nets, ahead of
+  // the pull-up, because a pulled line reads 1 whether the pad is released or drives a 1. The
+  // TAP driver reads and probes the pulled tdo itself, so only spi_miso is checked on its line
+  // too. The tester holds spi_cs_n high over the whole run, and tdo must be released whenever
+  // the TAP is not shifting.
+  assign spi_miso = spi_miso_pad;
+  assign tdo = tdo_pad;
+  pullup (spi_miso);
+  pullup (tdo);
+
+  bit     miso_checked;
+  bit     tdo_checked;
+  longint line_samples;
+
+  function automatic void released_fail(input string message);
+    $display("BENCH FAIL: %s at %.1f ns", message, $realtime);
+    $error("released lines");
+    $finish;
+  endfunction
+
+  always @(spi_miso_pad or tdo_pad or spi_miso or posedge clk or negedge tck or miso_checked or tdo_checked) begin
+    if (miso_checked && spi_miso_pad !== 1'bz)
+      released_fail($sformatf("spi_miso pad %b, where it must be released", spi_miso_pad));
+    if (miso_checked && spi_miso !== 1'b1)
+      released_fail($sformatf("spi_miso line %b, where the pull-up must hold it high", spi_miso));
+    if (tdo_checked && tdo_pad !== 1'bz)
+      released_fail($sformatf("tdo pad %b, where the TAP is not shifting", tdo_pad));
+    if (miso_checked || tdo_checked)
+      line_samples++;
+  end
 
   // Chain order, lengths and parities, written from the traced chain table
   scan_chain_order u_order ();
@@ -194,6 +228,9 @@ module scan_shift_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     edges = 0;
+    miso_checked = 1'b0;
+    tdo_checked = 1'b0;
+    line_samples = 0;
     cells_checked = 0;
     cell_errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -211,7 +248,11 @@ module scan_shift_tb;
     end
 
     // Power-up reset with the clocks running, then stop them
+    // The lines are checked from before the first clk and TCK edges, ahead of the TAP driver.
     u_tap.assert_trst();
+    #(SCAN_PERIOD_NS / 4.0);
+    miso_checked = 1'b1;
+    tdo_checked = 1'b1;
     clocks_on = 1'b1;
     cycles(8);
     rst_n = 1'b1;
@@ -220,10 +261,13 @@ module scan_shift_tb;
     #(SCAN_PERIOD_NS);
 
     // SCAN_MODE through the TAP while the clocks stand
+    // The TAP driver checks tdo in every state it passes.
+    tdo_checked = 1'b0;
     u_tap.release_trst();
     u_tap.load_ir(IR_SCAN_MODE);
     u_tap.shift_dr(1, 64'd1, captured);
     #(SCAN_PERIOD_NS);
+    tdo_checked = 1'b1;
 
     test_en = 1'b1;
     #(SCAN_PERIOD_NS);
@@ -244,6 +288,7 @@ module scan_shift_tb;
         errors++;
     end
     $display("%0d cell checks by name, %0d wrong", cells_checked, cell_errors);
+    $display("released lines checked at %0d sample points", line_samples);
 
     if (errors == 0 && !u_tap.failed)
       $display("BENCH PASS");

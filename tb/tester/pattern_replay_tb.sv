@@ -29,6 +29,7 @@ module pattern_replay_tb;
   // RESULTS
   int      rows = 0;
   int      strobes = 0;
+  int      released_strobes = 0;
   int      mismatches = 0;
   int      line_number = 0;
   string   path;
@@ -102,8 +103,9 @@ module pattern_replay_tb;
     end
     expect_text = row.substr(input_columns.size(), row.len() - 1);
     for (int column = 0; column < output_columns.size(); column++)
-      if (expect_text[column] != "L" && expect_text[column] != "H" && expect_text[column] != "X")
-        stop($sformatf("'%s' is not L, H or X for output %s", string'(expect_text[column]),
+      if (expect_text[column] != "L" && expect_text[column] != "H" && expect_text[column] != "Z" &&
+          expect_text[column] != "X")
+        stop($sformatf("'%s' is not L, H, Z or X for output %s", string'(expect_text[column]),
                        output_name(output_columns[column])));
 
     foreach (input_columns[column]) begin
@@ -123,6 +125,7 @@ module pattern_replay_tb;
               drive[pin] = 1'b0;
             end
           join_none
+      // The socket has no pull-up, as on the tester, so a released pad reads z.
       begin
         #(strobe_ns);
         for (int column = 0; column < output_columns.size(); column++) begin
@@ -131,8 +134,10 @@ module pattern_replay_tb;
           index = output_columns[column];
           if (expect_text[column] == "X")
             continue;
-          wanted = expect_text[column] == "H";
+          wanted = expect_text[column] == "H" ? 1'b1 : expect_text[column] == "L" ? 1'b0 : 1'bz;
           strobes++;
+          if (expect_text[column] == "Z")
+            released_strobes++;
           if (sense[index] !== wanted) begin
             mismatches++;
             if (mismatches <= REPORTED)
@@ -254,9 +259,9 @@ module pattern_replay_tb;
 
     if (!ended)
       stop("the file ends without 'end'");
-    $display("replayed %0d rows of %s at %.1f ns%s: %0d strobes, %0d mismatches", rows, path, period_ns,
-             free_pin >= 0 ? $sformatf(", %s phase %.2f ns", input_name(free_pin), phase_ns) : "", strobes,
-             mismatches);
+    $display("replayed %0d rows of %s at %.1f ns%s: %0d strobes, %0d of them released, %0d mismatches", rows, path,
+             period_ns, free_pin >= 0 ? $sformatf(", %s phase %.2f ns", input_name(free_pin), phase_ns) : "", strobes,
+             released_strobes, mismatches);
     if (mismatches == 0 && strobes > 0)
       $display("BENCH PASS");
     else

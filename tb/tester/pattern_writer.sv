@@ -27,6 +27,7 @@ module pattern_writer
   bit   [INPUTS-1:0]  pulsed = '0;     // inputs given as pulses
   bit   [OUTPUTS-1:0] strobed = '0;    // outputs compared in the next row
   logic [OUTPUTS-1:0] sampled;         // outputs at the strobe of the last row
+  bit   [OUTPUTS-1:0] released = '0;   // outputs released by the chip at that strobe
   int                 file = 0;
   int                 rows = 0;
   int                 strobes = 0;
@@ -52,6 +53,16 @@ module pattern_writer
   always @(free_clock)
     if (FREE_CLOCK_NS > 0.0)
       drive[CLK] = free_clock;
+
+  // RELEASED OUTPUTS
+  // A reference TAP follows trst_n, TMS and the TCK pulses. tdo is expected released at a strobe
+  // unless the last falling TCK edge found the TAP in Shift-IR or Shift-DR, and spi_miso while
+  // spi_cs_n is high or rst_n low. The reference skips the two TCK edges of the trst_n
+  // synchronizer, so the benches hold TMS high over them.
+  `include "../tap_states.svh"
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  bit         tdo_enabled = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
@@ -81,12 +92,15 @@ module pattern_writer
   endfunction
 
   task automatic open_file(input string path, input string title);
+    if (!pulsed[TCK])
+      fail("tck must be a pulse pin, which the reference TAP follows");
     file = $fopen(path, "w");
     if (file == 0) begin
       $display("BENCH FAIL: cannot write %s", path);
       $finish;
     end
     $fdisplay(file, "# %s", title);
+    $fdisplay(file, "# strobes: L low, H high, Z released (high impedance, no pull-up), X not compared");
     $fdisplay(file, "period %.4f", PERIOD_NS);
     $fdisplay(file, "strobe %.4f", STROBE_NS);
     for (int index = 0; index < INPUTS; index++)
@@ -131,7 +145,7 @@ module pattern_writer
       index = position == 0 ? TDO : position <= 8 ? OUT_DATA + 8 - position : position;
       if (position == 1 || position == 9)
         text = {text, " "};
-      text = {text, !strobed[index] ? "X" : sampled[index] ? "H" : "L"};
+      text = {text, !strobed[index] ? "X" : released[index] ? "Z" : sampled[index] ? "H" : "L"};
     end
     return text;
   endfunction
@@ -143,26 +157,39 @@ module pattern_writer
     for (int index = 0; index < INPUTS; index++)
       if (!(index == CLK && FREE_CLOCK_NS > 0.0))
         drive[index] = pulsed[index] ? 1'b0 : level[index];
+    if (!level[TRST_N]) begin
+      tap_state = TEST_LOGIC_RESET;
+      tdo_enabled = 1'b0;
+    end
     fork
       begin
         #(RISE_NS);
         for (int index = 0; index < INPUTS; index++)
           if (pulsed[index] && level[index])
             drive[index] = 1'b1;
+        if (level[TCK] && level[TRST_N])
+          tap_state = next_state(tap_state, level[TMS]);
       end
       begin
         #(FALL_NS);
         for (int index = 0; index < INPUTS; index++)
           if (pulsed[index])
             drive[index] = 1'b0;
+        if (level[TCK] && level[TRST_N])
+          tdo_enabled = tap_state == SHIFT_IR || tap_state == SHIFT_DR;
       end
       begin
         #(STROBE_NS);
         sampled = sense;
+        released = '0;
+        released[TDO] = !tdo_enabled;
+        released[SPI_MISO] = level[SPI_CS_N] || !level[RST_N];
         for (int index = 0; index < OUTPUTS; index++)
           if (strobed[index]) begin
             strobes++;
-            if (sampled[index] !== 1'b0 && sampled[index] !== 1'b1)
+            if (released[index] && sampled[index] !== 1'bz)
+              fail($sformatf("%s is %b at a strobe, where the chip releases it", output_name(index), sampled[index]));
+            if (!released[index] && sampled[index] !== 1'b0 && sampled[index] !== 1'b1)
               fail($sformatf("%s is %b at a strobe", output_name(index), sampled[index]));
           end
       end

@@ -108,6 +108,7 @@ module scan_flush_pattern_tb;
                              flush_rows));
     strobe_static(1'b0);
     u_writer.strobed[TDO] = 1'b1;
+    u_writer.strobed[SPI_MISO] = 1'b1;
     test_clocks(1'b1);
     checked = 0;
     for (int cycle = 0; cycle <= flush_rows; cycle++) begin
