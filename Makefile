@@ -4,16 +4,14 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cpmd_chip.toml
 BUILD := build/cpmd_chip
 
-.PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff signoff-1.0 \
-  handoff-1.0 readback-1.0 clean
+.PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff \
+  readback clean
 
 all: ci
 
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
-include eco/eco.mk
-include eco/eco_checks.mk
 include scripts/atpg/atpg.mk
 
 # REFERENCE MODEL AND TEST CASES
@@ -44,22 +42,18 @@ check-floorplan: $(BUILD)/place/cpmd_chip.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --setup flow/cpmd_chip/setup.tcl
 
 # CONTINUOUS INTEGRATION
-ci: function eco-bench place equivalence early check-floorplan atpg-engine
+ci: function place equivalence early check-floorplan atpg-engine
 
 # FULL SIGN-OFF
-# Release 1.1 is the ECO on the 1.0 layout, which make builds and checks against release 1.0
-# first. The 1.0 sign-off stands while that layout's netlist and DEF are unchanged.
-signoff: eco
-	$(SIGNOFF) run $(ECO_CONFIG) --out build/signoff/cpmd_chip_eco1
-	$(MAKE) eco-checks eco-clock-report handoff readback
-
-signoff-1.0: gds
+# Every stage from synthesis to the GDS, the sign-off command on the final layout, then the
+# project's own checks, the scan test patterns, the hand-off views and their readback.
+signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
-	$(MAKE) checks clock-report handoff-1.0 readback-1.0
+	$(MAKE) checks clock-report atpg-checks atpg-repeat handoff readback
 
-handoff-1.0: views
+handoff: views
 
-readback-1.0: views-readback
+readback: views-readback
 
 clean:
-	rm -rf build/cpmd_chip build/eco1 build/signoff
+	rm -rf build/cpmd_chip build/signoff build/atpg build/readback

@@ -13,7 +13,7 @@ include tools/layout.mk
 # $(LAYOUT_DIR)/STAGE/. A stage runs again only when the content of one of its inputs changes:
 # inputs.sha256 is rewritten only then, and the database depends on that file alone.
 LAYOUT_STAGES := floorplan macros scan_swap grid global_place scan_stitch repair place groute cts \
-  route fill final
+  route eco fill final
 
 floorplan_after :=
 macros_after := floorplan
@@ -26,7 +26,8 @@ place_after := repair
 groute_after := place
 cts_after := place
 route_after := cts
-fill_after := route
+eco_after := route
+fill_after := eco
 final_after := fill
 
 SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl)
@@ -38,11 +39,16 @@ grid_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_stitch_inputs := $(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/scan_enable.tcl
 cts_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl $(FLOW_DIR)/lib/modes.tcl
 route_inputs := $(FLOW_DIR)/lib/modes.tcl
+eco_inputs := $(FLOW_DIR)/lib/modes.tcl
+
+# A stage runs its script in the flow library, unless the block names its own.
+eco_script := $(FLOW_DIR)/$(DESIGN_NAME)/eco.tcl
+stage_script = $(or $($(1)_script),$(FLOW_DIR)/lib/$(1).tcl)
 
 stage_db = $(LAYOUT_DIR)/$(1)/$(DESIGN_NAME).odb
 
 define layout_stage
-$(LAYOUT_DIR)/$(1)/inputs.sha256: $(FLOW_DIR)/lib/$(1).tcl $(common_inputs) $($(1)_inputs) \
+$(LAYOUT_DIR)/$(1)/inputs.sha256: $(call stage_script,$(1)) $(common_inputs) $($(1)_inputs) \
     $(if $($(1)_after),$(call stage_db,$($(1)_after))) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo "$(LAYOUT_VERSION)"; } > $$@.new
@@ -52,7 +58,7 @@ $(call stage_db,$(1)): $(LAYOUT_DIR)/$(1)/inputs.sha256
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(LAYOUT_DIR)/$(1) \
 	NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
 	$(if $($(1)_after),INPUT_DB=$(call stage_db,$($(1)_after))) \
-	$(call layout_run,$(FLOW_DIR)/lib/$(1).tcl) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
+	$(call layout_run,$(call stage_script,$(1))) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
 
 .PHONY: $(1)

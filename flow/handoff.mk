@@ -4,17 +4,15 @@ HANDOFF_CORNERS ?= slow fast
 HANDOFF_MODES ?= func shift capture mbist tap
 FINAL_DB := $(call stage_db,final)
 
-# TESTER_DIR and TESTER_FILES come from the project checks, and so do the scan test patterns of
-# release 1.1. Their chunk files are named only once the writer has run, so views copies
+# TESTER_DIR and TESTER_FILES come from the project checks, and so do the scan test patterns.
+# Their chunk files are named only once the writer has run, so views copies
 # ATPG_FILES in its recipe.
 handoff_files := $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).lef pads.tsv mbist_sequence.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME).$(corner).lib $(DESIGN_NAME).$(corner).spef) \
   $(HANDOFF_MODES:%=$(DESIGN_NAME).%.sdc) $(TESTER_FILES)
 
-ifdef ECO_VIEWS
 handoff_atpg_inputs := $(ATPG_LIST) $(TESTER_DIR)/atpg_coverage.txt
 handoff_atpg = $(ATPG_FILES)
-endif
 
 $(HANDOFF_DIR)/%: LAYOUT_THREADS = 4
 
@@ -71,8 +69,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: $(dir $(SDC_FILE))%.sdc $(SDC_INPUTS) $(FIN
 
 .PHONY: views
 views: $(handoff_files:%=$(HANDOFF_DIR)/%) $(handoff_atpg_inputs)
-	$(if $(handoff_atpg_inputs),rm -f $(HANDOFF_DIR)/atpg_patterns_*.txt)
-	$(if $(handoff_atpg_inputs),cp $(addprefix $(TESTER_DIR)/,$(handoff_atpg)) $(HANDOFF_DIR)/)
+	rm -f $(HANDOFF_DIR)/atpg_patterns_*.txt
+	cp $(addprefix $(TESTER_DIR)/,$(handoff_atpg)) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $(handoff_files) $(handoff_atpg) > SHA256SUMS
 
 # READBACK

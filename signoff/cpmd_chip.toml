@@ -52,7 +52,7 @@ name = [
   "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_lock/pad",
   "u_pad_irq/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad",
 ]
-reason = "the board's 10 pF exceeds the pads' Liberty limit of about 2 pF but lies inside their delay tables, which reach 15 pF"
+reason = "the board loads exceed the pads' Liberty limit of about 2 pF but lie inside their delay tables: 10 pF on the always-driven pads, whose tables reach 15 pF, and 9 pF on the three-state tdo and spi_miso pads, whose tables reach 10 pF with the pad's own 0.25 pF"
 
 # CROSSINGS
 [[crossing]]
@@ -159,3 +159,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # The extra rules take over an hour on a 2.7 mm die; a release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# POWER
+# Clock gating brings the workload's power at the typical corner from 99.3 mW in release 1.1 to
+# this bound.
+[[goal]]
+figure = "power_mw"
+max = 85

@@ -12,10 +12,8 @@ $(ATPG_ENGINE): $(ATPG_SOURCES)
 	$(CXX) $(CXXFLAGS_ATPG) -o $@.new $(filter %.cpp,$^)
 	mv $@.new $@
 
-# Release 1.1 only: the rules below exist in the second make that the ECO checks start. The
-# generator runs on the final netlist, its traced chain order and the scan flush pattern, with a
-# pinned thread count and seed, so one netlist gives one set of files.
-ifdef ECO_VIEWS
+# The generator runs on the final netlist, its traced chain order and the scan flush pattern,
+# with a pinned thread count and seed, so one netlist gives one set of files.
 ATPG_THREADS ?= 8
 ATPG_GENERATOR_SEED ?= 1
 ATPG_MODEL := $(TESTER_WORK)/atpg_model.txt
@@ -58,4 +56,3 @@ atpg-repeat: $(ATPG_OUTPUTS)
 
 atpg-compare:
 	@$(call atpg_compare,$(ATPG_COMPARE_DIR))
-endif

@@ -98,8 +98,51 @@ expect replay_flush_bit 1 "out_data[0] is 0, expected H" replay_flipped replay_f
   -v label="0011 flush" -v count=1 -v offset=1131 -v "pin=out_data[0]"
 expect reset_x_unreset_tdo 1 "tdo unknown" tools/sim/run.sh $OUT/reset/sim.log 300 reset_x_tb \
   $CASES/reset_x_unreset_tdo.v tb/reset/reset_x_tb.sv
+
+# THREE-STATE OUTPUTS
+# Each case runs a copy of the final netlist with one pad enable tied or left open, or changes one
+# released strobe in a copy of a tester file.
+netlist_case() {
+  local name=$1 edit=$2 top=$3
+  shift 3
+  sed -f "$CASES/$edit.sed" "$NETLIST" > "$OUT/$name.v" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 "$top" "$OUT/$name.v" "$@"
+}
+
+expect replay_tdo_released 1 "tdo is z, expected H" replay_flipped replay_tdo_released mbist_patterns.txt \
+  -v label=IDCODE -v count=1 -v offset=0 -v pin=tdo -v released=H
+expect replay_miso_released 1 "spi_miso is z, expected L" replay_flipped replay_miso_released \
+  scan_flush_patterns.txt -v label="0011 flush" -v count=1 -v offset=100 -v pin=spi_miso -v released=L
+expect writer_tdo_enable_high 1 "tdo is 0 at a strobe, where the chip releases it" netlist_case \
+  writer_tdo_enable_high tdo_enable_high mbist_pattern_tb tb/tester/tester_pins.sv tb/tester/chip_socket.sv \
+  tb/tester/pattern_writer.sv tb/tester/mbist_pattern_tb.sv +pattern="$OUT/writer_tdo_enable_high.txt"
+expect reset_tdo_enable_high 1 "tdo driven at" netlist_case reset_tdo_enable_high tdo_enable_high reset_x_tb \
+  tb/reset/reset_x_tb.sv
+expect reset_miso_enable_open 1 "spi_miso unknown at" netlist_case reset_miso_enable_open miso_enable_open reset_x_tb \
+  tb/reset/reset_x_tb.sv
 expect mbist_stuck_bit 1 "MBIST pass flags 0x6ff" tools/sim/run.sh $OUT/mbist/sim.log 1800 cpmd_tb,mbist_stuck_bit \
   "$NETLIST" tb/*.sv $CASES/mbist_stuck_bit.sv +test=mbist +seed=1
+
+# SCAN SHIFT WITH RELEASED LINES
+# The TAP driver or the bench, whichever sees it first, fails on a driven tdo.
+SCAN_ORDER=$OUT/scan/scan_chain_order.sv
+mkdir -p "$OUT/scan"
+$PYTHON tb/scan/write_cell_checks.py "$TESTER/chain_order.tsv" "$SCAN_ORDER" > "$OUT/scan/write.log" 2>&1 ||
+  { echo "FAIL: cannot write $SCAN_ORDER"; exit 1; }
+SCAN_BENCH=(tb/tap_master.sv tb/scan/scan_shift_tb.sv "$SCAN_ORDER" +seed=1)
+
+scan_bench_case() {
+  local name=$1
+  sed -f "$CASES/$name.sed" tb/scan/scan_shift_tb.sv > "$OUT/$name.sv" &&
+    tools/sim/run.sh "$OUT/$name/sim.log" 300 scan_shift_tb "$NETLIST" tb/tap_master.sv "$OUT/$name.sv" \
+      "$SCAN_ORDER" +seed=1
+}
+
+expect scan_tdo_enable_high 1 "BENCH FAIL: tdo" netlist_case scan_tdo_enable_high tdo_enable_high scan_shift_tb \
+  "${SCAN_BENCH[@]}"
+expect scan_miso_enable_high 1 "BENCH FAIL: spi_miso pad 0, where it must be released" netlist_case \
+  scan_miso_enable_high miso_enable_high scan_shift_tb "${SCAN_BENCH[@]}"
+expect scan_miso_no_pullup 1 "BENCH FAIL: spi_miso line z, where the pull-up" scan_bench_case scan_miso_no_pullup
 
 # CHAIN TRACE
 # Each case traces a copy of the final netlist with one scan path broken.
