@@ -104,11 +104,10 @@ tester-replay: $(TESTER_DIR)/mbist_patterns.txt $(TESTER_DIR)/scan_flush_pattern
 check-failures: $(addprefix $(TESTER_DIR)/,$(TESTER_FILES))
 	$(SIM_ENV) tests/cases/checks/expect_failures.sh
 
-# SCAN TEST PATTERNS OF RELEASE 1.1
+# SCAN TEST PATTERNS
 # The test generator writes the raw patterns, the fault list and the coverage report into the
 # tester folder. The chunk files start from scan entry each, so each runs alone. Their names are
 # known only once the writer has run, so ATPG_FILES may be used in recipes only.
-ifdef ECO_VIEWS
 ATPG_RAW := $(TESTER_DIR)/atpg_patterns.raw
 ATPG_FAULTS := $(TESTER_DIR)/atpg_faults.tsv
 ATPG_LIST := $(TESTER_DIR)/atpg_patterns.list
@@ -118,7 +117,7 @@ ATPG_CHUNK_SIZE := 50
 ATPG_CHECKS := $(CHECKS_DIR)/atpg
 ATPG_LIBERTY := $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
 
-.PHONY: atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-uniform-probe
+.PHONY: atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-check-failures atpg-uniform-probe
 
 atpg-files: $(ATPG_LIST)
 
@@ -162,9 +161,14 @@ atpg-redundant: $(ATPG_FAULTS)
 	EQCHECK=$(EQCHECK) $(PYTHON) scripts/atpg/redundant_faults.py --faults $(ATPG_FAULTS) --netlist $(FINAL_NETLIST) \
 	  --liberty $(ATPG_LIBERTY) --count 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/redundant \
 	  --table $(ATPG_CHECKS)/redundant.txt --jobs $(ATPG_JOBS) --run-seconds 900 --budget $(ATPG_CHECK_BUDGET) \
-	  -- tools/eqcheck/prove_planted.sh {golden} {candidate} {work} 1 600
+	  -- $(PROVE_EQUAL) {golden} {candidate} {work} 1 600
 
 atpg-checks: atpg-replay atpg-planted atpg-redundant
+
+# Every pattern check must fail on its bad case in tests/cases/checks/atpg.
+atpg-check-failures: $(ATPG_LIST)
+	FINAL_NETLIST=$(FINAL_NETLIST) TESTER_DIR=$(TESTER_DIR) ATPG_FAILURES=$(CHECKS_DIR)/atpg_failures \
+	  PROVE_EQUAL=$(PROVE_EQUAL) MAKE="$(MAKE)" $(SIM_ENV) tests/cases/checks/atpg/expect_failures.sh
 
 # UNIFORM-START PROBE
 # The chain test credits a fault that stops several flops from the two uniform start values of
@@ -183,4 +187,3 @@ atpg-uniform-probe: $(ATPG_FAULTS) $(TESTER_DIR)/scan_flush_patterns.txt
 	  --table $(ATPG_CHECKS)/uniform.txt --jobs $(ATPG_JOBS) --run-seconds 300 --budget 3600 \
 	  --known-start="$(ATPG_KNOWN_START)" --known-starts $(ATPG_UNIFORM_STARTS) --remove cache \
 	  -- $(call ATPG_REPLAY_COMMAND,300)
-endif

@@ -48,20 +48,6 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	$(TCLSH) tools/eqcheck/prepare.tcl $(EQCHECK_NETLIST) $(BUILD)/eqcheck/reference/cpmd_chip.v $(EQCHECK_DIR) $(TOOL_THREADS)
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config cpmd_chip.yaml
 
-# ECO SYNTHESIS
-# The patched copy is synthesized by the same script from inside the copy, so it reads the
-# copy's design.json and constraints. Its netlist is the equivalence reference of the ECO.
-ECO_SYNTH_DIR := build/eco1/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/cpmd_chip.v
-
-.PHONY: eco-synth
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-ifndef ECO_VIEWS
-$(ECO_SYNTH_NETLIST): tools/synth.tcl build/eco1/src/patched
-	@mkdir -p $(ECO_SYNTH_DIR)
-	cd build/eco1/src && $(GATESYN) $(abspath tools/synth.tcl) $(abspath $(ECO_SYNTH_DIR)) $(TOOL_THREADS) \
-	  > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || { tail -20 $(abspath $(ECO_SYNTH_DIR))/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(ECO_SYNTH_DIR)/synth.log
-endif
+# A planted copy of the final netlist is proved equal to it by this script, which the pattern
+# checks and their bad cases call by the variable's name.
+PROVE_EQUAL := tools/eqcheck/prove_planted.sh
