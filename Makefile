@@ -5,7 +5,7 @@ CONFIG := signoff/cpmd_chip.toml
 BUILD := build/cpmd_chip
 
 .PHONY: all model bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff \
-  readback clean
+  readback atpg clean
 
 all: ci
 
@@ -52,6 +52,8 @@ signoff: gds
 	$(MAKE) checks clock-report atpg-checks atpg-repeat handoff readback
 
 handoff: views
+
+atpg: atpg-files
 
 readback: views-readback
 
