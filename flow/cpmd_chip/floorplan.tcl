@@ -115,3 +115,19 @@ set strap_pitch 60.48   ;# each net once in two TopMetal1 and TopMetal2 tracks o
 set rail_width 0.44
 set sram_strap_width 2.0
 set sram_strap_pitch 16.8   ;# at least two straps of each net cross the macros' VDD! bars
+
+# SPARE CELLS
+# Each group serves metal-only changes near it: gates and two reset flops, every input on a
+# tie-low cell and every output open. The flops stay in reset with their clock held low.
+set spare_groups 100
+set spare_cells {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1 buf4 sg13g2_buf_4 flop_0 sg13g2_dfrbp_1 flop_1 sg13g2_dfrbp_1
+}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8      ;# the kit's fanout limit
+set spare_row_width 30.0    ;# two rows a group
+# A group keeps this far from the core edge, where the pad wires enter, and from every macro,
+# which keeps it out of the halos and the ends of the channels where the pin wires gather.
+set spare_clearance 30.0
