@@ -12,14 +12,15 @@ include tools/layout.mk
 # Each stage reads the database of the one before it and saves its own under
 # $(LAYOUT_DIR)/STAGE/. A stage runs again only when the content of one of its inputs changes:
 # inputs.sha256 is rewritten only then, and the database depends on that file alone.
-LAYOUT_STAGES := floorplan macros scan_swap grid global_place scan_stitch repair place groute cts \
-  route eco fill final
+LAYOUT_STAGES := floorplan macros scan_swap grid spares global_place scan_stitch repair place groute \
+  cts route eco fill final
 
 floorplan_after :=
 macros_after := floorplan
 scan_swap_after := macros
 grid_after := scan_swap
-global_place_after := grid
+spares_after := grid
+global_place_after := spares
 scan_stitch_after := global_place
 repair_after := scan_stitch
 place_after := repair
@@ -36,6 +37,7 @@ floorplan_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl $(NETLIST)
 macros_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_swap_inputs := $(FLOW_DIR)/scan/swap.tcl
 grid_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
+spares_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_stitch_inputs := $(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/scan_enable.tcl
 cts_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl $(FLOW_DIR)/lib/modes.tcl
 route_inputs := $(FLOW_DIR)/lib/modes.tcl
