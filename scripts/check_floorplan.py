@@ -21,6 +21,7 @@ SCAN_INPUTS = [f"adc_a_data[{bit}]" for bit in range(4)] + [f"adc_b_data[{bit}]"
 SCAN_OUTPUTS = [f"out_data[{bit}]" for bit in range(8)]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_SPREAD = 0.02
+SPARE_COUNT_TOLERANCE = 0.1
 PHYSICAL_CELLS = re.compile(r"sg13g2_(fill|decap|antennanp)")
 PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$")
 
@@ -325,8 +326,68 @@ def main():
     else:
         check_chains(report, values, layout, placed, classes, chains_file)
 
+    # SPARE CELLS
+    check_spares(report, values, layout, lef_inputs(lefs), chains_file)
+
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
+
+
+def lef_inputs(paths):
+    inputs, macro, pin = collections.defaultdict(set), None, None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            fields = line.split()
+            if len(fields) < 2:
+                continue
+            if fields[0] == "MACRO":
+                macro = fields[1]
+            elif fields[0] == "PIN" and macro:
+                pin = fields[1]
+            elif fields[0] == "DIRECTION" and macro and pin and fields[1] == "INPUT":
+                inputs[macro].add(pin)
+    return inputs
+
+
+def check_spares(report, values, layout, inputs, chains_file):
+    cells = dict(zip(*[iter(words(values["spare_cells"]))] * 2))
+    tie_master, tie_pin = words(values["spare_tie"])
+    wanted = int(values["spare_groups"])
+    groups = collections.defaultdict(dict)
+    for name, item in layout.components.items():
+        found = re.match(r"spare_(\d+)_(\w+)$", name)
+        if found:
+            groups[int(found.group(1))][found.group(2)] = item
+    net_of = {}
+    for net, terminals in layout.nets.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+
+    # Every input must hang on a tie cell of its own group.
+    bad = []
+    if abs(len(groups) - wanted) > SPARE_COUNT_TOLERANCE * wanted:
+        bad.append(f"{len(groups)} groups against {wanted}")
+    for group, members in sorted(groups.items()):
+        for cell, master in cells.items():
+            if cell not in members or members[cell][0] != master:
+                bad.append(f"group {group} lacks its {master} {cell}")
+                continue
+            for pin in sorted(inputs[master]):
+                net = net_of.get((f"spare_{group}_{cell}", pin))
+                drivers = [inst for inst, name in layout.nets.get(net, []) if name == tie_pin]
+                if not (len(drivers) == 1 and drivers[0].startswith(f"spare_{group}_")
+                        and layout.components.get(drivers[0], ("",))[0] == tie_master):
+                    bad.append(f"spare_{group}_{cell}/{pin} is not tied off in its group")
+        bad += [f"spare_{group}_{cell} is {item[1]}" for cell, item in members.items() if item[1] != "FIXED"]
+    if chains_file.exists():
+        on_chains = {row["instance"] for row in csv.DictReader(chains_file.open(), delimiter="\t")}
+        bad += [f"{name} is on a chain" for name in sorted(on_chains) if name.startswith("spare_")]
+    else:
+        bad.append(f"{chains_file} is missing")
+    cell_count = sum(len(members) for members in groups.values())
+    report.check("spare_cells", not bad,
+                 f"{len(groups)} groups of {cell_count} cells, fixed, tied off in their groups, none on a chain"
+                 if not bad else "; ".join(bad[:10]))
 
 
 def check_chains(report, values, layout, placed, classes, chains_file):

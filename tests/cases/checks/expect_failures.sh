@@ -31,6 +31,21 @@ expect hold_unreadable 1 "FAIL input" $PYTHON scripts/check_hold_buffers.py --de
 expect floorplan_small 1 "FAIL utilization" $PYTHON scripts/check_floorplan.py \
   --def $CASES/utilization_low.def --setup flow/cpmd_chip/setup.tcl
 
+# SPARE CELLS
+# Copies of the placed DEF and its chain table, with one spare flop left movable, one spare
+# input left open and one spare flop put on a chain.
+PLACED_DEF=build/cpmd_chip/place/cpmd_chip.def
+PLACED_CHAINS=build/cpmd_chip/scan_stitch/chains.tsv
+sed '/^ *- spare_0_flop_0 /s/+ FIXED/+ PLACED/' $PLACED_DEF > $OUT/spare_placed.def
+sed 's/( spare_3_mux2 S ) //' $PLACED_DEF > $OUT/spare_open.def
+{ cat $PLACED_CHAINS; printf '7\t9999\tspare_5_flop_1\tsg13g2_dfrbp_1\tclk\n'; } > $OUT/spare_on_chain.tsv
+expect spare_placed 1 "FAIL spare_cells: spare_0_flop_0 is PLACED" $PYTHON scripts/check_floorplan.py \
+  --def $OUT/spare_placed.def --setup flow/cpmd_chip/setup.tcl --chains $PLACED_CHAINS
+expect spare_open 1 "FAIL spare_cells: spare_3_mux2/S is not tied off" $PYTHON scripts/check_floorplan.py \
+  --def $OUT/spare_open.def --setup flow/cpmd_chip/setup.tcl --chains $PLACED_CHAINS
+expect spare_on_chain 1 "FAIL spare_cells: spare_5_flop_1 is on a chain" $PYTHON scripts/check_floorplan.py \
+  --def $PLACED_DEF --setup flow/cpmd_chip/setup.tcl --chains $OUT/spare_on_chain.tsv
+
 # HAND-OFF VIEWS
 # Each bad view is a copy of the hand-off view with one fault, so `make handoff readback` must
 # have run first; it also sets up the readback's own Python.
