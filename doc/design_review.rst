@@ -14,6 +14,11 @@ findings are DR-26 to DR-29. Their covers ran on the 1.1 final netlist in run 21
 reconciliation with the pin count, the replay of all 17 chunks (the 11 ``rst_n`` captures among them) against its
 budget, the 100 planted detected faults and the 20 proofs of planted redundant faults.
 
+Release 2.0 (clock gating, spare cells and the stuck-at patterns on the gated netlist) was reviewed before any 2.0
+work, in two readings of the plan against the requirements, the 1.1 RTL and test generator, the kit's Liberty and
+the per-instance power of the 1.1 layout. The findings are DR-30 to DR-36. Which of their covers have run is said in
+the README and in the run records of release 2.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 7 30 25
@@ -235,3 +240,68 @@ budget, the 100 planted detected faults and the 20 proofs of planted redundant f
      - The replay has a stated time budget and runs in parallel chunks, each from scan entry. A planted fault is
        replayed with one pattern.
      - The replay's run time against its budget; its chunks passing in ``make signoff``.
+   * - DR-30
+     - Clock gating. A list of groups taken from module totals, not from load enables, gates registers that do not
+       idle: the path-metric rings (1,408 flops) and the survivor-tail ring (256) rotate in 16 of 24 cycles, the
+       pilot search's window in 18, and the equalizer's delay chains (920) shift in every cycle. About 2,900 of the
+       4,400 flops of such a list fail the rule of at least a useful share of idle cycles.
+     - high
+     - A census comes first: each register group's load rate is measured in the workload simulation, and the
+       power that gating predicts is given group by group. A group that needs a new structure to idle is a change
+       of the data path with its own timing and area figures, not a gate.
+     - The census table in the specification with the workload run that measured it; the power check of the 2.0
+       layout against the prediction.
+   * - DR-31
+     - Clock gating. A target of 75 mW needs 24 mW saved, while an idle flop costs about 5.6 uW of clock power and
+       a leaf of the tree about 2 uW, so the 2,000 to 3,000 flops that idle save only about 12 to 17 mW.
+     - high
+     - The target is at most 85 mW at the typical corner, predicted by the census before the RTL changes, with
+       each share of the power beside 1.1's.
+     - The goal on ``power_mw`` in the sign-off configuration; the power check of the 2.0 layout.
+   * - DR-32
+     - Clock tree. The tree builder balances gated against ungated branches only coarsely (270 to 330 ps of skew
+       at 17,000 cells), the kit's gate drives 167 ps of slew into 39 fF, and 1.1 keeps only +0.053 ns of hold in
+       ``func`` (into a frame-control store, a gating candidate) and +0.027 ns in ``capture``.
+     - medium
+     - The spread of ``clk`` arrival at its sinks is budgeted at 1.1's 0.39 ns plus 0.1 ns at the slow and the
+       fast corner, measured by the project's clock report after the tree. If the tree builder misses it, every
+       ``clk`` group goes behind a gate at one depth, the ungated ones behind a gate held open.
+     - The clock report of the 2.0 layout at both corners; hold slack in every mode at both corners.
+   * - DR-33
+     - Stuck-at patterns. The 1.1 test generator reads only flip-flop and latch groups and a pin's ``function``,
+       while the kit's gate is a state table and the spare flop has two outputs, so the netlist model stops.
+       Patched naively, a gated flop's capture is decided once with the sequencer idle, the 2,920 gated flops
+       capture in no pattern (their D pins alone are 5,840 faults, about 94.4% test coverage), and the enable logic
+       is filed under clock faults.
+     - high
+     - The generator reads the gate's state table and multi-output cells, decides each gated flop's capture per
+       pattern from GATE or SCE in the capture frame, keeps the enable logic out of the clock class, and has a bad
+       case in which a gated flop's D fault is caught only with its enable justified.
+     - The stuck-at run on the 2.0 final netlist, with the gate cells' and enable logic's faults reported as groups;
+       the bad case.
+   * - DR-34
+     - Clock tree. The tree builder may leave a clock net of ten registers or fewer without a tree. A gate over
+       the 9-bit sync-threshold register then drives 9 clock pins, over the Liberty fanout limit of 8, with about
+       165 ps of rise slew against the 150 ps limit, and the electrical and clock checks fail in every mode.
+     - medium
+     - After the tree every gate drives only clock buffers: a gated net left without one gets a buffer by
+       ``insert_buffer -net``. The project's clock report checks each gate's fanout and slew, with a bad case.
+     - The clock report of the 2.0 layout; the electrical and clock checks of the sign-off run.
+   * - DR-35
+     - Spare cells. The structure check judges constant outputs only at the top's output ports, so an allowance
+       for ``spare_*`` matches nothing and fails every run. Spare flops placed at the floorplan, before the scan
+       swap, become scan flops, and stitching then stops on a scan flop on no listed clock.
+     - medium
+     - No allowance is listed for the spares. They are placed after the scan swap and stay off every chain.
+     - The structure check and the chain report of the 2.0 layout.
+   * - DR-36
+     - Testbench. With the bench locked, a survivor cannot get a new test in the locked files, and the sign-off
+       command refuses a pending row on the lock. At the release, extra benches do not count and a pending row
+       fails, while a row under which nothing fails is itself an error. 1.1's draw has three mutants to spare
+       overall and two in control logic, and 2.0 rewrites the load logic of about 3,000 flops.
+     - medium
+     - Survivors within the bars are recorded in the run records, not in the pending list. A bar that the locked
+       bench misses is listed with its figure, and its new tests go into an extra bench of the project's own.
+       Before the release the lock is lifted for that merge alone, the diff is read to add checks only, and the
+       merged bench is locked again.
+     - The mutant draws of the 2.0 RTL with the locked bench; the release run.
