@@ -74,7 +74,7 @@ module census_top;
 
   // MAC UNITS AND TAP STORES
   `define UNIT(A, U, ANT) \
-    `GROUP(g_ant``A``_mac``U``_pipeline, `"eq.ant``A``.mac``U``.pipeline`", 279, 1'b1) \
+    `GROUP(g_ant``A``_mac``U``_pipeline, `"eq.ant``A``.mac``U``.pipeline`", 282, 1'b1) \
     `GROUP(g_ant``A``_mac``U``_first_sum, `"eq.ant``A``.mac``U``.first_sum`", 60, ANT.g_unit[U].u_mac.first_enable) \
     `GROUP(g_ant``A``_mac``U``_second_sum, `"eq.ant``A``.mac``U``.second_sum`", 60, ANT.g_unit[U].u_mac.second_enable) \
     `GROUP(g_ant``A``_mac``U``_training_sum, `"eq.ant``A``.mac``U``.training_sum`", 60, ANT.g_unit[U].u_mac.training_enable) \
@@ -88,7 +88,7 @@ module census_top;
   `UNIT(1, 1, `ANT1)
 
   // EQUALIZER CONTROL, LMS ERROR AND COMBINER
-  `GROUP(g_lanes, "eq.lanes", 86, 1'b1)
+  `GROUP(g_lanes, "eq.lanes", 100, 1'b1)
   `GROUP(g_snapshot_select, "eq.snapshot_select", 7, `EQ.tap_select_write)
   `GROUP(g_snapshot_address, "eq.snapshot_address", 5, `EQ.snapshot_issue)
   `GROUP(g_tap_value, "eq.tap_value", 32, `EQ.snapshot_wait[2] && !`EQ.snapshot_pending)
