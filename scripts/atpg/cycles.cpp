@@ -166,6 +166,7 @@ void CycleSim::reset_state() {
   values_.assign(model_.net_names.size(), Word{0, 0});
   values_[0] = word_constant(0);
   values_[1] = word_constant(1);
+  state_.assign(model_.instances.size(), Word{0, 0});
   clock_.assign(model_.flops.size(), Word{0, 0});
   next_.assign(model_.flops.size(), Word{0, 0});
 }
@@ -191,7 +192,7 @@ void CycleSim::gather(int instance, Word* inputs) {
     inputs[pin] = nets[pin] >= 0 ? values_[nets[pin]] : Word{0, 0};
   if (faulty_[instance])
     for (auto& fault : faults_[instance])
-      if (fault.pin > 0)
+      if (fault.pin > 0 && fault.pin <= count)
         inputs[fault.pin - 1] = word_force(inputs[fault.pin - 1], fault.mask, fault.value);
 }
 
@@ -201,38 +202,67 @@ Word CycleSim::evaluate(int instance, const Program& program, Word state) {
   return run(program, inputs, state);
 }
 
-static Word force_output(const std::vector<InjectedFault>& faults, Word value) {
+static Word force_pin(const std::vector<InjectedFault>& faults, int pin, Word value) {
   for (auto& fault : faults)
-    if (fault.pin == 0)
+    if (fault.pin == pin)
       value = word_force(value, fault.mask, fault.value);
   return value;
 }
+
+// A register's outputs follow its stored value, each with its own faults, so that a fault on Q
+// leaves Q_N and the stored value alone.
+bool CycleSim::write_outputs(int instance, Word state) {
+  bool changed = false;
+  auto write = [&](int net, Word value) {
+    changed |= !word_equal(values_[net], value);
+    values_[net] = value;
+  };
+  state_[instance] = state;
+  int output = model_.output_net[instance];
+  if (output >= 0)
+    write(output, faulty_[instance] ? force_pin(faults_[instance], 0, state) : state);
+  int first = model_.extra_start[instance];
+  int inputs = model_.input_count(instance);
+  for (int extra = first; extra < model_.extra_start[instance + 1]; extra++) {
+    int net = model_.extra_nets[extra];
+    if (net < 0)
+      continue;
+    Word value = word_not(state);
+    write(net, faulty_[instance] ? force_pin(faults_[instance], 1 + inputs + extra - first, value) : value);
+  }
+  return changed;
+}
+
+void CycleSim::set_state(int instance, Word value) { write_outputs(instance, value); }
 
 void CycleSim::settle() {
   Word* values = values_.data();
   for (int instance : logic_) {
     int output = model_.output_net[instance];
-    if (output < 0)
+    if (output < 0 && !model_.has_extras(instance))
       continue;
-    Word result;
     Word inputs[8];
     gather(instance, inputs);
     if (model_.kind[instance] == static_cast<uint8_t>(Kind::comb)) {
-      result = model_.evaluate_field(instance, Model::F_OUT, inputs, Word{0, 0});
-    } else {
-      Word held = values[output];
-      Word enable = model_.evaluate_field(instance, Model::F_ENABLE, inputs, held);
-      Word data = model_.evaluate_field(instance, Model::F_DATA, inputs, held);
-      result = word_select(enable.one, data, held);
-      uint64_t unknown = ~enable.zero & ~enable.one;
-      result = word_select(unknown, word_merge(held, data), result);
-      if (model_.has_field(instance, Model::F_CLEAR)) {
-        result = word_apply(result, model_.evaluate_field(instance, Model::F_CLEAR, inputs, held), 0);
-      }
+      Word result = model_.evaluate_field(instance, Model::F_OUT, inputs, Word{0, 0});
+      values[output] = faulty_[instance] ? force_pin(faults_[instance], 0, result) : result;
+      continue;
     }
-    if (faulty_[instance])
-      result = force_output(faults_[instance], result);
-    values[output] = result;
+    Word held = state_[instance];
+    Word enable = model_.evaluate_field(instance, Model::F_ENABLE, inputs, held);
+    Word data = model_.evaluate_field(instance, Model::F_DATA, inputs, held);
+    Word result = word_select(enable.one, data, held);
+    uint64_t unknown = ~enable.zero & ~enable.one;
+    result = word_select(unknown, word_merge(held, data), result);
+    if (model_.has_field(instance, Model::F_CLEAR))
+      result = word_apply(result, model_.evaluate_field(instance, Model::F_CLEAR, inputs, held), 0);
+    if (model_.kind[instance] == static_cast<uint8_t>(Kind::gate)) {
+      state_[instance] = result;
+      Word out = model_.evaluate_field(instance, Model::F_OUT, inputs, result);
+      values[output] = faulty_[instance] ? force_pin(faults_[instance], 0, out) : out;
+    } else {
+      write_outputs(instance, result);
+    }
   }
 }
 
@@ -240,10 +270,10 @@ void CycleSim::settle() {
 bool CycleSim::update_flops() {
   std::vector<std::pair<int, Word>>& changes = changes_;
   changes.clear();
+  bool changed = false;
   for (int index : flop_list_) {
     int instance = model_.flops[index];
-    int output = model_.output_net[instance];
-    Word state = output >= 0 ? values_[output] : Word{0, 0};
+    Word state = state_[instance];
     Word inputs[8];
     gather(instance, inputs);
     const ScanPins& pins = scan_pins_[index];
@@ -267,16 +297,14 @@ bool CycleSim::update_flops() {
       result = word_apply(result, model_.evaluate_field(instance, Model::F_CLEAR, inputs, state), 0);
     if (model_.has_field(instance, Model::F_PRESET))
       result = word_apply(result, model_.evaluate_field(instance, Model::F_PRESET, inputs, state), 1);
-    if (faulty_[instance])
-      result = force_output(faults_[instance], result);
     clock_[index] = clock;
     next_[index] = data;
-    if (output >= 0 && !word_equal(result, state))
-      changes.emplace_back(output, result);
+    if (!word_equal(result, state) || faulty_[instance])
+      changes.emplace_back(instance, result);
   }
-  for (auto& [net, value] : changes)
-    values_[net] = value;
-  return !changes.empty();
+  for (auto& [instance, value] : changes)
+    changed |= write_outputs(instance, value);
+  return changed;
 }
 
 void CycleSim::step() {
@@ -304,13 +332,21 @@ void CycleSim::prime(int row) {
 Word CycleSim::flop_field(int instance, int field) {
   Word inputs[8];
   gather(instance, inputs);
-  int output = model_.output_net[instance];
-  return model_.evaluate_field(instance, field, inputs, output >= 0 ? values_[output] : Word{0, 0});
+  return model_.evaluate_field(instance, field, inputs, state_[instance]);
+}
+
+int CycleSim::output_column(const std::string& port) const {
+  for (size_t column = 0; column < table_.outputs.size(); column++)
+    if (table_.outputs[column] == port)
+      return static_cast<int>(column);
+  return -1;
 }
 
 uint64_t CycleSim::apply(int first, int last, long* strobes, long* mismatches, std::string* first_mismatch,
-                         uint64_t stop_when) {
+                         uint64_t stop_when, std::vector<uint64_t>* per_output) {
   uint64_t detected = 0;
+  if (per_output)
+    per_output->assign(table_.outputs.size(), 0);
   size_t inputs = table_.inputs.size();
   for (int row = first; row < last; row++) {
     const std::string& text = table_.rows[row];
@@ -344,6 +380,8 @@ uint64_t CycleSim::apply(int first, int last, long* strobes, long* mismatches, s
         lane_wrong = !((enable.one & 1) && ((want_one ? value.one : value.zero) & 1));
       }
       detected |= wrong;
+      if (per_output)
+        (*per_output)[column] |= wrong;
       if (strobes)
         (*strobes)++;
       if (lane_wrong && mismatches) {

@@ -36,12 +36,17 @@ public:
   void reset_state();
   void inject(const std::vector<InjectedFault>& faults);
   // Applies rows [first, last) and returns the lanes that differ from a strobe where both are
-  // known; mismatches counts strobes where lane 0 is not the expected value.
+  // known; mismatches counts strobes where lane 0 is not the expected value. per_output, when
+  // given, gathers those lanes for each output column.
   uint64_t apply(int first, int last, long* strobes, long* mismatches, std::string* first_mismatch,
-                 uint64_t stop_when = 0);
+                 uint64_t stop_when = 0, std::vector<uint64_t>* per_output = nullptr);
+  int output_column(const std::string& port) const;
 
   Word net(int index) const { return values_[index]; }
   void set_net(int index, Word value) { values_[index] = value; }
+  // The stored value of a register, latch or clock gate, and its outputs with their faults.
+  Word state(int instance) const { return state_[instance]; }
+  void set_state(int instance, Word value);
   Word flop_field(int instance, int field);
   // Sets a row's levels without clocking, then settles and takes the clock pins as they stand,
   // so that a state set by hand sees no edge.
@@ -58,6 +63,7 @@ private:
   std::vector<int> column_port_;
   std::vector<int> column_output_;
   std::vector<Word> values_;
+  std::vector<Word> state_;  // per instance
   std::vector<Word> clock_;
   std::vector<Word> next_;
   std::vector<std::vector<InjectedFault>> faults_;  // per instance
@@ -71,6 +77,7 @@ private:
   std::vector<ScanPins> scan_pins_;  // per flop; clock -1 where the Liberty functions are read
 
   void gather(int instance, Word* inputs);
+  bool write_outputs(int instance, Word state);
   Word evaluate(int instance, const Program& program, Word state);
   bool update_flops();
   void step();

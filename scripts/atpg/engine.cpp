@@ -26,6 +26,7 @@ constexpr int LIFTED_CONE_LIMIT = 4000;  // logic cells in a fault's fanout befo
 constexpr int RANDOM_BLOCKS_MAX = 48;
 constexpr int RANDOM_BLOCK_GAIN = 64;  // stop random fill once a block adds fewer detections
 constexpr int CHAIN_GROUP_FULL = 400;  // flops whose scan enable a fault reaches before the whole netlist runs
+constexpr int SHIFT_PATTERNS = 4;      // patterns whose load and unload shifts are a chain test
 const std::vector<std::string> FREE_INPUTS = {
     "adc_a_data[0]", "adc_a_data[1]", "adc_a_data[2]", "adc_a_data[3]", "adc_a_data[4]", "adc_a_data[5]",
     "adc_a_data[6]", "adc_a_data[7]", "adc_a_data[8]", "adc_a_data[9]", "adc_b_data[0]", "adc_b_data[1]",
@@ -33,8 +34,12 @@ const std::vector<std::string> FREE_INPUTS = {
     "adc_b_data[8]", "adc_b_data[9]", "spi_sck", "spi_mosi"};
 const std::vector<std::string> MEASURED = {"out_valid", "lock", "irq", "out_clk"};
 
-enum Class : uint8_t { C_NONE, C_DC, C_DT, C_RE, C_AU, C_AB, C_UD };
-const char* const CLASS_NAMES[] = {"UD", "DC", "DT", "RE", "AU", "AB", "UD"};
+enum Class : uint8_t { C_NONE, C_DC, C_DT, C_RE, C_AU, C_AB, C_UD, C_UN };
+const char* const CLASS_NAMES[] = {"UD", "DC", "DT", "RE", "AU", "AB", "UD", "UN"};
+
+// Which pins of a clock gate a fan-in walk follows
+enum GatePins : int { GATE_ALL, GATE_CLOCK, GATE_SHIFT };
+enum GateRole : int { ROLE_NONE, ROLE_CLOCK, ROLE_ENABLE, ROLE_TEST };
 
 struct Options {
   std::string model;
@@ -45,6 +50,9 @@ struct Options {
   std::vector<std::string> checks;
   int threads = 4;
   uint64_t seed = 1;
+  // How a flop behind a clock gate captures: as its gate's latched enable says, or (to show what
+  // goes wrong when the enable is ignored) in every pattern or in none.
+  std::string gated_capture = "enable";
 };
 
 double now() {
@@ -108,6 +116,22 @@ struct Generator {
 
   std::vector<Pattern> patterns;
   std::vector<int> untested_after_search;
+
+  // Shift simulation
+  struct Reach {
+    std::vector<int> scan_enable;  // flops whose scan enable the fault reaches
+    std::vector<int> stopped;      // chain elements whose clock it reaches
+    std::vector<int> enables;      // enable nets of the gates whose test pin it reaches
+    std::vector<int> registers;    // registers off the chains that it reaches
+  };
+  std::vector<uint8_t> scan_instance;
+  std::vector<int> element_chain;     // per instance: chain, or -1 off the chains
+  std::vector<int> element_position;  // per instance: position in its chain, scan-out last
+  std::vector<int> scan_flop_list;    // flop indices of the scan cells
+  std::vector<uint8_t> shift_logic;
+  std::vector<int> table_segments;    // end row of each pattern's load and capture, then of the last unload
+  std::vector<uint8_t> unused;        // per instance: no output reaches a port or macro
+  bool replay_failed = false;
   std::vector<std::string> log_lines;
   std::map<std::string, long> figures;
 
@@ -130,8 +154,17 @@ struct Generator {
   void deterministic_phase();
   void classify_untested(const std::vector<int>& untested);
   std::string sink_kind(const Fault& fault) const;
-  void mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets) const;
+  void mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets, int gate_pins = GATE_ALL) const;
+  int gate_role(int instance, int pin) const;
+  Reach reach_of(const Fault& fault) const;
+  std::vector<int> run_logic(const std::vector<const Reach*>& reaches) const;
+  void prepare_shift(CycleSim& sim, int row, const std::vector<std::pair<int, uint64_t>>& unknown,
+                     const std::vector<std::pair<int, uint64_t>>& held, int value) const;
   void chain_test();
+  void pattern_shifts();
+  CycleTable tester_rows(size_t count);
+  void pattern_text(const Block& block, int lane, const Pattern& pattern, int kind, std::string& measure,
+                    std::vector<std::string>& loads, std::vector<std::string>& unloads) const;
   void compact_and_grade();
   void write_outputs();
   void check_file(const std::string& path);
@@ -168,13 +201,22 @@ void Generator::setup() {
       " flops, " + std::to_string(model.levels) + " logic levels");
 
   // SCAN CELLS
+  element_chain.assign(model.instances.size(), -1);
+  element_position.assign(model.instances.size(), -1);
+  scan_instance.assign(model.instances.size(), 0);
   for (size_t chain = 0; chain < model.chains.size(); chain++) {
-    for (const ChainElement& element : model.chains[chain].elements)
+    const std::vector<ChainElement>& elements = model.chains[chain].elements;
+    for (size_t position = 0; position < elements.size(); position++) {
+      const ChainElement& element = elements[position];
+      element_chain[element.instance] = static_cast<int>(chain);
+      element_position[element.instance] = static_cast<int>(position);
       if (element.bit >= 0) {
         cell_instance.push_back(element.instance);
         cell_chain_bit.emplace_back(static_cast<int>(chain), element.bit);
         cell_parity.push_back(element.parity);
+        scan_instance[element.instance] = 1;
       }
+    }
     shifts = std::max(shifts, model.chains[chain].length);
   }
 
@@ -206,33 +248,56 @@ void Generator::setup() {
     throw std::runtime_error("the model does not reproduce the scan entry");
   figures["entry_rows"] = flush_start;
   entry_state.resize(model.flops.size());
-  for (size_t flop = 0; flop < model.flops.size(); flop++) {
-    int output = model.output_net[model.flops[flop]];
-    entry_state[flop] = output >= 0 ? entry.net(output) : Word{0, 0};
-  }
+  for (size_t flop = 0; flop < model.flops.size(); flop++)
+    entry_state[flop] = entry.state(model.flops[flop]);
 
   // CAPTURE CLOCKS
-  // A flop captures in a kind when its clock pin rises with that test clock alone.
+  // A flop captures in a kind when its clock pin rises with that test clock alone and every
+  // clock gate open. Lane 0 holds every gate open; each further lane also closes one gate, and a
+  // flop whose edge that removes sits behind that gate.
   for (size_t port = 0; port < model.inputs.size(); port++)
     if (std::find(free_ports.begin(), free_ports.end(), static_cast<int>(port)) == free_ports.end())
       entry.set_input(static_cast<int>(port), held_value[port]);
-  entry.settle();
-  std::vector<Word> low(model.flops.size());
-  for (size_t flop = 0; flop < model.flops.size(); flop++)
-    low[flop] = entry.flop_field(model.flops[flop], Model::F_CLOCK);
-  std::vector<std::vector<uint8_t>> rises(2, std::vector<uint8_t>(model.flops.size(), 0));
-  const char* clocks[2] = {"clk", "adc_clk"};
-  for (int clock = 0; clock < 2; clock++) {
-    int port = model.input_port(clocks[clock]);
-    entry.set_input(port, word_constant(1));
-    entry.settle();
-    for (size_t flop = 0; flop < model.flops.size(); flop++) {
-      Word high = entry.flop_field(model.flops[flop], Model::F_CLOCK);
-      rises[clock][flop] = (low[flop].zero & 1) && (high.one & 1);
-    }
-    entry.set_input(port, word_constant(0));
-    entry.settle();
+  std::vector<InjectedFault> open;
+  for (int gate : model.gates) {
+    const CellType& type = model.type_of(gate);
+    open.push_back(InjectedFault{gate, 1 + (type.test_pin >= 0 ? type.test_pin : type.enable_pin), 1, ~0ull});
   }
+  std::vector<std::vector<uint8_t>> rises(2, std::vector<uint8_t>(model.flops.size(), 0));
+  std::vector<std::vector<std::vector<int>>> behind(2, std::vector<std::vector<int>>(model.flops.size()));
+  const char* clocks[2] = {"clk", "adc_clk"};
+  size_t batch = 0;
+  do {
+    std::vector<InjectedFault> faults = open;
+    size_t batch_end = std::min(model.gates.size(), batch + 63);
+    for (size_t gate = batch; gate < batch_end; gate++)
+      faults.push_back(InjectedFault{model.gates[gate], 0, 0, 1ull << (gate - batch + 1)});
+    entry.inject(faults);
+    entry.settle();
+    std::vector<Word> low(model.flops.size());
+    for (size_t flop = 0; flop < model.flops.size(); flop++)
+      low[flop] = entry.flop_field(model.flops[flop], Model::F_CLOCK);
+    for (int clock = 0; clock < 2; clock++) {
+      int port = model.input_port(clocks[clock]);
+      entry.set_input(port, word_constant(1));
+      entry.settle();
+      for (size_t flop = 0; flop < model.flops.size(); flop++) {
+        Word high = entry.flop_field(model.flops[flop], Model::F_CLOCK);
+        uint64_t rising = low[flop].zero & high.one;
+        rises[clock][flop] = rising & 1;
+        if (!(rising & 1))
+          continue;
+        for (size_t gate = batch; gate < batch_end; gate++)
+          if (!(rising >> (gate - batch + 1) & 1))
+            behind[clock][flop].push_back(static_cast<int>(gate));
+      }
+      entry.set_input(port, word_constant(0));
+      entry.settle();
+    }
+    batch = batch_end;
+  } while (batch < model.gates.size());
+  entry.inject({});
+  entry.settle();
 
   // FRAMES
   std::vector<int> scan_of_flop(model.flops.size(), -1);
@@ -242,29 +307,38 @@ void Generator::setup() {
       throw std::runtime_error("a chain bit is not a flop");
     scan_of_flop[flop] = static_cast<int>(cell);
   }
+  for (size_t flop = 0; flop < model.flops.size(); flop++)
+    if (scan_of_flop[flop] >= 0)
+      scan_flop_list.push_back(static_cast<int>(flop));
   nonscan_known.assign(model.flops.size(), 0);
   int nonscan = 0;
   int nonscan_clocked = 0;
   int no_capture = 0;
   int both = 0;
+  int gated = 0;
   for (size_t flop = 0; flop < model.flops.size(); flop++) {
+    Word clock_pin = entry.flop_field(model.flops[flop], Model::F_CLOCK);
     if (scan_of_flop[flop] < 0) {
       nonscan++;
-      bool clocked = rises[0][flop] || rises[1][flop] || !(low[flop].zero | low[flop].one);
+      bool clocked = rises[0][flop] || rises[1][flop] || !((clock_pin.zero | clock_pin.one) & 1);
       nonscan_clocked += clocked;
       nonscan_known[flop] = !clocked;
     } else {
       no_capture += !rises[0][flop] && !rises[1][flop];
       both += rises[0][flop] && rises[1][flop];
+      gated += !behind[0][flop].empty() || !behind[1][flop].empty();
     }
   }
   say("registers: " + std::to_string(cell_instance.size()) + " scan flops in " + std::to_string(model.chains.size()) +
       " chains of at most " + std::to_string(shifts) + ", " + std::to_string(nonscan) + " other flops (" +
       std::to_string(nonscan_clocked) + " clocked by the test clocks); " + std::to_string(no_capture) +
       " scan flops capture on neither test clock, " + std::to_string(both) + " on both");
+  say("clock gates: " + std::to_string(model.gates.size()) + ", " + std::to_string(gated) +
+      " scan flops behind them; gated capture " + options.gated_capture);
   figures["scan_flops"] = static_cast<long>(cell_instance.size());
   figures["nonscan_flops"] = nonscan;
   figures["scan_flops_no_capture"] = no_capture;
+  figures["gated_scan_flops"] = gated;
 
   for (int kind = 0; kind < KINDS; kind++) {
     Frame& frame = frames[kind];
@@ -274,10 +348,26 @@ void Generator::setup() {
     frame.source.assign(nets, S_LOGIC);
     frame.source_index.assign(nets, -1);
     frame.fixed.assign(nets, Word{0, 0});
+    frame.source_invert.assign(nets, 0);
     frame.scan_flop = scan_of_flop;
     frame.capture.assign(model.flops.size(), 0);
-    for (size_t flop = 0; flop < model.flops.size(); flop++)
-      frame.capture[flop] = kind == K_CLK ? rises[0][flop] : kind == K_ADC ? rises[1][flop] : 0;
+    frame.flop_gates.assign(model.flops.size(), {});
+    frame.gate_flops.assign(model.gates.size(), {});
+    for (size_t flop = 0; flop < model.flops.size(); flop++) {
+      if (kind == K_RST)
+        continue;
+      int clock = kind == K_CLK ? 0 : 1;
+      frame.capture[flop] = rises[clock][flop];
+      if (options.gated_capture == "always")
+        continue;
+      if (options.gated_capture == "never" && !behind[clock][flop].empty()) {
+        frame.capture[flop] = 0;
+        continue;
+      }
+      frame.flop_gates[flop] = behind[clock][flop];
+      for (int gate : behind[clock][flop])
+        frame.gate_flops[gate].push_back(static_cast<int>(flop));
+    }
     frame.source[0] = S_FIXED;
     frame.fixed[0] = word_constant(0);
     frame.source[1] = S_FIXED;
@@ -290,13 +380,14 @@ void Generator::setup() {
           frame.fixed[net] = held_value[model.input_of_net[net]];
       } else if (driver >= 0 && model.kind[driver] == static_cast<uint8_t>(Kind::flop)) {
         int flop = model.flop_index[driver];
+        frame.source_invert[net] = model.driver_pin[net] > 0;
         if (scan_of_flop[flop] >= 0) {
           frame.source[net] = S_SCAN;
           frame.source_index[net] = scan_of_flop[flop];
         } else {
           frame.source[net] = S_FIXED;
           if (nonscan_known[flop])
-            frame.fixed[net] = entry_state[flop];
+            frame.fixed[net] = frame.source_invert[net] ? word_not(entry_state[flop]) : entry_state[flop];
         }
       }
     }
@@ -432,7 +523,7 @@ void Generator::build_faults() {
       continue;
     const Load& load = model.loads[net][0];
     for (int value = 0; value < 2; value++)
-      unite(id_of(driver, 0, value), id_of(load.instance, load.pin, value));
+      unite(id_of(driver, model.driver_pin[net], value), id_of(load.instance, load.pin, value));
   }
   representative.resize(fault_count);
   for (int id = 0; id < fault_count; id++) {
@@ -446,6 +537,45 @@ void Generator::build_faults() {
   detections.assign(fault_count, 0);
   say("collapsed: " + std::to_string(representatives.size()) + " fault classes");
   figures["classes"] = static_cast<long>(representatives.size());
+
+  // UNUSED CELLS
+  // A cell none of whose outputs reaches an output port or a macro input, through any number of
+  // cells and registers, is observed by nothing, such as a spare cell and the ties of its inputs.
+  unused.assign(model.instances.size(), 1);
+  std::vector<int> work;
+  for (const Port& port : model.outputs) {
+    work.push_back(port.net);
+    work.push_back(port.enable);
+  }
+  for (auto& [net, label] : model.macro_inputs)
+    work.push_back(net);
+  while (!work.empty()) {
+    int net = work.back();
+    work.pop_back();
+    if (net < 0 || model.driver[net] < 0 || !unused[model.driver[net]])
+      continue;
+    int driver = model.driver[net];
+    unused[driver] = 0;
+    for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++)
+      work.push_back(model.input_nets[pin]);
+  }
+  long unused_cells = 0;
+  long spare_cells = 0;
+  long unused_classes = 0;
+  for (size_t instance = 0; instance < model.instances.size(); instance++)
+    if (unused[instance]) {
+      unused_cells++;
+      spare_cells += model.instances[instance].name.compare(0, 6, "spare_") == 0;
+    }
+  for (int id : representatives)
+    if (unused[fault_instance[id / 2]]) {
+      fault_class[id] = C_UN;
+      fault_cause[id] = "unused";
+      unused_classes++;
+    }
+  say("unused cells: " + std::to_string(unused_cells) + " (" + std::to_string(spare_cells) + " named spare_*), " +
+      std::to_string(unused_classes) + " fault classes");
+  figures["unused_cells"] = unused_cells;
 }
 
 std::vector<uint64_t> Generator::simulate_faults(const std::vector<const Pattern*>& block_patterns, int kind,
@@ -654,8 +784,18 @@ void Generator::deterministic_phase() {
   untested_after_search = untested;
 }
 
-// Marks the logic cells that drive the given nets, back to registers, ports and macros.
-void Generator::mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets) const {
+// The role of an input pin (1 up) of a clock gate, or none for any other pin.
+int Generator::gate_role(int instance, int pin) const {
+  if (model.kind[instance] != static_cast<uint8_t>(Kind::gate) || model.is_output_pin(instance, pin))
+    return ROLE_NONE;
+  const CellType& type = model.type_of(instance);
+  return pin - 1 == type.clock_pin ? ROLE_CLOCK : pin - 1 == type.enable_pin ? ROLE_ENABLE
+                                                 : pin - 1 == type.test_pin ? ROLE_TEST : ROLE_NONE;
+}
+
+// Marks the logic cells that drive the given nets, back to registers, ports and macros. A clock
+// walk takes only a gate's clock pin (and its test pin in shift), so the enable logic stays out.
+void Generator::mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& nets, int gate_pins) const {
   while (!nets.empty()) {
     int net = nets.back();
     nets.pop_back();
@@ -665,8 +805,12 @@ void Generator::mark_fanin_logic(std::vector<uint8_t>& marks, std::vector<int>& 
     if (driver < 0 || model.kind[driver] == static_cast<uint8_t>(Kind::flop) || marks[driver])
       continue;
     marks[driver] = 1;
-    for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++)
-      nets.push_back(model.input_nets[pin]);
+    bool gate = model.kind[driver] == static_cast<uint8_t>(Kind::gate);
+    for (int pin = model.input_start[driver]; pin < model.input_start[driver + 1]; pin++) {
+      int role = gate ? gate_role(driver, pin - model.input_start[driver] + 1) : ROLE_NONE;
+      if (!gate || gate_pins == GATE_ALL || role == ROLE_CLOCK || (gate_pins == GATE_SHIFT && role == ROLE_TEST))
+        nets.push_back(model.input_nets[pin]);
+    }
   }
 }
 
@@ -690,10 +834,15 @@ std::string Generator::sink_kind(const Fault& fault) const {
   };
   std::vector<int> work;
   std::set<int> seen;
-  if (fault.pin == 0)
-    work.push_back(model.output_net[fault.instance]);
+  int role = gate_role(fault.instance, fault.pin);
+  if (model.is_output_pin(fault.instance, fault.pin))
+    work.push_back(model.instances[fault.instance].nets[fault.pin]);
   else if (model.kind[fault.instance] == static_cast<uint8_t>(Kind::flop))
     add_pin(fault.instance, fault.pin);
+  else if (role == ROLE_ENABLE)
+    kinds.insert("capture");
+  else if (role == ROLE_TEST)
+    kinds.insert("scan_path");
   else
     work.push_back(model.output_net[fault.instance]);
   while (!work.empty() && kinds.size() < 2) {
@@ -709,10 +858,15 @@ std::string Generator::sink_kind(const Fault& fault) const {
     }
     for (const Load& load : model.loads[net]) {
       const std::string& pin = model.type_of(load.instance).pins[load.pin];
+      int load_role = gate_role(load.instance, load.pin);
       if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop))
         add_pin(load.instance, load.pin);
       else if (model.kind[load.instance] == static_cast<uint8_t>(Kind::latch) && (pin == "GATE_N" || pin == "GATE"))
         kinds.insert("clock");
+      else if (load_role == ROLE_ENABLE)
+        kinds.insert("capture");
+      else if (load_role == ROLE_TEST)
+        kinds.insert("scan_path");
       else
         work.push_back(model.output_net[load.instance]);
     }
@@ -742,7 +896,7 @@ void Generator::classify_untested(const std::vector<int>& untested) {
         if (type.pins[pin] == "GATE_N" || type.pins[pin] == "GATE")
           stack.push_back(model.instances[instance].nets[pin]);
     }
-  mark_fanin_logic(clock_logic, stack);
+  mark_fanin_logic(clock_logic, stack, GATE_CLOCK);
 
   std::vector<std::unique_ptr<TestSearch>> searches;
   for (int worker = 0; worker < options.threads; worker++)
@@ -766,8 +920,10 @@ void Generator::classify_untested(const std::vector<int>& untested) {
     }
     classes[index] = C_AU;
     const CellType& type = model.type_of(fault.instance);
-    bool on_clock = clock_logic[fault.instance] || (fault.pin > 0 && type.pins[fault.pin] == "CLK") ||
-                    (fault.pin > 0 && type.pins[fault.pin] == "GATE_N");
+    int role = gate_role(fault.instance, fault.pin);
+    bool on_clock = ((clock_logic[fault.instance] && role != ROLE_ENABLE && role != ROLE_TEST) ||
+                     (fault.pin > 0 && type.pins[fault.pin] == "CLK") ||
+                     (fault.pin > 0 && type.kind == Kind::latch && type.pins[fault.pin] == "GATE_N"));
     if (on_clock) {
       causes[index] = "clock";
       return;
@@ -799,15 +955,104 @@ void Generator::classify_untested(const std::vector<int>& untested) {
 }
 
 // CHAIN TEST
-// The scan flush file is simulated with 64 faults a run from the start of its flush, scan
-// cells unknown and the other registers as scan entry left them.
+// The scan flush file is simulated with 64 faults a run from the start of its flush, with every
+// scan cell unknown. The other registers keep what scan entry left them, except those that the
+// fault reaches, which start unknown too.
+Generator::Reach Generator::reach_of(const Fault& fault) const {
+  Reach reach;
+  // Records what a load pin stands for and says whether the walk goes on through the cell.
+  auto add_load = [&](int instance, int pin) {
+    const CellType& type = model.type_of(instance);
+    if (model.kind[instance] == static_cast<uint8_t>(Kind::flop)) {
+      const std::string& name = type.pins[pin];
+      if (!scan_instance[instance])
+        reach.registers.push_back(instance);
+      else if (name == "SCE")
+        reach.scan_enable.push_back(instance);
+      else if (name == "CLK")
+        reach.stopped.push_back(instance);
+      return false;
+    }
+    if (model.kind[instance] == static_cast<uint8_t>(Kind::latch) && element_chain[instance] >= 0 &&
+        (type.pins[pin] == "GATE" || type.pins[pin] == "GATE_N"))
+      reach.stopped.push_back(instance);
+    if (gate_role(instance, pin) == ROLE_TEST)
+      reach.enables.push_back(model.instances[instance].nets[1 + type.enable_pin]);
+    return true;
+  };
+  std::vector<int> work;
+  auto push_outputs = [&](int instance) {
+    work.push_back(model.output_net[instance]);
+    for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+      work.push_back(model.extra_nets[extra]);
+  };
+  if (model.is_output_pin(fault.instance, fault.pin))
+    work.push_back(model.instances[fault.instance].nets[fault.pin]);
+  else if (add_load(fault.instance, fault.pin))
+    push_outputs(fault.instance);
+  std::set<int> seen;
+  while (!work.empty() && static_cast<int>(reach.scan_enable.size()) <= CHAIN_GROUP_FULL) {
+    int net = work.back();
+    work.pop_back();
+    if (net < 0)
+      continue;
+    for (const Load& load : model.loads[net]) {
+      bool first = seen.insert(load.instance).second;
+      if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop) || first)
+        if (add_load(load.instance, load.pin) && first)
+          push_outputs(load.instance);
+    }
+  }
+  for (auto* list : {&reach.scan_enable, &reach.stopped, &reach.enables, &reach.registers}) {
+    std::sort(list->begin(), list->end());
+    list->erase(std::unique(list->begin(), list->end()), list->end());
+  }
+  return reach;
+}
+
+// The logic that a run of faults needs: the shift logic, the data logic of the flops whose scan
+// enable they reach and the enable logic of the gates whose test pin they reach. Empty means all.
+std::vector<int> Generator::run_logic(const std::vector<const Reach*>& reaches) const {
+  std::vector<uint8_t> marks = shift_logic;
+  std::vector<int> work;
+  for (const Reach* reach : reaches) {
+    if (static_cast<int>(reach->scan_enable.size()) > CHAIN_GROUP_FULL)
+      return {};
+    for (int flop : reach->scan_enable) {
+      const CellType& type = model.type_of(flop);
+      for (int pin = 1; pin <= type.inputs; pin++)
+        if (type.pins[pin] == "D")
+          work.push_back(model.instances[flop].nets[pin]);
+    }
+    work.insert(work.end(), reach->enables.begin(), reach->enables.end());
+  }
+  mark_fanin_logic(marks, work);
+  std::vector<int> logic;
+  for (int instance : model.order)
+    if (marks[instance])
+      logic.push_back(instance);
+  return logic;
+}
+
+// Scan cells unknown, other registers from scan entry, then the lanes' own starts: registers that
+// a lane's fault reaches unknown, and its held elements at value.
+void Generator::prepare_shift(CycleSim& sim, int row, const std::vector<std::pair<int, uint64_t>>& unknown,
+                              const std::vector<std::pair<int, uint64_t>>& held, int value) const {
+  sim.reset_state();
+  for (size_t flop = 0; flop < model.flops.size(); flop++)
+    if (frames[K_CLK].scan_flop[flop] < 0)
+      sim.set_state(model.flops[flop], entry_state[flop]);
+  for (auto& [instance, lanes] : unknown)
+    sim.set_state(instance, word_select(lanes, Word{0, 0}, sim.state(instance)));
+  for (auto& [instance, lanes] : held)
+    sim.set_state(instance, word_force(sim.state(instance), lanes, value));
+  sim.prime(row);
+}
+
 void Generator::chain_test() {
   double start = now();
-  std::vector<uint8_t> shift_logic(model.instances.size(), 0);
+  shift_logic.assign(model.instances.size(), 0);
   std::vector<int> stack;
-  std::vector<uint8_t> scan_instance(model.instances.size(), 0);
-  for (int instance : cell_instance)
-    scan_instance[instance] = 1;
   for (int instance : cell_instance) {
     const CellType& type = model.type_of(instance);
     for (int pin = 1; pin <= type.inputs; pin++)
@@ -822,13 +1067,13 @@ void Generator::chain_test() {
     stack.push_back(port.net);
     stack.push_back(port.enable);
   }
-  mark_fanin_logic(shift_logic, stack);
+  mark_fanin_logic(shift_logic, stack, GATE_SHIFT);
   long cone_size = std::count(shift_logic.begin(), shift_logic.end(), 1);
 
   // Candidates: faults in that logic or on a scan cell's pins other than D
   std::vector<int> candidates;
   for (int id : representatives) {
-    if (fault_class[id] == C_DC || fault_class[id] == C_RE || fault_class[id] == C_DT)
+    if (fault_class[id] != C_NONE && fault_class[id] != C_AU && fault_class[id] != C_AB && fault_class[id] != C_UD)
       continue;
     Fault fault = fault_of(id);
     const CellType& type = model.type_of(fault.instance);
@@ -837,83 +1082,27 @@ void Generator::chain_test() {
     if (in_shift)
       candidates.push_back(id);
   }
-
-  // Flops whose scan enable a fault reaches need their data logic simulated too. Flops whose
-  // clock pin it reaches may stop, holding a value that no simulation from unknown knows.
-  std::vector<std::vector<int>> reached(candidates.size());
-  std::vector<std::vector<int>> frozen(candidates.size());
-  parallel_for(static_cast<int>(candidates.size()), options.threads, [&](int index, int) {
-    Fault fault = fault_of(candidates[index]);
-    const CellType& type = model.type_of(fault.instance);
-    std::vector<int>& flops = reached[index];
-    if (model.kind[fault.instance] == static_cast<uint8_t>(Kind::flop)) {
-      if (fault.pin > 0 && type.pins[fault.pin] == "SCE")
-        flops.push_back(fault.instance);
-      if (fault.pin > 0 && type.pins[fault.pin] == "CLK")
-        frozen[index].push_back(fault.instance);
-      if (fault.pin != 0)
-        return;
-    }
-    std::vector<int> work = {model.output_net[fault.instance]};
-    std::set<int> seen;
-    while (!work.empty() && static_cast<int>(flops.size()) <= CHAIN_GROUP_FULL) {
-      int net = work.back();
-      work.pop_back();
-      if (net < 0)
-        continue;
-      for (const Load& load : model.loads[net]) {
-        if (!seen.insert(load.instance).second)
-          continue;
-        if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop)) {
-          const std::string& pin = model.type_of(load.instance).pins[load.pin];
-          if (pin == "SCE")
-            flops.push_back(load.instance);
-          if (pin == "CLK" && scan_instance[load.instance])
-            frozen[index].push_back(load.instance);
-        } else {
-          work.push_back(model.output_net[load.instance]);
-        }
-      }
-    }
-  });
+  std::vector<Reach> reaches(candidates.size());
+  parallel_for(static_cast<int>(candidates.size()), options.threads,
+               [&](int index, int) { reaches[index] = reach_of(fault_of(candidates[index])); });
   std::vector<int> order(candidates.size());
   std::iota(order.begin(), order.end(), 0);
   std::stable_sort(order.begin(), order.end(), [&](int left, int right) {
-    return reached[left].size() < reached[right].size();
+    return reaches[left].scan_enable.size() < reaches[right].scan_enable.size();
   });
   std::vector<std::vector<int>> groups;
   for (size_t position = 0; position < order.size(); position += 64)
     groups.emplace_back(order.begin() + position, order.begin() + std::min(order.size(), position + 64));
 
   // Good run: the flush must reproduce every strobe from unknown scan cells.
-  auto prepare = [&](CycleSim& sim, const std::vector<std::pair<int, uint64_t>>& held, int value) {
-    sim.reset_state();
-    for (size_t flop = 0; flop < model.flops.size(); flop++) {
-      int output = model.output_net[model.flops[flop]];
-      if (output >= 0 && frames[K_CLK].scan_flop[flop] < 0)
-        sim.set_net(output, entry_state[flop]);
-    }
-    for (auto& [instance, lanes] : held) {
-      int output = model.output_net[instance];
-      if (output >= 0)
-        sim.set_net(output, word_force(sim.net(output), lanes, value));
-    }
-    sim.prime(flush_start - 1);
-  };
-  // Only scan flops are clocked: the other registers keep what scan entry left, because their
-  // clock logic lies outside the shift logic.
   std::vector<int> base_logic;
   for (int instance : model.order)
     if (shift_logic[instance])
       base_logic.push_back(instance);
-  std::vector<int> scan_flops;
-  for (size_t flop = 0; flop < model.flops.size(); flop++)
-    if (frames[K_CLK].scan_flop[flop] >= 0)
-      scan_flops.push_back(static_cast<int>(flop));
   {
     CycleSim good(model, flush);
-    good.restrict(base_logic, scan_flops);
-    prepare(good, {}, 0);
+    good.restrict(base_logic, scan_flop_list);
+    prepare_shift(good, flush_start - 1, {}, {}, 0);
     long strobes = 0;
     long mismatches = 0;
     std::string first;
@@ -926,108 +1115,220 @@ void Generator::chain_test() {
       throw std::runtime_error("the model does not reproduce the scan flush");
   }
 
+  // Each lane's held elements: the stopped element nearest scan-out in each chain.
+  auto held_elements = [&](const Reach& reach) {
+    std::map<int, std::pair<int, int>> nearest;  // chain: position, instance
+    for (auto* list : {&reach.stopped, &reach.scan_enable})
+      for (int instance : *list) {
+        int chain = element_chain[instance];
+        if (chain < 0)
+          continue;
+        auto found = nearest.find(chain);
+        if (found == nearest.end() || found->second.first < element_position[instance])
+          nearest[chain] = {element_position[instance], instance};
+      }
+    std::vector<int> result;
+    for (auto& [chain, place] : nearest)
+      result.push_back(place.second);
+    return result;
+  };
+  std::vector<int> chain_columns;
+  {
+    CycleSim probe(model, flush);
+    for (auto& chain : model.chains) {
+      chain_columns.push_back(probe.output_column(chain.scan_out));
+      if (chain_columns.back() < 0)
+        throw std::runtime_error("the scan flush file does not strobe " + chain.scan_out);
+    }
+  }
+
+  // A run gives, per group, the lanes with a mismatch anywhere and those with one in each chain.
+  struct Found {
+    uint64_t any = 0;
+    std::vector<uint64_t> chain;
+  };
   std::vector<std::unique_ptr<CycleSim>> simulators;
   for (int worker = 0; worker < options.threads; worker++)
     simulators.emplace_back(new CycleSim(model, flush));
   auto run_groups = [&](const std::vector<std::vector<int>>& run_list, int held_value) {
-    std::vector<uint64_t> found(run_list.size(), 0);
+    std::vector<Found> found(run_list.size());
     parallel_for(static_cast<int>(run_list.size()), options.threads, [&](int group_index, int worker) {
       const std::vector<int>& group = run_list[group_index];
-      std::vector<uint8_t> marks = shift_logic;
-      std::vector<int> work;
-      bool full = false;
-      for (int index : group) {
-        if (static_cast<int>(reached[index].size()) > CHAIN_GROUP_FULL)
-          full = true;
-        for (int flop : reached[index]) {
-          const CellType& type = model.type_of(flop);
-          for (int pin = 1; pin <= type.inputs; pin++)
-            if (type.pins[pin] == "D")
-              work.push_back(model.instances[flop].nets[pin]);
-        }
-      }
-      std::vector<int> logic;
-      if (!full) {
-        mark_fanin_logic(marks, work);
-        for (int instance : model.order)
-          if (marks[instance])
-            logic.push_back(instance);
-      }
+      std::vector<const Reach*> group_reaches;
+      for (int index : group)
+        group_reaches.push_back(&reaches[index]);
+      std::vector<int> logic = run_logic(group_reaches);
       CycleSim& sim = *simulators[worker];
-      sim.restrict(logic.empty() ? model.order : logic, scan_flops);
+      sim.restrict(logic.empty() ? model.order : logic, scan_flop_list);
       std::vector<InjectedFault> faults;
+      std::vector<std::pair<int, uint64_t>> unknown;
       std::vector<std::pair<int, uint64_t>> held;
       uint64_t lanes = 0;
       for (size_t lane = 0; lane < group.size(); lane++) {
         Fault fault = fault_of(candidates[group[lane]]);
         faults.push_back(InjectedFault{fault.instance, fault.pin, fault.value, 1ull << lane});
         lanes |= 1ull << lane;
+        for (int instance : reaches[group[lane]].registers)
+          unknown.emplace_back(instance, 1ull << lane);
         if (held_value >= 0)
-          for (int instance : frozen[group[lane]])
+          for (int instance : held_elements(reaches[group[lane]]))
             held.emplace_back(instance, 1ull << lane);
       }
       sim.inject(faults);
-      prepare(sim, held, held_value < 0 ? 0 : held_value);
-      found[group_index] = sim.apply(flush_start, leave_start, nullptr, nullptr, nullptr, lanes) & lanes;
+      prepare_shift(sim, flush_start - 1, unknown, held, held_value < 0 ? 0 : held_value);
+      std::vector<uint64_t> columns;
+      found[group_index].any = sim.apply(flush_start, leave_start, nullptr, nullptr, nullptr, 0, &columns) & lanes;
+      for (int column : chain_columns)
+        found[group_index].chain.push_back(columns[column] & lanes);
       sim.inject({});
     });
     return found;
   };
-  std::vector<uint64_t> group_detected = run_groups(groups, -1);
+  std::vector<Found> from_unknown = run_groups(groups, -1);
   long detected = 0;
-  std::vector<int> stopped;
+  std::vector<int> held_list;
   for (size_t group = 0; group < groups.size(); group++)
     for (size_t lane = 0; lane < groups[group].size(); lane++) {
       int index = groups[group][lane];
-      if ((group_detected[group] >> lane) & 1) {
+      if ((from_unknown[group].any >> lane) & 1) {
         fault_class[candidates[index]] = C_DT;
-        fault_cause[candidates[index]] = "-";
+        fault_cause[candidates[index]] = "flush";
         detected++;
-      } else if (!frozen[index].empty() || (!reached[index].empty() &&
-                                             static_cast<int>(reached[index].size()) <= CHAIN_GROUP_FULL)) {
-        // A flop that loses its scan enable may also keep its first value, through its hold path.
-        frozen[index].insert(frozen[index].end(), reached[index].begin(), reached[index].end());
-        stopped.push_back(index);
+      } else if (!held_elements(reaches[index]).empty()) {
+        held_list.push_back(index);
       }
     }
 
-  // HELD FIRST VALUES
-  // A flop whose clock stops, or that loads its own value while its scan enable is lost, keeps its
-  // first value. The fault is credited when the flush shows it with the flops that it reaches
-  // starting at 0 and again at 1, every other scan cell starting unknown. That covers every start
-  // where the fault reaches one flop; where it reaches several, see below.
-  std::vector<std::vector<int>> stopped_groups;
-  for (size_t position = 0; position < stopped.size(); position += 64)
-    stopped_groups.emplace_back(stopped.begin() + position,
-                                stopped.begin() + std::min(stopped.size(), position + 64));
-  std::vector<uint64_t> with_zero = run_groups(stopped_groups, 0);
-  std::vector<uint64_t> with_one = run_groups(stopped_groups, 1);
-  long by_stopped = 0;
+  // HELD ELEMENTS
+  // An element whose clock stops, or that loads its own value once its scan enable is lost,
+  // keeps its first value, which a run from unknown never knows. The nearest such element to
+  // scan-out in each chain starts at 0 in one run and at 1 in another, with every other scan cell
+  // unknown. A chain that shows a known mismatch in both runs shows it from every start, because
+  // the chains shift independently and nothing else in that chain is known.
+  std::vector<std::vector<int>> held_groups;
+  for (size_t position = 0; position < held_list.size(); position += 64)
+    held_groups.emplace_back(held_list.begin() + position, held_list.begin() + std::min(held_list.size(), position + 64));
+  std::vector<Found> with_zero = run_groups(held_groups, 0);
+  std::vector<Found> with_one = run_groups(held_groups, 1);
+  long by_held = 0;
   long by_several = 0;
-  for (size_t group = 0; group < stopped_groups.size(); group++)
-    for (size_t lane = 0; lane < stopped_groups[group].size(); lane++)
-      if ((with_zero[group] & with_one[group]) >> lane & 1) {
-        int index = stopped_groups[group][lane];
-        int id = candidates[index];
-        std::sort(frozen[index].begin(), frozen[index].end());
-        bool several = std::unique(frozen[index].begin(), frozen[index].end()) - frozen[index].begin() > 1;
-        // Several held flops are credited only for a fault that reaches clock pins alone: each
-        // chain then shows the constant of its last stopped element, so the two uniform starts
-        // stand for every start.
-        if (several && sink_kind(fault_of(id)) != "clock")
-          continue;
-        fault_class[id] = C_DT;
-        fault_cause[id] = several ? "uniform_start" : "-";
+  for (size_t group = 0; group < held_groups.size(); group++) {
+    uint64_t both = 0;
+    for (size_t chain = 0; chain < model.chains.size(); chain++)
+      both |= with_zero[group].chain[chain] & with_one[group].chain[chain];
+    for (size_t lane = 0; lane < held_groups[group].size(); lane++)
+      if ((both >> lane) & 1) {
+        int index = held_groups[group][lane];
+        fault_class[candidates[index]] = C_DT;
+        fault_cause[candidates[index]] = "held_start";
         detected++;
-        by_stopped++;
-        by_several += several;
+        by_held++;
+        by_several += held_elements(reaches[index]).size() > 1 ||
+                      reaches[index].stopped.size() + reaches[index].scan_enable.size() > 1;
       }
-  say("chain test: " + std::to_string(stopped.size()) + " classes may hold a flop's first value and were simulated "
-      "with it 0 and 1, " + std::to_string(by_stopped) + " detected both ways, " + std::to_string(by_several) +
-      " of them reaching several flops");
-  figures["dt_uniform_start"] = by_several;
+  }
+  say("chain test: " + std::to_string(held_list.size()) + " classes may hold an element's first value and were "
+      "simulated with the nearest to scan-out in each chain at 0 and 1, " + std::to_string(by_held) +
+      " detected in one chain both ways, " + std::to_string(by_several) + " of them reaching several elements");
+  figures["dt_held_start"] = by_held;
   say("chain test: " + std::to_string(detected) + " of " + std::to_string(candidates.size()) +
       " candidate classes detected", start);
+}
+
+// PATTERN SHIFTS
+// The load and unload shifts of the first patterns are chain tests with known scan cells, so the
+// scan-path faults that the flush leaves are simulated over them too. The model must first
+// replay those rows, scan entry included, with every cell and no mismatch.
+void Generator::pattern_shifts() {
+  double start = now();
+  size_t count = std::min(patterns.size(), static_cast<size_t>(SHIFT_PATTERNS));
+  CycleTable table = tester_rows(count);
+  {
+    CycleSim good(model, table);
+    long strobes = 0;
+    long mismatches = 0;
+    std::string first;
+    good.apply(0, static_cast<int>(table.rows.size()), &strobes, &mismatches, &first);
+    say("pattern shifts: the first " + std::to_string(count) + " patterns from scan entry, " +
+        std::to_string(table.rows.size()) + " rows, " + std::to_string(strobes) + " strobes, " +
+        std::to_string(mismatches) + " differ in the good run" + (mismatches ? " (" + first + ")" : ""), start);
+    figures["shift_check_mismatches"] = mismatches;
+    // The files are still written, for a look at what went wrong, but the run fails.
+    if (mismatches || strobes == 0) {
+      replay_failed = true;
+      return;
+    }
+  }
+
+  std::vector<int> candidates;
+  for (int id : representatives)
+    if (fault_class[id] == C_AU && (fault_cause[id] == "scan_path" || fault_cause[id] == "clock"))
+      candidates.push_back(id);
+  std::vector<Reach> reaches(candidates.size());
+  parallel_for(static_cast<int>(candidates.size()), options.threads,
+               [&](int index, int) { reaches[index] = reach_of(fault_of(candidates[index])); });
+  std::vector<int> order(candidates.size());
+  std::iota(order.begin(), order.end(), 0);
+  std::stable_sort(order.begin(), order.end(), [&](int left, int right) {
+    return reaches[left].scan_enable.size() < reaches[right].scan_enable.size();
+  });
+  std::vector<std::vector<int>> groups;
+  for (size_t position = 0; position < order.size(); position += 64)
+    groups.emplace_back(order.begin() + position, order.begin() + std::min(order.size(), position + 64));
+
+  // A detection in the load of pattern p (or in the last unload) is credited to the file of
+  // patterns 0 to p, which holds those rows.
+  std::vector<std::vector<int>> found(groups.size());
+  std::vector<std::unique_ptr<CycleSim>> simulators;
+  for (int worker = 0; worker < options.threads; worker++)
+    simulators.emplace_back(new CycleSim(model, table));
+  parallel_for(static_cast<int>(groups.size()), options.threads, [&](int group_index, int worker) {
+    const std::vector<int>& group = groups[group_index];
+    std::vector<const Reach*> group_reaches;
+    for (int index : group)
+      group_reaches.push_back(&reaches[index]);
+    std::vector<int> logic = run_logic(group_reaches);
+    CycleSim& sim = *simulators[worker];
+    sim.restrict(logic.empty() ? model.order : logic, scan_flop_list);
+    std::vector<InjectedFault> faults;
+    std::vector<std::pair<int, uint64_t>> unknown;
+    uint64_t lanes = 0;
+    for (size_t lane = 0; lane < group.size(); lane++) {
+      Fault fault = fault_of(candidates[group[lane]]);
+      faults.push_back(InjectedFault{fault.instance, fault.pin, fault.value, 1ull << lane});
+      lanes |= 1ull << lane;
+      for (int instance : reaches[group[lane]].registers)
+        unknown.emplace_back(instance, 1ull << lane);
+    }
+    sim.inject(faults);
+    prepare_shift(sim, flush_start - 1, unknown, {}, 0);
+    std::vector<int>& first = found[group_index];
+    first.assign(group.size(), -1);
+    uint64_t seen = 0;
+    for (size_t pattern = 0; pattern <= count; pattern++) {
+      int begin = pattern == 0 ? flush_start : table_segments[pattern - 1];
+      int end = table_segments[pattern];
+      uint64_t detected = sim.apply(begin, end, nullptr, nullptr, nullptr) & lanes & ~seen;
+      for (size_t lane = 0; lane < group.size(); lane++)
+        if ((detected >> lane) & 1)
+          first[lane] = static_cast<int>(std::min(pattern, count - 1));
+      seen |= detected;
+    }
+    sim.inject({});
+  });
+  long detected = 0;
+  for (size_t group = 0; group < groups.size(); group++)
+    for (size_t lane = 0; lane < groups[group].size(); lane++)
+      if (found[group][lane] >= 0) {
+        int id = candidates[groups[group][lane]];
+        fault_class[id] = C_DT;
+        fault_cause[id] = "pattern_shift";
+        first_pattern[id] = found[group][lane];
+        detected++;
+      }
+  say("pattern shifts: " + std::to_string(detected) + " of " + std::to_string(candidates.size()) +
+      " scan-path and clock classes detected in the shifts of the first " + std::to_string(count) + " patterns", start);
+  figures["dt_pattern_shift"] = detected;
 }
 
 // COMPACTION AND GRADING
@@ -1103,6 +1404,153 @@ void Generator::compact_and_grade() {
   figures["lost_in_compaction"] = lost;
 }
 
+// A pattern's measure strobes, its load per chain in shift order and its expected unload per
+// chain in scan-out order, as the raw file and the tester rows give them.
+void Generator::pattern_text(const Block& block, int lane, const Pattern& pattern, int kind, std::string& measure,
+                             std::vector<std::string>& loads, std::vector<std::string>& unloads) const {
+  measure.clear();
+  for (size_t output = 0; output < MEASURED.size(); output++) {
+    if (kind == K_RST) {
+      measure += 'X';
+      continue;
+    }
+    Word value = block.outputs[output];
+    measure += ((value.one >> lane) & 1) ? 'H' : ((value.zero >> lane) & 1) ? 'L' : 'X';
+  }
+  loads.clear();
+  unloads.clear();
+  std::vector<std::vector<int>> cell_at(model.chains.size());
+  for (size_t chain = 0; chain < model.chains.size(); chain++)
+    cell_at[chain].assign(model.chains[chain].length, -1);
+  for (size_t cell = 0; cell < cell_instance.size(); cell++)
+    cell_at[cell_chain_bit[cell].first][cell_chain_bit[cell].second] = static_cast<int>(cell);
+  for (size_t chain = 0; chain < model.chains.size(); chain++) {
+    int length = model.chains[chain].length;
+    std::string load(shifts, '0');
+    for (int row = 0; row < shifts; row++) {
+      int bit = shifts - 1 - row;
+      if (bit < length) {
+        int cell = cell_at[chain][bit];
+        load[row] = static_cast<char>('0' + (pattern.loads[cell] ^ cell_parity[cell]));
+      }
+    }
+    std::string unload(shifts, 'X');
+    for (int row = 0; row < length; row++) {
+      int cell = cell_at[chain][length - 1 - row];
+      Word value = block.observed[cell];
+      int flip = cell_parity[cell] ^ model.chains[chain].out_parity;
+      if ((value.one >> lane) & 1)
+        unload[row] = flip ? 'L' : 'H';
+      else if ((value.zero >> lane) & 1)
+        unload[row] = flip ? 'H' : 'L';
+    }
+    loads.push_back(load);
+    unloads.push_back(unload);
+  }
+}
+
+// The tester rows of the first patterns from scan entry, as the pattern writer lays them out:
+// scan entry from the flush file, each pattern's load (with the previous unload's strobes) and
+// capture, and a last unload.
+CycleTable Generator::tester_rows(size_t count) {
+  CycleTable table;
+  table.header = flush.header;
+  table.inputs = flush.inputs;
+  table.outputs = flush.outputs;
+  table.pulsed = flush.pulsed;
+  table.rows.assign(flush.rows.begin(), flush.rows.begin() + flush_start);
+  auto input = [&](const std::string& name) {
+    auto found = std::find(table.inputs.begin(), table.inputs.end(), name);
+    if (found == table.inputs.end())
+      throw std::runtime_error("the scan flush file has no input column " + name);
+    return static_cast<int>(found - table.inputs.begin());
+  };
+  auto output = [&](const std::string& name) {
+    auto found = std::find(table.outputs.begin(), table.outputs.end(), name);
+    if (found == table.outputs.end())
+      throw std::runtime_error("the scan flush file has no output column " + name);
+    return static_cast<int>(table.inputs.size() + (found - table.outputs.begin()));
+  };
+  std::string held(table.inputs.size() + table.outputs.size(), 'X');
+  for (size_t column = 0; column < table.inputs.size(); column++)
+    held[column] = table.inputs[column] == "rst_n" || table.inputs[column] == "trst_n" ||
+                   table.inputs[column] == "spi_cs_n" ? '1' : '0';
+  std::vector<int> scan_in;
+  std::vector<int> scan_out;
+  for (auto& chain : model.chains) {
+    scan_in.push_back(input(chain.scan_in));
+    scan_out.push_back(output(chain.scan_out));
+  }
+  std::vector<int> free_columns;
+  for (auto& name : FREE_INPUTS)
+    free_columns.push_back(input(name));
+  std::vector<int> measured;
+  for (auto& name : MEASURED)
+    measured.push_back(output(name));
+  int test_en = input("test_en");
+  int clk = input("clk");
+  int adc_clk = input("adc_clk");
+  int rst_n = input("rst_n");
+
+  auto shift_rows = [&](const std::vector<std::string>* loads, const std::vector<std::string>* unloads) {
+    for (int shift = 0; shift < shifts; shift++) {
+      std::string row = held;
+      row[test_en] = row[clk] = row[adc_clk] = '1';
+      for (size_t chain = 0; chain < model.chains.size(); chain++) {
+        if (loads)
+          row[scan_in[chain]] = (*loads)[chain][shift];
+        if (unloads)
+          row[scan_out[chain]] = (*unloads)[chain][shift];
+      }
+      table.rows.push_back(row);
+    }
+  };
+  table_segments.clear();
+  std::vector<std::string> previous;
+  size_t made = 0;
+  for_each_block([&](size_t begin, int kind, const std::vector<const Pattern*>& pointers) {
+    if (begin >= count)
+      return;
+    Block block;
+    simulate_block(frames[kind], pointers, static_cast<int>(cell_instance.size()), block);
+    for (size_t index = begin; index < begin + pointers.size() && index < count; index++) {
+      std::string measure;
+      std::vector<std::string> loads;
+      std::vector<std::string> unloads;
+      const Pattern& pattern = patterns[index];
+      pattern_text(block, static_cast<int>(index - begin), pattern, kind, measure, loads, unloads);
+      shift_rows(&loads, previous.empty() ? nullptr : &previous);
+      std::string row = held;
+      for (size_t input_index = 0; input_index < free_columns.size(); input_index++)
+        row[free_columns[input_index]] = static_cast<char>('0' + pattern.free[input_index]);
+      std::string strobed = row;
+      for (size_t output_index = 0; output_index < measured.size(); output_index++)
+        strobed[measured[output_index]] = measure[output_index];
+      table.rows.push_back(strobed);
+      if (kind == K_RST) {
+        std::string reset = row;
+        reset[rst_n] = '0';
+        table.rows.push_back(reset);
+        table.rows.push_back(row);
+      } else {
+        std::string pulse = row;
+        pulse[kind == K_CLK ? clk : adc_clk] = '1';
+        table.rows.push_back(pulse);
+      }
+      row[test_en] = '1';
+      table.rows.push_back(row);
+      table_segments.push_back(static_cast<int>(table.rows.size()));
+      previous = unloads;
+      made++;
+    }
+  });
+  shift_rows(nullptr, &previous);
+  table_segments.push_back(static_cast<int>(table.rows.size()));
+  if (made != count)
+    throw std::runtime_error("the tester rows miss patterns");
+  return table;
+}
+
 // OUTPUTS
 void Generator::write_outputs() {
   // Raw patterns with their expected responses
@@ -1121,57 +1569,23 @@ void Generator::write_outputs() {
   for (auto& name : MEASURED)
     raw << ' ' << name;
   raw << "\npatterns " << patterns.size() << "\n";
-  std::vector<std::vector<int>> cell_at(model.chains.size());
-  for (size_t chain = 0; chain < model.chains.size(); chain++)
-    cell_at[chain].assign(model.chains[chain].length, -1);
-  for (size_t cell = 0; cell < cell_instance.size(); cell++)
-    cell_at[cell_chain_bit[cell].first][cell_chain_bit[cell].second] = static_cast<int>(cell);
   for_each_block([&](size_t begin, int kind, const std::vector<const Pattern*>& pointers) {
     Block block;
     simulate_block(frames[kind], pointers, static_cast<int>(cell_instance.size()), block);
     for (size_t index = begin; index < begin + pointers.size(); index++) {
-      int lane = static_cast<int>(index - begin);
-      const Pattern& pattern = patterns[index];
+      std::string measure;
+      std::vector<std::string> loads;
+      std::vector<std::string> unloads;
+      pattern_text(block, static_cast<int>(index - begin), patterns[index], kind, measure, loads, unloads);
       raw << "pattern " << index << ' ' << KIND_NAMES[kind] << "\nfree ";
-      for (uint8_t bit : pattern.free)
+      for (uint8_t bit : patterns[index].free)
         raw << static_cast<int>(bit);
-      raw << "\nmeasure ";
-      for (size_t output = 0; output < MEASURED.size(); output++) {
-        if (kind == K_RST) {
-          raw << 'X';
-          continue;
-        }
-        Word value = block.outputs[output];
-        raw << (((value.one >> lane) & 1) ? 'H' : ((value.zero >> lane) & 1) ? 'L' : 'X');
-      }
-      raw << "\nload";
-      for (size_t chain = 0; chain < model.chains.size(); chain++) {
-        std::string text(shifts, '0');
-        int length = model.chains[chain].length;
-        for (int row = 0; row < shifts; row++) {
-          int bit = shifts - 1 - row;
-          if (bit < length) {
-            int cell = cell_at[chain][bit];
-            text[row] = static_cast<char>('0' + (pattern.loads[cell] ^ cell_parity[cell]));
-          }
-        }
+      raw << "\nmeasure " << measure << "\nload";
+      for (auto& text : loads)
         raw << ' ' << text;
-      }
       raw << "\nunload";
-      for (size_t chain = 0; chain < model.chains.size(); chain++) {
-        std::string text(shifts, 'X');
-        int length = model.chains[chain].length;
-        for (int row = 0; row < length; row++) {
-          int cell = cell_at[chain][length - 1 - row];
-          Word value = block.observed[cell];
-          int flip = cell_parity[cell] ^ model.chains[chain].out_parity;
-          if ((value.one >> lane) & 1)
-            text[row] = flip ? 'L' : 'H';
-          else if ((value.zero >> lane) & 1)
-            text[row] = flip ? 'H' : 'L';
-        }
+      for (auto& text : unloads)
         raw << ' ' << text;
-      }
       raw << "\n";
     }
   });
@@ -1180,24 +1594,55 @@ void Generator::write_outputs() {
   if (!raw)
     throw std::runtime_error("cannot write " + options.raw);
 
+  // Groups reported on their own: the clock gates, the logic that drives their enables, and the
+  // D pins of the flops behind them
+  std::vector<uint8_t> enable_logic(model.instances.size(), 0);
+  std::vector<int> enable_nets;
+  for (int gate : model.gates)
+    enable_nets.push_back(model.instances[gate].nets[1 + model.type_of(gate).enable_pin]);
+  mark_fanin_logic(enable_logic, enable_nets);
+  std::vector<uint8_t> gated_flop(model.instances.size(), 0);
+  for (size_t flop = 0; flop < model.flops.size(); flop++)
+    gated_flop[model.flops[flop]] = !frames[K_CLK].flop_gates[flop].empty() || !frames[K_ADC].flop_gates[flop].empty();
+  const char* group_names[] = {"clock gate cells", "gate enable logic", "D pins behind gates"};
+  long group_cells[3] = {static_cast<long>(model.gates.size()), 0, 0};
+  for (size_t instance = 0; instance < model.instances.size(); instance++) {
+    enable_logic[instance] &= model.gate_index[instance] < 0;
+    group_cells[1] += enable_logic[instance];
+    group_cells[2] += gated_flop[instance];
+  }
+  std::vector<std::vector<long>> by_group(3, std::vector<long>(8, 0));
+
   // Classes of the uncollapsed faults
-  std::vector<long> by_class(7, 0);
-  long uniform_start = 0;
+  std::vector<long> by_class(8, 0);
+  std::map<std::string, long> chain_credit;
   std::map<std::string, long> causes;
   std::ofstream table(options.faults);
   table << "instance\tcell\tpin\tstuck\tclass\tcause\tpattern\trepresentative\n";
   for (long id = 0; id < fault_count; id++) {
     int root = representative[id];
+    Fault fault = fault_of(static_cast<int>(id));
     int classification = fault_class[root] == C_NONE ? static_cast<int>(C_UD) : fault_class[root];
+    std::string cause = fault_cause[root];
+    if (unused[fault.instance]) {
+      classification = C_UN;
+      cause = "unused";
+    }
     by_class[classification]++;
     if (classification == C_AU || classification == C_AB || classification == C_UD)
-      causes[std::string(CLASS_NAMES[classification]) + " " + fault_cause[root]]++;
-    uniform_start += classification == C_DT && fault_cause[root] == "uniform_start";
-    Fault fault = fault_of(static_cast<int>(id));
+      causes[std::string(CLASS_NAMES[classification]) + " " + cause]++;
+    if (classification == C_DT)
+      chain_credit[cause]++;
     const CellType& type = model.type_of(fault.instance);
+    if (model.gate_index[fault.instance] >= 0)
+      by_group[0][classification]++;
+    if (enable_logic[fault.instance])
+      by_group[1][classification]++;
+    if (gated_flop[fault.instance] && type.pins[fault.pin] == "D")
+      by_group[2][classification]++;
     table << model.instances[fault.instance].name << '\t' << type.name << '\t' << type.pins[fault.pin] << '\t'
-          << fault.value << '\t' << CLASS_NAMES[classification] << '\t' << fault_cause[root] << '\t';
-    if (classification == C_DC)
+          << fault.value << '\t' << CLASS_NAMES[classification] << '\t' << cause << '\t';
+    if (classification == C_DC || (classification == C_DT && cause == "pattern_shift"))
       table << first_pattern[root];
     else if (classification == C_DT)
       table << "chain";
@@ -1213,8 +1658,9 @@ void Generator::write_outputs() {
   long dc = by_class[C_DC];
   long dt = by_class[C_DT];
   long re = by_class[C_RE];
+  long un = by_class[C_UN];
   double fault_coverage = 100.0 * (dc + dt) / fault_count;
-  double test_coverage = 100.0 * (dc + dt) / (fault_count - re);
+  double test_coverage = 100.0 * (dc + dt) / (fault_count - re - un);
   long per_kind[KINDS] = {0, 0, 0};
   for (auto& pattern : patterns)
     per_kind[pattern.kind]++;
@@ -1224,7 +1670,7 @@ void Generator::write_outputs() {
   char line[256];
   report << "Stuck-at coverage of the final netlist\n\n";
   report << "Fault list\n";
-  std::snprintf(line, sizeof line, "  standard cells          %ld\n  cell pins               %ld\n", 
+  std::snprintf(line, sizeof line, "  standard cells          %ld\n  cell pins               %ld\n",
                 static_cast<long>(model.instances.size()), model.pins);
   report << line;
   std::snprintf(line, sizeof line, "  netlist pins            %ld connected, %ld unconnected\n", model.connected_pins,
@@ -1238,15 +1684,36 @@ void Generator::write_outputs() {
   report << line;
   report << "Classes (uncollapsed faults)\n";
   const char* class_text[] = {"", "DC  detected by a capture pattern", "DT  detected by the chain test",
-                              "RE  redundant", "AU  ATPG-untestable", "AB  aborted", "UD  undetected"};
-  for (int classification : {C_DC, C_DT, C_RE, C_AU, C_AB, C_UD}) {
+                              "RE  redundant", "AU  ATPG-untestable", "AB  aborted", "UD  undetected",
+                              "UN  unused (no output observed)"};
+  for (int classification : {C_DC, C_DT, C_RE, C_UN, C_AU, C_AB, C_UD}) {
     std::snprintf(line, sizeof line, "  %-36s %8ld  %6.2f%%\n", class_text[classification], by_class[classification],
                   100.0 * by_class[classification] / fault_count);
     report << line;
   }
-  std::snprintf(line, sizeof line,
-                "\n  DT faults credited on the two uniform start values of several held flops: %ld\n", uniform_start);
+  report << "\nChain-test credit (uncollapsed faults)\n";
+  const std::pair<const char*, const char*> credits[] = {
+      {"flush", "the scan flush from unknown"},
+      {"held_start", "the flush, held element at 0 and at 1"},
+      {"pattern_shift", "the shifts of the first patterns"}};
+  for (auto& [cause, text] : credits) {
+    std::snprintf(line, sizeof line, "  %-44s %8ld\n", text, chain_credit[cause]);
+    report << line;
+  }
+  report << "\nGroups (uncollapsed faults)\n";
+  std::snprintf(line, sizeof line, "  %-22s %6s %8s %7s %7s %7s %7s %7s %7s %7s\n", "group", "cells", "faults", "DC",
+                "DT", "RE", "UN", "AU", "AB", "UD");
   report << line;
+  for (int group = 0; group < 3; group++) {
+    const std::vector<long>& counts = by_group[group];
+    long total = 0;
+    for (long count : counts)
+      total += count;
+    std::snprintf(line, sizeof line, "  %-22s %6ld %8ld %7ld %7ld %7ld %7ld %7ld %7ld %7ld\n", group_names[group],
+                  group_cells[group], total, counts[C_DC], counts[C_DT], counts[C_RE], counts[C_UN], counts[C_AU],
+                  counts[C_AB], counts[C_UD]);
+    report << line;
+  }
   report << "\nCauses of the faults not detected\n";
   for (auto& [name, count] : causes) {
     std::snprintf(line, sizeof line, "  %-36s %8ld\n", name.c_str(), count);
@@ -1254,7 +1721,8 @@ void Generator::write_outputs() {
   }
   std::snprintf(line, sizeof line, "\nFault coverage            %.2f%%  (DC + DT) / all faults\n", fault_coverage);
   report << line;
-  std::snprintf(line, sizeof line, "Test coverage             %.2f%%  (DC + DT) / (all faults - RE)\n\n", test_coverage);
+  std::snprintf(line, sizeof line, "Test coverage             %.2f%%  (DC + DT) / (all faults - RE - UN)\n\n",
+                test_coverage);
   report << line;
   std::snprintf(line, sizeof line, "Patterns                  %zu (capture on clk %ld, adc_clk %ld, reset %ld)\n",
                 patterns.size(), per_kind[K_CLK], per_kind[K_ADC], per_kind[K_RST]);
@@ -1312,6 +1780,7 @@ int main(int argc, char** argv) {
       else if (argument == "--check") options.checks.push_back(value());
       else if (argument == "--threads") options.threads = std::stoi(value());
       else if (argument == "--seed") options.seed = std::stoull(value());
+      else if (argument == "--gated-capture") options.gated_capture = value();
       else throw std::runtime_error("unknown option " + argument);
     } catch (const std::exception& error) {
       std::fprintf(stderr, "FAIL arguments: %s\n", error.what());
@@ -1321,6 +1790,8 @@ int main(int argc, char** argv) {
   try {
     if (options.model.empty() || options.flush.empty())
       throw std::runtime_error("--model and --flush are required");
+    if (options.gated_capture != "enable" && options.gated_capture != "always" && options.gated_capture != "never")
+      throw std::runtime_error("--gated-capture takes enable, always or never");
     double start = now();
     generator.setup();
     if (!options.checks.empty()) {
@@ -1341,8 +1812,11 @@ int main(int argc, char** argv) {
         untested.push_back(id);
     generator.classify_untested(untested);
     generator.compact_and_grade();
+    generator.pattern_shifts();
     std::printf("run time %d s at %d threads\n", static_cast<int>(now() - start), options.threads);
     generator.write_outputs();
+    if (generator.replay_failed)
+      throw std::runtime_error("the model does not replay the first patterns as the generator expects them");
   } catch (const std::exception& error) {
     std::fprintf(stderr, "FAIL atpg: %s\n", error.what());
     return 1;

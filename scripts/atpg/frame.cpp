@@ -11,8 +11,9 @@ const char* const KIND_NAMES[KINDS] = {"clk", "adc_clk", "rst_n"};
 static constexpr Word UNKNOWN{0, 0};
 
 // FRAME SEMANTICS
-// A latch is transparent or unknown, because its stored value is never loaded by the tester.
-Word Frame::evaluate_logic(int instance, const Word* inputs) const {
+// A latch is transparent or unknown, because its stored value is never loaded by the tester. A
+// clock gate's latch is transparent while the test clock is low, as it is in the frame.
+Word Frame::evaluate_logic(int instance, const Word* inputs, Word* state) const {
   if (model->kind[instance] == static_cast<uint8_t>(Kind::comb))
     return model->evaluate_field(instance, Model::F_OUT, inputs, UNKNOWN);
   Word enable = model->evaluate_field(instance, Model::F_ENABLE, inputs, UNKNOWN);
@@ -22,18 +23,37 @@ Word Frame::evaluate_logic(int instance, const Word* inputs) const {
     Word clear = model->evaluate_field(instance, Model::F_CLEAR, inputs, UNKNOWN);
     result = word_and(word_not(clear), result);
   }
+  if (state)
+    *state = result;
+  if (model->kind[instance] == static_cast<uint8_t>(Kind::gate))
+    return model->evaluate_field(instance, Model::F_OUT, inputs, result);
   return result;
 }
 
 // The value that the flop holds after the capture cycle, as the unload shows it.
-Word Frame::observe(int instance, const Word* inputs, Word state) const {
-  int flop = model->flop_index[instance];
-  Word result = capture[flop] ? model->evaluate_field(instance, Model::F_NEXT, inputs, state) : state;
+Word Frame::observe(int instance, const Word* inputs, Word state, Word capture) const {
+  Word result = state;
+  if (capture.one || (~capture.zero & ~capture.one)) {
+    Word next = model->evaluate_field(instance, Model::F_NEXT, inputs, state);
+    result = word_select(capture.one, next, state);
+    result = word_select(~capture.zero & ~capture.one, word_merge(next, state), result);
+  }
   if (model->has_field(instance, Model::F_CLEAR))
     result = word_and(word_not(model->evaluate_field(instance, Model::F_CLEAR, inputs, state)), result);
   if (model->has_field(instance, Model::F_PRESET))
     result = word_or(model->evaluate_field(instance, Model::F_PRESET, inputs, state), result);
   return result;
+}
+
+// A register's state as its outputs show it in the frame.
+template <typename Value> static Word register_state(const Model& model, int instance, Value value) {
+  int output = model.output_net[instance];
+  if (output >= 0)
+    return value(output);
+  for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+    if (model.extra_nets[extra] >= 0)
+      return word_not(value(model.extra_nets[extra]));
+  return UNKNOWN;
 }
 
 static void gather(const Model& model, const std::vector<Word>& values, int instance, Word* inputs) {
@@ -59,7 +79,7 @@ void simulate_block(const Frame& frame, const std::vector<const Pattern*>& patte
         int index = frame.source_index[net];
         for (size_t lane = 0; lane < patterns.size(); lane++) {
           uint8_t bit = frame.source[net] == S_SCAN ? patterns[lane]->loads[index] : patterns[lane]->free[index];
-          ones |= static_cast<uint64_t>(bit) << lane;
+          ones |= static_cast<uint64_t>(bit ^ frame.source_invert[net]) << lane;
         }
         block.net[net] = Word{~ones, ones};
         break;
@@ -68,13 +88,20 @@ void simulate_block(const Frame& frame, const std::vector<const Pattern*>& patte
         break;
     }
   }
+  block.gate_state.assign(model.gates.size(), UNKNOWN);
   Word inputs[8];
   for (int instance : model.order) {
-    int output = model.output_net[instance];
-    if (output < 0)
-      continue;
     gather(model, block.net, instance, inputs);
-    block.net[output] = frame.evaluate_logic(instance, inputs);
+    Word state;
+    Word result = frame.evaluate_logic(instance, inputs, &state);
+    int output = model.output_net[instance];
+    if (output >= 0)
+      block.net[output] = result;
+    for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+      if (model.extra_nets[extra] >= 0)
+        block.net[model.extra_nets[extra]] = word_not(result);
+    if (model.gate_index[instance] >= 0)
+      block.gate_state[model.gate_index[instance]] = state;
   }
   block.observed.assign(scan_cells, UNKNOWN);
   for (size_t flop = 0; flop < model.flops.size(); flop++) {
@@ -83,8 +110,9 @@ void simulate_block(const Frame& frame, const std::vector<const Pattern*>& patte
       continue;
     int instance = model.flops[flop];
     gather(model, block.net, instance, inputs);
-    int output = model.output_net[instance];
-    block.observed[cell] = frame.observe(instance, inputs, output >= 0 ? block.net[output] : UNKNOWN);
+    Word state = register_state(model, instance, [&](int net) { return block.net[net]; });
+    Word capture = frame.capture_word(static_cast<int>(flop), [&](int gate) { return block.gate_state[gate]; });
+    block.observed[cell] = frame.observe(instance, inputs, state, capture);
   }
   block.outputs.clear();
   for (int port : frame.measured)
@@ -97,13 +125,16 @@ FaultSimulator::FaultSimulator(const Model& model)
       value_(model.net_names.size(), UNKNOWN),
       stamp_(model.net_names.size(), 0),
       queued_(model.instances.size(), 0),
-      bucket_(model.levels + 1) {}
+      bucket_(model.levels + 1),
+      gate_value_(model.gates.size(), UNKNOWN),
+      gate_stamp_(model.gates.size(), 0) {}
 
 uint64_t FaultSimulator::detect(const Frame& frame, const Block& block, const Fault& fault) {
   epoch_++;
   const Model& model = model_;
   uint64_t detected = 0;
   auto value = [&](int net) { return stamp_[net] == epoch_ ? value_[net] : block.net[net]; };
+  auto gate_state = [&](int gate) { return gate_stamp_[gate] == epoch_ ? gate_value_[gate] : block.gate_state[gate]; };
   auto gather_faulty = [&](int instance, Word* inputs) {
     const int* nets = model.input_nets.data() + model.input_start[instance];
     int count = model.input_start[instance + 1] - model.input_start[instance];
@@ -121,30 +152,50 @@ uint64_t FaultSimulator::detect(const Frame& frame, const Block& block, const Fa
       detected |= word_differs(block.outputs[measured], value_[net]);
   };
   auto set_net = [&](int net, Word faulty) {
-    if (word_equal(faulty, block.net[net]))
+    if (net < 0 || word_equal(faulty, block.net[net]))
       return;
     value_[net] = faulty;
     stamp_[net] = epoch_;
     schedule(net);
   };
   flops_hit_.clear();
+
+  // A logic cell, latch or gate with faulty inputs. A gate whose latched value changes changes
+  // the capture of every flop behind it.
+  auto evaluate = [&](int instance, const Word* inputs) {
+    Word state;
+    Word result = frame.evaluate_logic(instance, inputs, &state);
+    set_net(model.output_net[instance], result);
+    for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+      set_net(model.extra_nets[extra], word_not(result));
+    int gate = model.gate_index[instance];
+    if (gate < 0 || word_equal(state, block.gate_state[gate]))
+      return;
+    gate_value_[gate] = state;
+    gate_stamp_[gate] = epoch_;
+    if (gate < static_cast<int>(frame.gate_flops.size()))
+      for (int flop : frame.gate_flops[gate]) {
+        int target = model.flops[flop];
+        if (queued_[target] != epoch_) {
+          queued_[target] = epoch_;
+          flops_hit_.push_back(target);
+        }
+      }
+  };
   Word inputs[8];
   bool is_flop = model.kind[fault.instance] == static_cast<uint8_t>(Kind::flop);
-  if (fault.pin == 0) {
-    int output = model.output_net[fault.instance];
-    if (output < 0)
+  if (model.is_output_pin(fault.instance, fault.pin)) {
+    int net = model.instances[fault.instance].nets[fault.pin];
+    if (net < 0)
       return 0;
-    set_net(output, word_force(block.net[output], ~0ull, fault.value));
+    set_net(net, word_force(block.net[net], ~0ull, fault.value));
   } else if (is_flop) {
     flops_hit_.push_back(fault.instance);
     queued_[fault.instance] = epoch_;
   } else {
     gather(model, block.net, fault.instance, inputs);
     inputs[fault.pin - 1] = word_constant(fault.value);
-    int output = model.output_net[fault.instance];
-    if (output < 0)
-      return 0;
-    set_net(output, frame.evaluate_logic(fault.instance, inputs));
+    evaluate(fault.instance, inputs);
   }
   for (int level = 0; level <= model.levels; level++) {
     std::vector<int>& list = bucket_[level];
@@ -154,28 +205,26 @@ uint64_t FaultSimulator::detect(const Frame& frame, const Block& block, const Fa
         flops_hit_.push_back(instance);
         continue;
       }
-      int output = model.output_net[instance];
-      if (output < 0)
-        continue;
       gather_faulty(instance, inputs);
-      set_net(output, frame.evaluate_logic(instance, inputs));
+      evaluate(instance, inputs);
     }
     list.clear();
   }
   for (int instance : flops_hit_) {
-    int cell = frame.scan_flop[model.flop_index[instance]];
+    int flop = model.flop_index[instance];
+    int cell = frame.scan_flop[flop];
     if (cell < 0)
       continue;
     gather_faulty(instance, inputs);
-    if (instance == fault.instance && fault.pin > 0) {
+    if (instance == fault.instance && !model.is_output_pin(instance, fault.pin)) {
       const CellType& type = model.type_of(instance);
       if (type.pins[fault.pin] == "CLK")
         continue;
       inputs[fault.pin - 1] = word_constant(fault.value);
     }
-    int output = model.output_net[instance];
-    Word state = output >= 0 ? value(output) : UNKNOWN;
-    detected |= word_differs(block.observed[cell], frame.observe(instance, inputs, state));
+    Word state = register_state(model, instance, value);
+    Word capture = frame.capture_word(flop, gate_state);
+    detected |= word_differs(block.observed[cell], frame.observe(instance, inputs, state, capture));
   }
   return detected & block.valid;
 }
@@ -189,6 +238,8 @@ TestSearch::TestSearch(const Model& model, const std::vector<int>& held_inputs)
   faulty_mark_.assign(nets, 0);
   faulty_.assign(nets, Pair{FALSE_LIT, FALSE_LIT});
   cone_mark_.assign(model.instances.size(), 0);
+  gate_mark_.assign(model.gates.size(), 0);
+  gate_good_.assign(model.gates.size(), Pair{FALSE_LIT, FALSE_LIT});
   need_mark_.assign(nets, 0);
   observe_mark_.assign(model.instances.size(), 0);
   output_flag_.assign(nets, 0);
@@ -248,7 +299,7 @@ TestSearch::Pair TestSearch::run_program(int instance, int field, const Pair* in
   return stack[0];
 }
 
-TestSearch::Pair TestSearch::logic_pair(int instance, const Pair* inputs) {
+TestSearch::Pair TestSearch::logic_pair(int instance, const Pair* inputs, Pair* state) {
   Pair unknown{FALSE_LIT, FALSE_LIT};
   if (model_.kind[instance] == static_cast<uint8_t>(Kind::comb))
     return run_program(instance, Model::F_OUT, inputs, unknown);
@@ -258,11 +309,24 @@ TestSearch::Pair TestSearch::logic_pair(int instance, const Pair* inputs) {
   Pair result{make_and(enable.one, data.one), make_and(enable.one, data.zero)};
   if (model_.has_field(instance, Model::F_CLEAR))
     result = pair_and(pair_not(run_program(instance, Model::F_CLEAR, inputs, unknown)), result);
+  if (state)
+    *state = result;
+  if (model_.kind[instance] == static_cast<uint8_t>(Kind::gate))
+    return run_program(instance, Model::F_OUT, inputs, result);
   return result;
 }
 
-TestSearch::Pair TestSearch::observe_pair(int instance, const Pair* inputs, Pair state, bool capture) {
-  Pair result = capture ? run_program(instance, Model::F_NEXT, inputs, state) : state;
+TestSearch::Pair TestSearch::observe_pair(int instance, const Pair* inputs, Pair state, Pair capture) {
+  Pair result = state;
+  if (capture.one == TRUE_LIT) {
+    result = run_program(instance, Model::F_NEXT, inputs, state);
+  } else if (capture.zero != TRUE_LIT) {
+    Pair next = run_program(instance, Model::F_NEXT, inputs, state);
+    result = Pair{make_or(make_or(make_and(capture.one, next.one), make_and(capture.zero, state.one)),
+                          make_and(next.one, state.one)),
+                  make_or(make_or(make_and(capture.one, next.zero), make_and(capture.zero, state.zero)),
+                          make_and(next.zero, state.zero))};
+  }
   if (model_.has_field(instance, Model::F_CLEAR))
     result = pair_and(pair_not(run_program(instance, Model::F_CLEAR, inputs, state)), result);
   if (model_.has_field(instance, Model::F_PRESET))
@@ -270,16 +334,25 @@ TestSearch::Pair TestSearch::observe_pair(int instance, const Pair* inputs, Pair
   return result;
 }
 
+// A scan cell, a free input or a lifted register is one variable, whichever of its outputs is
+// read, so that Q and Q_N stay complementary.
 TestSearch::Pair TestSearch::source_pair(const Frame& frame, int net, int lift) {
-  auto free_variable = [&](int8_t kind, int index) {
-    Lit literal = 2 * solver_->new_var();
-    if (kind == S_SCAN || kind == S_FREE)
-      source_literals_.push_back({literal, CubeBit{kind, index, 0}});
-    return Pair{literal, negate(literal)};
+  auto variable = [&](int8_t kind, int64_t key, int index) {
+    auto found = source_cache_.find(key);
+    Lit literal;
+    if (found != source_cache_.end()) {
+      literal = found->second;
+    } else {
+      literal = 2 * solver_->new_var();
+      source_cache_[key] = literal;
+      if (kind == S_SCAN || kind == S_FREE)
+        source_literals_.push_back({literal, CubeBit{kind, index, 0}});
+    }
+    return frame.source_invert[net] ? Pair{negate(literal), literal} : Pair{literal, negate(literal)};
   };
   int8_t kind = frame.source[net];
   if (kind == S_SCAN || kind == S_FREE)
-    return free_variable(kind, frame.source_index[net]);
+    return variable(kind, static_cast<int64_t>(kind) << 32 | frame.source_index[net], frame.source_index[net]);
   int driver = model_.driver[net];
   bool lifted = false;
   if (driver == D_INPUT) {
@@ -290,8 +363,10 @@ TestSearch::Pair TestSearch::source_pair(const Frame& frame, int net, int lift) 
   } else if (driver >= 0 && model_.kind[driver] == static_cast<uint8_t>(Kind::flop)) {
     lifted = lift & L_TAP;
   }
-  if (lifted)
-    return free_variable(S_FIXED, -1);
+  if (lifted) {
+    int64_t key = driver >= 0 ? (static_cast<int64_t>(S_LOGIC) << 32 | driver) : (static_cast<int64_t>(S_FIXED) << 32 | net);
+    return variable(S_FIXED, key, -1);
+  }
   Word value = frame.fixed[net];
   return Pair{(value.one & 1) ? TRUE_LIT : FALSE_LIT, (value.zero & 1) ? TRUE_LIT : FALSE_LIT};
 }
@@ -312,10 +387,31 @@ TestSearch::Pair TestSearch::good_net(const Frame& frame, int net, int lift) {
       inputs[pin] = input >= 0 ? good_net(frame, input, lift) : Pair{FALSE_LIT, FALSE_LIT};
     }
     result = logic_pair(driver, inputs);
+    if (model_.driver_pin[net] > 0)
+      result = pair_not(result);
   }
   good_mark_[net] = epoch_;
   good_[net] = result;
   return result;
+}
+
+// The value that a clock gate latches in the good frame.
+TestSearch::Pair TestSearch::good_gate(const Frame& frame, int gate, int lift) {
+  if (gate_mark_[gate] == epoch_)
+    return gate_good_[gate];
+  int instance = model_.gates[gate];
+  Pair inputs[8];
+  int start = model_.input_start[instance];
+  int count = model_.input_start[instance + 1] - start;
+  for (int pin = 0; pin < count; pin++) {
+    int input = model_.input_nets[start + pin];
+    inputs[pin] = input >= 0 ? good_net(frame, input, lift) : Pair{FALSE_LIT, FALSE_LIT};
+  }
+  Pair state;
+  logic_pair(instance, inputs, &state);
+  gate_mark_[gate] = epoch_;
+  gate_good_[gate] = state;
+  return state;
 }
 
 Lit TestSearch::differs(Pair good, Pair faulty) {
@@ -333,6 +429,7 @@ SearchResult TestSearch::run(const Frame& frame, const Fault& fault, int lift, c
   solver_ = &solver;
   and_cache_.clear();
   source_literals_.clear();
+  source_cache_.clear();
   epoch_++;
   const Model& model = model_;
   bool site_is_flop = model.kind[fault.instance] == static_cast<uint8_t>(Kind::flop);
@@ -342,31 +439,52 @@ SearchResult TestSearch::run(const Frame& frame, const Fault& fault, int lift, c
   std::vector<int> cone;
   std::vector<int> reached_flops;
   std::vector<int> reached_nets;
+  auto reach_flop = [&](int instance) {
+    if (cone_mark_[instance] == epoch_)
+      return;
+    cone_mark_[instance] = epoch_;
+    reached_flops.push_back(instance);
+  };
+  // A gate in the cone reaches the flops behind it through their capture.
+  auto add_logic = [&](int instance) {
+    cone.push_back(instance);
+    int gate = model.gate_index[instance];
+    if (gate >= 0 && gate < static_cast<int>(frame.gate_flops.size()))
+      for (int flop : frame.gate_flops[gate])
+        reach_flop(model.flops[flop]);
+  };
   auto visit_net = [&](int net) {
     if (net < 0)
       return;
     reached_nets.push_back(net);
     for (const Load& load : model.loads[net]) {
+      if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop)) {
+        reach_flop(load.instance);
+        continue;
+      }
       if (cone_mark_[load.instance] == epoch_)
         continue;
       cone_mark_[load.instance] = epoch_;
-      if (model.kind[load.instance] == static_cast<uint8_t>(Kind::flop))
-        reached_flops.push_back(load.instance);
-      else
-        cone.push_back(load.instance);
+      add_logic(load.instance);
     }
   };
-  if (fault.pin == 0) {
-    visit_net(model.output_net[fault.instance]);
+  auto visit_outputs = [&](int instance) {
+    visit_net(model.output_net[instance]);
+    for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+      visit_net(model.extra_nets[extra]);
+  };
+  bool output_fault = model.is_output_pin(fault.instance, fault.pin);
+  int fault_net = output_fault ? model.instances[fault.instance].nets[fault.pin] : -1;
+  if (output_fault) {
+    visit_net(fault_net);
   } else if (site_is_flop) {
-    cone_mark_[fault.instance] = epoch_;
-    reached_flops.push_back(fault.instance);
+    reach_flop(fault.instance);
   } else {
     cone_mark_[fault.instance] = epoch_;
-    cone.push_back(fault.instance);
+    add_logic(fault.instance);
   }
   for (size_t position = 0; position < cone.size(); position++) {
-    visit_net(model.output_net[cone[position]]);
+    visit_outputs(cone[position]);
     if (cone_limit > 0 && static_cast<int>(cone.size()) > cone_limit) {
       result.outcome = Search::too_large;
       solver_ = nullptr;
@@ -393,17 +511,24 @@ SearchResult TestSearch::run(const Frame& frame, const Fault& fault, int lift, c
     faulty_[net] = value;
   };
   Pair constant = fault.value ? Pair{TRUE_LIT, FALSE_LIT} : Pair{FALSE_LIT, TRUE_LIT};
-  if (fault.pin == 0)
-    set_faulty(model.output_net[fault.instance], constant);
+  if (output_fault)
+    set_faulty(fault_net, constant);
+  std::unordered_map<int, Pair> faulty_gates;
   for (int instance : cone) {
     Pair inputs[8];
     int start = model.input_start[instance];
     int count = model.input_start[instance + 1] - start;
     for (int pin = 0; pin < count; pin++)
       inputs[pin] = faulty_net(model.input_nets[start + pin]);
-    if (instance == fault.instance)
+    if (instance == fault.instance && !output_fault)
       inputs[fault.pin - 1] = constant;
-    set_faulty(model.output_net[instance], logic_pair(instance, inputs));
+    Pair state;
+    Pair result = logic_pair(instance, inputs, &state);
+    if (model.gate_index[instance] >= 0)
+      faulty_gates[model.gate_index[instance]] = state;
+    set_faulty(model.output_net[instance], result);
+    for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1]; extra++)
+      set_faulty(model.extra_nets[extra], pair_not(result));
   }
 
   // OBSERVATION
@@ -425,7 +550,7 @@ SearchResult TestSearch::run(const Frame& frame, const Fault& fault, int lift, c
       good_inputs[pin] = net >= 0 ? good_net(frame, net, lift) : Pair{FALSE_LIT, FALSE_LIT};
       faulty_inputs[pin] = faulty_net(net);
     }
-    if (instance == fault.instance && fault.pin > 0)
+    if (instance == fault.instance && !output_fault)
       faulty_inputs[fault.pin - 1] = constant;
     bool direct = scan ? (lift & L_SCAN) : (lift & L_TAP);
     if (direct) {
@@ -438,14 +563,33 @@ SearchResult TestSearch::run(const Frame& frame, const Fault& fault, int lift, c
     if (!scan)
       continue;
     const CellType& type = model.type_of(instance);
-    if (instance == fault.instance && fault.pin > 0 && type.pins[fault.pin] == "CLK")
+    if (instance == fault.instance && !output_fault && type.pins[fault.pin] == "CLK")
       continue;
-    int output = model.output_net[instance];
-    Pair good_state = output >= 0 ? good_net(frame, output, lift) : Pair{FALSE_LIT, FALSE_LIT};
-    Pair faulty_state = faulty_net(output);
-    bool capture = frame.capture[flop];
-    Lit difference = differs(observe_pair(instance, good_inputs, good_state, capture),
-                             observe_pair(instance, faulty_inputs, faulty_state, capture));
+    int state_net = model.output_net[instance];
+    bool inverted_state = false;
+    if (state_net < 0)
+      for (int extra = model.extra_start[instance]; extra < model.extra_start[instance + 1] && state_net < 0; extra++)
+        if (model.extra_nets[extra] >= 0) {
+          state_net = model.extra_nets[extra];
+          inverted_state = true;
+        }
+    Pair good_state = state_net >= 0 ? good_net(frame, state_net, lift) : Pair{FALSE_LIT, FALSE_LIT};
+    Pair faulty_state = faulty_net(state_net);
+    if (inverted_state) {
+      good_state = pair_not(good_state);
+      faulty_state = pair_not(faulty_state);
+    }
+    Pair good_capture{frame.capture[flop] ? TRUE_LIT : FALSE_LIT, frame.capture[flop] ? FALSE_LIT : TRUE_LIT};
+    Pair faulty_capture = good_capture;
+    if (frame.capture[flop])
+      for (int gate : frame.flop_gates[flop]) {
+        Pair good = good_gate(frame, gate, lift);
+        auto found = faulty_gates.find(gate);
+        good_capture = pair_and(good_capture, good);
+        faulty_capture = pair_and(faulty_capture, found != faulty_gates.end() ? found->second : good);
+      }
+    Lit difference = differs(observe_pair(instance, good_inputs, good_state, good_capture),
+                             observe_pair(instance, faulty_inputs, faulty_state, faulty_capture));
     if (difference != FALSE_LIT)
       observed.push_back(difference);
   }

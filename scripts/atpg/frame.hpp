@@ -27,26 +27,41 @@ struct Pattern {
 
 enum Source : int8_t { S_LOGIC, S_FIXED, S_SCAN, S_FREE };
 
+// A flop captures where its test clock reaches it with every clock gate open, and then only in
+// the lanes where each gate on its clock path holds a 1, as latched while the clock is low.
 struct Frame {
   const Model* model = nullptr;
   int kind = K_CLK;
   std::vector<int8_t> source;       // per net
   std::vector<int> source_index;    // scan cell or free input
+  std::vector<uint8_t> source_invert;  // per net: a register's inverted output
   std::vector<Word> fixed;          // per net, for S_FIXED
   std::vector<uint8_t> capture;     // per flop index
+  std::vector<std::vector<int>> flop_gates;  // per flop index: gate indices on its clock path
+  std::vector<std::vector<int>> gate_flops;  // per gate index: flop indices
   std::vector<int> scan_flop;       // per flop index: scan cell or -1
   std::vector<int> measured;        // output ports strobed in the measure row
   std::vector<int> measured_of_net; // per net: position in measured, or -1
 
-  Word evaluate_logic(int instance, const Word* inputs) const;
-  Word observe(int instance, const Word* inputs, Word state) const;
+  // The output of a logic cell, latch or clock gate; state gets a latch's or gate's value.
+  Word evaluate_logic(int instance, const Word* inputs, Word* state = nullptr) const;
+  Word observe(int instance, const Word* inputs, Word state, Word capture) const;
+  template <typename GateState> Word capture_word(int flop, GateState gate_state) const {
+    if (!capture[flop])
+      return word_constant(0);
+    Word result = word_constant(1);
+    for (int gate : flop_gates[flop])
+      result = word_and(result, gate_state(gate));
+    return result;
+  }
 };
 
 // Good values of one block of up to 64 patterns.
 struct Block {
   std::vector<Word> net;
-  std::vector<Word> observed;  // per scan cell
-  std::vector<Word> outputs;   // per measured output
+  std::vector<Word> gate_state;  // per gate
+  std::vector<Word> observed;    // per scan cell
+  std::vector<Word> outputs;     // per measured output
   uint64_t valid = 0;
 };
 
@@ -64,6 +79,8 @@ private:
   std::vector<int> queued_;
   std::vector<std::vector<int>> bucket_;
   std::vector<int> flops_hit_;
+  std::vector<Word> gate_value_;
+  std::vector<int> gate_stamp_;
   int epoch_ = 0;
 };
 
@@ -111,8 +128,11 @@ private:
   std::vector<int> cone_mark_;
   std::vector<int> need_mark_;
   std::vector<int> observe_mark_;
+  std::vector<int> gate_mark_;
+  std::vector<Pair> gate_good_;
   int epoch_ = 0;
   std::vector<std::pair<Lit, CubeBit>> source_literals_;
+  std::unordered_map<int64_t, Lit> source_cache_;
 
   Lit make_and(Lit left, Lit right);
   Lit make_or(Lit left, Lit right) { return negate(make_and(negate(left), negate(right))); }
@@ -126,8 +146,9 @@ private:
   Pair run_program(int instance, int field, const Pair* inputs, Pair state);
   Pair source_pair(const Frame& frame, int net, int lift);
   Pair good_net(const Frame& frame, int net, int lift);
-  Pair logic_pair(int instance, const Pair* inputs);
-  Pair observe_pair(int instance, const Pair* inputs, Pair state, bool capture);
+  Pair logic_pair(int instance, const Pair* inputs, Pair* state = nullptr);
+  Pair good_gate(const Frame& frame, int gate, int lift);
+  Pair observe_pair(int instance, const Pair* inputs, Pair state, Pair capture);
   Lit differs(Pair good, Pair faulty);
 };
 

@@ -99,7 +99,7 @@ Model read_model(const std::string& path) {
       if (key == "model") {
         int version = 0;
         words >> version;
-        if (version != 1)
+        if (version != 2)
           throw std::runtime_error("model version " + std::to_string(version));
       } else if (key == "types") {
         int count = 0;
@@ -110,8 +110,8 @@ Model read_model(const std::string& path) {
         std::string kind;
         CellType type;
         words >> id >> type.name >> kind >> type.inputs;
-        type.kind = kind == "comb" ? Kind::comb : kind == "ff" ? Kind::flop : Kind::latch;
-        if (kind != "comb" && kind != "ff" && kind != "latch")
+        type.kind = kind == "comb" ? Kind::comb : kind == "ff" ? Kind::flop : kind == "gate" ? Kind::gate : Kind::latch;
+        if (kind != "comb" && kind != "ff" && kind != "latch" && kind != "gate")
           throw std::runtime_error("unknown cell kind " + kind);
         for (int pin = 0; pin <= type.inputs; pin++) {
           std::string name;
@@ -119,6 +119,28 @@ Model read_model(const std::string& path) {
           type.pins.push_back(name);
         }
         model.types.at(id) = type;
+      } else if (key == "extra") {
+        int id = 0;
+        std::string pin;
+        std::string sense;
+        words >> id >> pin >> sense;
+        CellType& type = model.types.at(id);
+        if (sense != "inverted" || type.kind == Kind::comb || type.kind == Kind::gate)
+          throw std::runtime_error("an extra output must be the inverted state of a register");
+        type.pins.push_back(pin);
+        type.extras++;
+      } else if (key == "gatepins") {
+        int id = 0;
+        std::string roles[3];
+        words >> id >> roles[0] >> roles[1] >> roles[2];
+        CellType& type = model.types.at(id);
+        int* slots[3] = {&type.clock_pin, &type.enable_pin, &type.test_pin};
+        for (int role = 0; role < 3; role++)
+          if (roles[role] != "-") {
+            *slots[role] = std::stoi(roles[role]);
+            if (*slots[role] < 0 || *slots[role] >= type.inputs)
+              throw std::runtime_error("gate pin out of range");
+          }
       } else if (key == "fn") {
         int id = 0;
         std::string field;
@@ -151,7 +173,7 @@ Model read_model(const std::string& path) {
         int id = 0;
         Instance instance;
         words >> id >> instance.type >> instance.name;
-        int pins = model.types.at(instance.type).inputs + 1;
+        int pins = static_cast<int>(model.types.at(instance.type).pins.size());
         for (int pin = 0; pin < pins; pin++) {
           int net = -2;
           words >> net;
@@ -216,10 +238,15 @@ Model read_model(const std::string& path) {
   }
   if (!ended)
     throw std::runtime_error(path + ": no end line");
+  for (const CellType& type : model.types)
+    if (type.kind == Kind::gate && (type.clock_pin < 0 || type.enable_pin < 0 || type.data.empty() ||
+                                    type.enable.empty() || type.out.empty()))
+      throw std::runtime_error(path + ": clock gate " + type.name + " lacks its pins or functions");
 
   // DRIVERS AND LOADS
   size_t nets = model.net_names.size();
   model.driver.assign(nets, D_NONE);
+  model.driver_pin.assign(nets, -1);
   model.input_of_net.assign(nets, -1);
   model.loads.assign(nets, {});
   model.other_loads.assign(nets, 0);
@@ -240,27 +267,38 @@ Model read_model(const std::string& path) {
   }
   model.pin_base.resize(model.instances.size());
   model.flop_index.assign(model.instances.size(), -1);
+  model.gate_index.assign(model.instances.size(), -1);
   for (size_t index = 0; index < model.instances.size(); index++) {
     const Instance& instance = model.instances[index];
+    const CellType& type = model.type_of(static_cast<int>(index));
     model.pin_base[index] = model.pins;
     model.pins += static_cast<long>(instance.nets.size());
-    int output = instance.nets[0];
-    if (output >= 0) {
-      if (model.driver[output] != D_NONE)
-        throw std::runtime_error("net " + model.net_names[output] + " has more than one driver");
-      model.driver[output] = static_cast<int>(index);
+    for (size_t pin = 0; pin < instance.nets.size(); pin++) {
+      int net = instance.nets[pin];
+      if (net < 0)
+        continue;
+      if (pin > 0 && static_cast<int>(pin) <= type.inputs) {
+        model.loads[net].push_back(Load{static_cast<int>(index), static_cast<int>(pin)});
+        continue;
+      }
+      if (model.driver[net] != D_NONE)
+        throw std::runtime_error("net " + model.net_names[net] + " has more than one driver");
+      model.driver[net] = static_cast<int>(index);
+      model.driver_pin[net] = static_cast<int>(pin);
     }
-    for (size_t pin = 1; pin < instance.nets.size(); pin++)
-      if (instance.nets[pin] >= 0)
-        model.loads[instance.nets[pin]].push_back(Load{static_cast<int>(index), static_cast<int>(pin)});
-    if (model.type_of(static_cast<int>(index)).kind == Kind::flop) {
+    if (type.kind == Kind::flop) {
       model.flop_index[index] = static_cast<int>(model.flops.size());
       model.flops.push_back(static_cast<int>(index));
+    }
+    if (type.kind == Kind::gate) {
+      model.gate_index[index] = static_cast<int>(model.gates.size());
+      model.gates.push_back(static_cast<int>(index));
     }
   }
 
   // LEVELS
-  // Flops cut the netlist; latches are levelled with the logic, as their data is acyclic here.
+  // Flops cut the netlist. Latches and clock gates are levelled with the logic, as their data is
+  // acyclic here.
   model.level.assign(model.instances.size(), -1);
   std::vector<int> pending(model.instances.size(), 0);
   std::vector<int> ready;
@@ -268,7 +306,7 @@ Model read_model(const std::string& path) {
     if (model.type_of(static_cast<int>(index)).kind == Kind::flop)
       continue;
     int count = 0;
-    for (size_t pin = 1; pin < model.instances[index].nets.size(); pin++) {
+    for (int pin = 1; pin <= model.type_of(static_cast<int>(index)).inputs; pin++) {
       int net = model.instances[index].nets[pin];
       if (net >= 0 && model.driver[net] >= 0 && model.type_of(model.driver[net]).kind != Kind::flop)
         count++;
@@ -283,15 +321,18 @@ Model read_model(const std::string& path) {
   while (position < ready.size()) {
     int instance = ready[position++];
     model.order.push_back(instance);
-    int output = model.instances[instance].nets[0];
-    if (output < 0)
-      continue;
-    for (const Load& load : model.loads[output]) {
-      if (model.type_of(load.instance).kind == Kind::flop)
+    const Instance& cell = model.instances[instance];
+    for (size_t pin = 0; pin < cell.nets.size(); pin++) {
+      int output = cell.nets[pin];
+      if (output < 0 || (pin > 0 && static_cast<int>(pin) <= model.type_of(instance).inputs))
         continue;
-      model.level[load.instance] = std::max(model.level[load.instance], model.level[instance] + 1);
-      if (--pending[load.instance] == 0)
-        ready.push_back(load.instance);
+      for (const Load& load : model.loads[output]) {
+        if (model.type_of(load.instance).kind == Kind::flop)
+          continue;
+        model.level[load.instance] = std::max(model.level[load.instance], model.level[instance] + 1);
+        if (--pending[load.instance] == 0)
+          ready.push_back(load.instance);
+      }
     }
   }
   size_t combinational = 0;
@@ -314,6 +355,8 @@ void Model::flatten() {
   size_t count = instances.size();
   input_start.assign(count + 1, 0);
   input_nets.clear();
+  extra_start.assign(count + 1, 0);
+  extra_nets.clear();
   output_net.assign(count, -1);
   kind.assign(count, 0);
   code_start.assign(count * FIELDS, 0);
@@ -332,8 +375,11 @@ void Model::flatten() {
   }
   for (size_t index = 0; index < count; index++) {
     const Instance& instance = instances[index];
+    int inputs = types[instance.type].inputs;
     input_start[index] = static_cast<int>(input_nets.size());
-    input_nets.insert(input_nets.end(), instance.nets.begin() + 1, instance.nets.end());
+    input_nets.insert(input_nets.end(), instance.nets.begin() + 1, instance.nets.begin() + 1 + inputs);
+    extra_start[index] = static_cast<int>(extra_nets.size());
+    extra_nets.insert(extra_nets.end(), instance.nets.begin() + 1 + inputs, instance.nets.end());
     output_net[index] = instance.nets[0];
     kind[index] = static_cast<uint8_t>(types[instance.type].kind);
     for (int field = 0; field < FIELDS; field++) {
@@ -342,6 +388,7 @@ void Model::flatten() {
     }
   }
   input_start[count] = static_cast<int>(input_nets.size());
+  extra_start[count] = static_cast<int>(extra_nets.size());
 }
 
 }  // namespace atpg

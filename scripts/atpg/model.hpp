@@ -53,22 +53,27 @@ inline Word run(const Program& program, const Word* inputs, Word state) {
   return run(program.code.data(), static_cast<int>(program.code.size()), inputs, state);
 }
 
-enum class Kind { comb, flop, latch };
+// A gate is a latch-based clock gate: its state is internal and its output a function of it.
+enum class Kind { comb, flop, latch, gate };
 
 struct CellType {
   std::string name;
   Kind kind = Kind::comb;
   int inputs = 0;
-  std::vector<std::string> pins;  // output first
-  Program out;                    // comb
+  std::vector<std::string> pins;  // output first, then the inputs and the inverted outputs
+  int extras = 0;                 // outputs after the inputs, each the inverse of the state
+  Program out;                    // comb, gate
   Program next, clock, clear, preset;  // flop
-  Program data, enable;           // latch, with clear and preset
+  Program data, enable;           // latch and gate, with clear and preset
+  int clock_pin = -1;             // gate: input indices of its roles, -1 for none
+  int enable_pin = -1;
+  int test_pin = -1;
 };
 
 struct Instance {
   int type = 0;
   std::string name;
-  std::vector<int> nets;  // output first, -1 unconnected
+  std::vector<int> nets;  // as the type's pins, -1 unconnected
 };
 
 struct Port {
@@ -112,6 +117,7 @@ struct Model {
 
   // Derived
   std::vector<int> driver;          // instance, or a Driver code
+  std::vector<int> driver_pin;      // the driving instance's pin
   std::vector<int> input_of_net;    // input port index for D_INPUT
   std::vector<std::vector<Load>> loads;
   std::vector<int> other_loads;     // port and macro pins on the net
@@ -122,12 +128,16 @@ struct Model {
   std::vector<int> flop_index;      // per instance, -1 if not a flop
   std::vector<int> pin_base;        // first pin number of each instance
   long pins = 0;
+  std::vector<int> gates;
+  std::vector<int> gate_index;      // per instance, -1 if not a gate
 
   // Flat copies for the simulators' inner loops
   enum Field { F_OUT, F_NEXT, F_CLOCK, F_CLEAR, F_PRESET, F_DATA, F_ENABLE, FIELDS };
   std::vector<int> input_start;     // per instance, into input_nets
   std::vector<int> input_nets;
   std::vector<int> output_net;
+  std::vector<int> extra_start;     // per instance, into extra_nets
+  std::vector<int> extra_nets;
   std::vector<uint8_t> kind;        // per instance
   std::vector<int> codes;
   std::vector<int> code_start;      // per instance and field, into codes; code_length likewise
@@ -139,6 +149,10 @@ struct Model {
   }
   bool has_field(int instance, int field) const { return code_length[instance * FIELDS + field] > 0; }
 
+  int input_count(int instance) const { return input_start[instance + 1] - input_start[instance]; }
+  bool is_output_pin(int instance, int pin) const { return pin == 0 || pin > input_count(instance); }
+  bool has_extras(int instance) const { return extra_start[instance + 1] > extra_start[instance]; }
+  bool is(int instance, Kind wanted) const { return kind[instance] == static_cast<uint8_t>(wanted); }
   const CellType& type_of(int instance) const { return types[instances[instance].type]; }
   int input_port(const std::string& name) const;
   int output_port(const std::string& name) const;
