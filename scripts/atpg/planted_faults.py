@@ -7,7 +7,11 @@ from pathlib import Path
 from plant import pin_directions, planting
 from runs import (Run, RunError, add_run_options, command_template, fill, read_faults, run_all, sample_faults,
                   write_table)
-from write_tester import FlushFile, FormatError, RawPatterns, Writer, single_lines
+from write_tester import FlushFile, FormatError, RawPatterns, Writer, first_lines, single_lines
+
+
+def pattern_key(fault):
+    return (fault.kind, int(fault.pattern)) if fault.pattern.isdigit() else None
 
 
 def main():
@@ -39,9 +43,9 @@ def main():
             raise RunError(f"fewer than {arguments.minimum} faults of class {' '.join(short)}")
         flush = FlushFile(arguments.flush)
         writer = None
-        if any(fault.kind == "DC" for fault in picked):
+        if any(fault.pattern.isdigit() for fault in picked):
             if not arguments.raw:
-                raise RunError("faults of class DC need --raw")
+                raise RunError("faults that name a pattern need --raw")
             raw = RawPatterns(arguments.raw)
             writer = Writer(raw, flush)
         directions = pin_directions(arguments.liberty)
@@ -53,27 +57,36 @@ def main():
                       for kind in arguments.classes)
     print(f"drew {len(picked)} faults with seed {arguments.seed}: {drawn}")
 
-    # SINGLE-PATTERN FILES
+    # PATTERN FILES
+    # A DC fault replays its first detecting pattern alone. A DT fault that names a pattern was
+    # seen in the shifts of the first patterns and replays patterns 0 to that one; any other DT
+    # fault replays the scan flush.
     work = Path(arguments.work)
     patterns_dir = work / "patterns"
     patterns_dir.mkdir(parents=True, exist_ok=True)
     pattern_files = {}
     for fault in picked:
-        if fault.kind == "DC" and fault.pattern not in pattern_files:
-            index = int(fault.pattern)
-            if index >= raw.count:
-                print(f"FAIL atpg_planted: fault {fault.index} names pattern {index} of {raw.count}")
-                return 1
+        key = pattern_key(fault)
+        if key is None or key in pattern_files:
+            continue
+        index = int(fault.pattern)
+        if index >= raw.count:
+            print(f"FAIL atpg_planted: fault {fault.index} names pattern {index} of {raw.count}")
+            return 1
+        if fault.kind == "DC":
             path = patterns_dir / f"pattern_{index}.txt"
             path.write_text("\n".join(single_lines(writer, raw.patterns[index])) + "\n")
-            pattern_files[fault.pattern] = path
+        else:
+            path = patterns_dir / f"patterns_0_to_{index}.txt"
+            path.write_text("\n".join(first_lines(writer, index + 1)) + "\n")
+        pattern_files[key] = path
 
     # RUNS
     # Each planted netlist is written just before its run and removed after a detection.
     runs = []
     for fault in picked:
         folder = work / f"fault_{fault.index}"
-        pattern = pattern_files[fault.pattern] if fault.kind == "DC" else Path(arguments.flush)
+        pattern = pattern_files.get(pattern_key(fault), Path(arguments.flush))
         log = folder / "sim.log"
         log.unlink(missing_ok=True)
         run = Run(f"fault {fault.index}", fill(template, log=log, netlist=folder / "netlist.v", pattern=pattern), log,
@@ -81,12 +94,12 @@ def main():
         run.fault = fault
         run.netlist = folder / "netlist.v"
         runs.append(run)
-    for key, path in sorted(pattern_files.items(), key=lambda item: int(item[0])):
-        log = work / f"unplanted_{key}" / "sim.log"
+    for key, path in sorted(pattern_files.items()):
+        log = work / f"unplanted_{path.stem}" / "sim.log"
         log.unlink(missing_ok=True)
-        run = Run(f"unplanted pattern {key}", fill(template, log=log, netlist=arguments.netlist, pattern=path), log)
+        run = Run(f"unplanted {path.stem}", fill(template, log=log, netlist=arguments.netlist, pattern=path), log)
         run.fault = None
-        run.pattern = key
+        run.pattern = path.stem
         runs.append(run)
     wall = run_all(runs, arguments.jobs, arguments.run_seconds, arguments.budget, arguments.remove)
 
@@ -105,7 +118,7 @@ def main():
     references = {}
     for run in again:
         run.known = []
-        pattern = pattern_files[run.fault.pattern] if run.fault.kind == "DC" else Path(arguments.flush)
+        pattern = pattern_files.get(pattern_key(run.fault), Path(arguments.flush))
         for start in arguments.known_starts:
             log = run.log.parent / f"known_{start}" / "sim.log"
             log.unlink(missing_ok=True)

@@ -13,7 +13,7 @@ from pathlib import Path
 REPLAY_LINE = re.compile(r"replayed (\d+) rows of .*: (\d+) strobes, \d+ of them released, (\d+) mismatches")
 MISMATCH_LINE = re.compile(r"BENCH FAIL: .*: row \d+, \S+ is (\S+), expected [LHZ]")
 FAULT_COLUMNS = ["instance", "cell", "pin", "stuck", "class", "cause", "pattern", "representative"]
-FAULT_CLASSES = ("DC", "DT", "RE", "AU", "AB", "UD")
+FAULT_CLASSES = ("DC", "DT", "RE", "AU", "AB", "UD", "UN")
 
 
 class RunError(Exception):
@@ -59,7 +59,8 @@ def read_faults(path):
         if len(fields) != len(FAULT_COLUMNS):
             raise RunError(f"{path}:{number}: {len(fields)} fields, {len(FAULT_COLUMNS)} expected")
         fault = Fault(len(faults), fields)
-        expected = {"DC": fault.pattern.isdigit(), "DT": fault.pattern == "chain"}
+        # A DT fault names the flush, or the last pattern of the first patterns whose shifts show it.
+        expected = {"DC": fault.pattern.isdigit(), "DT": fault.pattern == "chain" or fault.pattern.isdigit()}
         pattern_ok = expected.get(fault.kind, fault.pattern == "-")
         if fault.stuck not in ("0", "1") or fault.kind not in FAULT_CLASSES or not pattern_ok \
                 or not fields[7].isdigit():

@@ -261,6 +261,10 @@ def single_lines(writer, pattern):
     return writer.file_lines([pattern], f"Stuck-at scan pattern {pattern.index} alone, from scan entry")
 
 
+def first_lines(writer, count):
+    return writer.file_lines(writer.raw.patterns[:count], f"Stuck-at scan patterns 0 to {count - 1}, from scan entry")
+
+
 def count_rows(lines):
     vectors = lines.index("vectors")
     return sum(1 for line in lines[vectors + 1:-1] if line and not line.startswith("#"))
