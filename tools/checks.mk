@@ -117,7 +117,7 @@ ATPG_CHUNK_SIZE := 50
 ATPG_CHECKS := $(CHECKS_DIR)/atpg
 ATPG_LIBERTY := $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
 
-.PHONY: atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-check-failures atpg-uniform-probe
+.PHONY: atpg-files atpg-replay atpg-planted atpg-redundant atpg-checks atpg-check-failures atpg-cases
 
 atpg-files: $(ATPG_LIST)
 
@@ -166,24 +166,13 @@ atpg-redundant: $(ATPG_FAULTS)
 atpg-checks: atpg-replay atpg-planted atpg-redundant
 
 # Every pattern check must fail on its bad case in tests/cases/checks/atpg.
-atpg-check-failures: $(ATPG_LIST)
+atpg-check-failures: $(ATPG_LIST) atpg-cases
 	FINAL_NETLIST=$(FINAL_NETLIST) TESTER_DIR=$(TESTER_DIR) ATPG_FAILURES=$(CHECKS_DIR)/atpg_failures \
 	  PROVE_EQUAL=$(PROVE_EQUAL) MAKE="$(MAKE)" $(SIM_ENV) tests/cases/checks/atpg/expect_failures.sh
 
-# UNIFORM-START PROBE
-# The chain test credits a fault that stops several flops from the two uniform start values of
-# those flops. This probe plants a seeded sample of such faults and replays the scan flush from
-# unknown, then from every register at 0, at 1 and at three random values, where the stopped flops
-# start mixed. Each fault must fail from every start. It is evidence for the argument, not a
-# proof, and the sign-off does not run it.
-ATPG_UNIFORM_STARTS := 0 1 random:1 random:2 random:3
-
-atpg-uniform-probe: $(ATPG_FAULTS) $(TESTER_DIR)/scan_flush_patterns.txt
-	@mkdir -p $(ATPG_CHECKS)
-	awk -F'\t' 'NR == 1 || $$6 == "uniform_start"' $(ATPG_FAULTS) > $(ATPG_CHECKS)/uniform_start.tsv
-	$(ATPG_RUN) scripts/atpg/planted_faults.py --faults $(ATPG_CHECKS)/uniform_start.tsv \
-	  --flush $(TESTER_DIR)/scan_flush_patterns.txt --netlist $(FINAL_NETLIST) --liberty $(ATPG_LIBERTY) \
-	  --classes DT --count 20 --minimum 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/uniform \
-	  --table $(ATPG_CHECKS)/uniform.txt --jobs $(ATPG_JOBS) --run-seconds 300 --budget 3600 \
-	  --known-start="$(ATPG_KNOWN_START)" --known-starts $(ATPG_UNIFORM_STARTS) --remove cache \
-	  -- $(call ATPG_REPLAY_COMMAND,300)
+# GENERATOR CASES
+# The generator's own cases run on a small gated chip in tests/cases/checks/atpg/gated, so they
+# need the compiled generator and the simulator but no layout.
+atpg-cases: atpg-engine
+	ATPG_ENGINE=$(ATPG_ENGINE) ATPG_CASES=$(CHECKS_DIR)/atpg_cases PYTHON=$(PYTHON) $(SIM_ENV) \
+	  tests/cases/checks/atpg/generator_cases.sh
