@@ -121,7 +121,7 @@ def flop_patterns():
         "tr.traceback_walk": names(tr + "u_traceback.", "pilot", "first_bank", "second_bank", "theta", "symbol",
                                    "offset"),
         "tr.symbol_context": names(tr, "position", "have_position", "segment_contiguous", "segment_decode"),
-        "tr.segment_back": names(tr, "back_parity", "back_offset", "back_trigger", "back_complete", "back_decode",
+        "tr.segment_back": names(tr, "back_parity", "back_offset", "back_trigger", "back_decode",
                                  "back_index"),
         "op.stage_data": names("u_core.u_output_port.", "stage_data"),
         "rf.config": names("u_core.u_reg_file.", "run", "soft_reset", "mu_shift", "train_en", "irq_enable",

@@ -117,7 +117,7 @@ module census_top;
          || (`TR.u_traceback.bytes_left != 5'd0 && `TR.u_traceback.byte_wait == 2'd0))
   `GROUP(g_walk, "tr.traceback_walk", 17, `TR.u_traceback.start | `TR.u_traceback.data_valid)
   `GROUP(g_symbol_context, "tr.symbol_context", 13, `TR.y_valid)
-  `GROUP(g_segment_back, "tr.segment_back", 14, `TR.front == 5'd8)
+  `GROUP(g_segment_back, "tr.segment_back", 13, `TR.front == 5'd8)
   `GROUP(g_bank0_read_data, "tr.bank0.read_data", 32, `TR.u_survivor_memory.g_bank[0].u_bank.read_pending)
   `GROUP(g_bank1_read_data, "tr.bank1.read_data", 32, `TR.u_survivor_memory.g_bank[1].u_bank.read_pending)
   `GROUP(g_bank2_read_data, "tr.bank2.read_data", 32, `TR.u_survivor_memory.g_bank[2].u_bank.read_pending)
