@@ -989,6 +989,17 @@ and the leave rows, about 49 us. The pattern count, the tester time of the whole
 in the coverage report. Every pattern file is replayed on the ECO's final netlist in the simulator, like the other
 tester files.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the core carries about 100 groups of spare cells for metal-only changes, each of two NAND2, two
+NOR2, two inverters, one MUX2, one A21OI, one O21AI, one BUF4 and two flops with reset. The groups are fixed on an
+even grid over the standard-cell area, clear of the core edge and the macros, and every cell is named
+``spare_*``. Their inputs, clocks and resets are tied low through tie cells of their own group and their outputs
+are open, so the spare flops rest in reset with no clock. They are not scan cells and lie on no chain, so the chain
+order and the scan patterns do not see them. A change that uses them moves the needed inputs from their tie net to
+new nets on the routing layers and leaves the base layers as they are.
+
 Hand-off views
 --------------
 

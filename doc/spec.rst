@@ -164,13 +164,401 @@ are asserted asynchronously into the ADC capture's reset synchronizer.
      - as func
      - test_mode 0, bist_en 0
 
-The design has no clock gating. Registers that load once in a 24-cycle slot hold their value through enable
-multiplexers, and every register is clocked in every cycle. At the workload this costs most of the power: of 97.1 mW
-at the typical corner, 50.9 mW is sequential and 21.1 mW is the clock tree (run 11). Gating those registers is the
-first job for power recovery in a later release.
+Releases 1.0 and 1.1 clock every register in every cycle, and release 2.0 gates the ``clk`` register groups that
+idle. Section Clock gating gives the groups and the gate.
 
 In test modes every scanned register is clocked on a rising edge: the falling-edge Q capture registers and the
 ``clk_div4`` domain are switched by clock muxes to the rising edge of their test clock.
+
+Clock gating
+------------
+
+Release 2.0 gates the clocks of the ``clk`` registers that idle at the workload, with the function at the ports
+unchanged. In 1.0 and 1.1 a register that loads once in a slot holds its value through an enable multiplexer and
+is clocked in every cycle, and at the workload the registers and the clock tree take 72 of the 99.3 mW of 1.1 (run
+18). The goal of 2.0 is at most 85 mW at the workload at the typical corner.
+
+Census
+~~~~~~
+
+We measured the load rate of every ``clk`` register group in the workload run of the testbench before changing the
+RTL. A group is the registers of one ``always_ff`` that share a load enable, written as ``if (load)`` or as a hold
+multiplexer. Its load rate is the share of ``clk`` cycles, from the release of the ``clk`` domain's reset to the end
+of the run, in which its enable, or anything else that changes it, is active. The run has 163,421 such cycles.
+``scripts/census/run.sh OUTDIR`` builds the locked testbench under a second top, ``tests/census/census_top.sv``,
+which counts every enable, and writes the table to ``OUTDIR/census.tsv``.
+
+The power of a group is taken from the per-instance power of the 1.1 layout at the workload (the sign-off power
+check, 99.30 mW). It is the power of its flops plus that of the leaf clock buffers that drive them, each buffer
+shared out over its register sinks. A flop that stands still costs 4.77 uW, the median over the groups that load
+in under 0.5% of the cycles, and we take this as the clock part of every flop. For a gated group the prediction
+scales the clock part and the leaf buffers by the load rate, keeps the rest of the flop power, and adds the gate at
+6 uW plus 10 uW times the load rate, from the kit's Liberty at the typical corner. ``scripts/census/predict.py``
+computes it from the census table, the 1.1 power table and the 1.1 final netlist. Power figures below are in mW
+for the flops and their leaf buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 6 32 10 10
+
+   * - Group
+     - Flops
+     - Load rate
+     - Gates
+     - Enable, or why not gated
+     - 1.1
+     - 2.0
+   * - Pilot sign window
+     - 256
+     - 72.5%
+     - 1
+     - new sample or correlation turn
+     - 2.52
+     - 2.07
+   * - Correlation counts
+     - 32
+     - 64.4%
+     - 1
+     - correlation turn
+     - 0.28
+     - 0.22
+   * - Correlation metric, peak detection
+     - 31
+     - 4.0%
+     - 2
+     - slot cycles 20 and 21
+     - 0.23
+     - 0.04
+   * - Pilot reference state and samples
+     - 62
+     - 0.4%
+     - 4
+     - slot start or reference count, counts 8 to 10
+     - 0.42
+     - 0.04
+   * - Pilot store samples
+     - 40
+     - 1.0%
+     - 2
+     - pilot capture
+     - 0.26
+     - 0.01
+   * - Input buffer read pointers
+     - 36
+     - 8.1%
+     - 2
+     - ``pop``
+     - 0.23
+     - 0.03
+   * - SRAM read data
+     - 480
+     - 16.6%
+     - 15
+     - read pending, one gate a port
+     - 3.51
+     - 1.03
+   * - Staging pairs
+     - 80
+     - 8.1%
+     - 2
+     - new sample
+     - 0.53
+     - 0.07
+   * - Active windows
+     - 1,000
+     - 4.0%
+     - 2
+     - window shift
+     - 6.40
+     - 0.22
+   * - Training tails
+     - 120
+     - 0.4%
+     - 2
+     - tail capture
+     - 0.77
+     - 0.01
+   * - Antenna outputs
+     - 104
+     - 4.0%
+     - 2
+     - output sum
+     - 0.69
+     - 0.04
+   * - MAC active sums
+     - 480
+     - 48.3%
+     - 8
+     - registered accumulate
+     - 3.69
+     - 2.15
+   * - MAC training sums, updated taps
+     - 368
+     - 4.3%
+     - 8
+     - registered accumulate or update
+     - 2.52
+     - 0.26
+   * - Tap snapshot, LMS references, sums and error
+     - 148
+     - 0.2%
+     - 5
+     - snapshot done, reference valid, registered LMS controls
+     - 1.02
+     - 0.08
+   * - Combiner outputs
+     - 42
+     - 4.0%
+     - 1
+     - combine
+     - 0.26
+     - 0.01
+   * - Path-metric sets
+     - 1,408
+     - 64.4%
+     - 2
+     - registered load of the set
+     - 10.82
+     - 7.63
+   * - Survivor-tail sets
+     - 256
+     - 64.4%
+     - 2
+     - registered load of the set
+     - 2.01
+     - 1.45
+   * - Trellis samples, symbol context, segment
+     - 58
+     - 4.0%
+     - 3
+     - ``y_valid``, symbol schedule count 8
+     - 0.38
+     - 0.03
+   * - Decision word
+     - 32
+     - 64.4%
+     - 1
+     - ``write_active``
+     - 0.25
+     - 0.18
+   * - Reversal register, traceback walk
+     - 145
+     - 3.3%
+     - 2
+     - traceback step or byte out, traceback start or step
+     - 0.99
+     - 0.09
+   * - Output FIFO and staging
+     - 72
+     - 0.1%
+     - 9
+     - write of the entry, staging load
+     - 0.45
+     - 0.05
+   * - Control registers, overflow count, frame position
+     - 53
+     - 0.8%
+     - 3
+     - register write, overflow event, slot start
+     - 0.38
+     - 0.07
+   * - SPI shift registers
+     - 33
+     - 4.4%
+     - 2
+     - registered SCK edge or read load
+     - 0.23
+     - 0.04
+   * - MAC pipelines
+     - 1,128
+     - 100%
+     - 0
+     - load in every cycle
+     - 8.94
+     - 8.94
+   * - Training delay chains
+     - 920
+     - 100%
+     - 0
+     - shift in every cycle
+     - 6.09
+     - 6.09
+   * - Projection tables
+     - 224
+     - 96.6%
+     - 0
+     - load in 97% of the cycles
+     - 2.18
+     - 2.18
+   * - Butterfly pipeline, operand registers
+     - 372
+     - 100%
+     - 0
+     - load in every cycle
+     - 3.47
+     - 3.47
+   * - Slot lanes and controls
+     - 100
+     - 100%
+     - 0
+     - load in every cycle and feed gate enables
+     - 0.80
+     - 0.80
+   * - Frame position, training addresses
+     - 35
+     - 8.1 to 9.5%
+     - 0
+     - feed gate enables, or the enable is the training decode
+     - 0.24
+     - 0.24
+   * - Best state
+     - 17
+     - 64.4%
+     - 0
+     - enable depends on the metric compare, under 0.05 mW to gain
+     - 0.12
+     - 0.12
+   * - Small groups
+     - 24
+     - 0 to 0.2%
+     - 0
+     - under 8 flops
+     - 0.18
+     - 0.18
+
+The census covers 8,156 of the 9,154 flops and latches of the 1.1 final netlist, and the groups above take 60.8 mW
+in 1.1 and 37.8 mW predicted. The other 998 are never gated (see below) and keep their power. In all, 81 gates hold
+5,336 flops. The prediction, share by share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Share
+     - 1.1, run 18 (mW)
+     - 2.0 predicted (mW)
+   * - Sequential
+     - 50.88
+     - 33.52
+   * - Clock tree, with the gates
+     - 21.10
+     - 15.47
+   * - Other logic
+     - 15.83
+     - 15.83
+   * - SRAMs
+     - 4.76
+     - 4.76
+   * - Pads
+     - 6.73
+     - 6.73
+   * - Total
+     - 99.30
+     - 76.3
+
+The prediction is 76.3 mW, 8.7 mW under the goal, so no change of the data path is made for power. These effects
+are left out:
+
+- The clock tree above the leaf buffers is taken as in 1.1, although it no longer drives the gated leaves.
+- The hold multiplexers that go save some power of the other logic.
+- A gated flop has no hold multiplexer, so its D pin follows its source while the gate is closed. The kit gives
+  about 0.01 pJ a D transition, and only the MAC sums see a moving source while they idle, which we estimate at
+  under 0.5 mW.
+- The 2.0 layout has its own parasitics and tree, and its power check gives the measured figure.
+
+The largest groups left ungated are the MAC pipelines (8.9 mW) and the training delay chains (6.1 mW), which load
+in every cycle. Idling them needs a new structure, for example the delay chain as an addressed buffer, which would
+be a change of the data path with its own timing and area figures.
+
+Never gated
+~~~~~~~~~~~
+
+- Synchronizers and reset synchronizers, whose stages must take every edge and keep their clock path plain.
+- The ``adc_clk``, ``tck`` and ``clk_div4`` domains. Only ``clk`` is gated. Port A of the input buffers runs on
+  ``adc_clk`` outside MBIST, so its read data register keeps its hold multiplexer.
+- The falling-edge registers. The kit's gate passes rising-edge clocks, since its latch is open while the clock is
+  low.
+- The MBIST controller and the collars, which act in every cycle of a march.
+- The test controls: ``test_mode``, ``scan_en``, the soft-reset flop and the reset bypasses.
+- The registers that feed a gate's enable, so that no enable depends on a gated clock. These are the slot
+  sequencer, the equalizer's lanes and controls, the trellis symbol schedule and set loads, the traceback state
+  behind its start, ``back_complete``, the FIFO pointers, ``pop``, ``sample_valid``, ``y_valid``, and ``lock`` and
+  ``frame_set`` of the pilot search.
+
+Gate
+~~~~
+
+Every gate is ``rtl/lib/clock_gate.sv``, which holds one ``sg13g2_slgcp_1`` of the kit. The cell latches GATE or
+SCE while CLK is low and passes CLK while the latch holds 1, so the gated clock never glitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Port
+     - Direction
+     - Use
+   * - ``clk``
+     - in
+     - ``clk``, or a memory port's clock
+   * - ``enable``
+     - in
+     - Functional enable, to GATE
+   * - ``test_enable``
+     - in
+     - ``scan_en`` of ``rtl/lib/scan_enable.sv`` in every gate, to SCE
+   * - ``gated_clk``
+     - out
+     - Clock of the group, from GCLK
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Mode
+     - ``scan_en``
+     - Gate
+   * - ``func``
+     - 0
+     - The functional enable acts.
+   * - ``shift``
+     - 1
+     - Open, so every gated flop shifts.
+   * - ``capture``
+     - 0
+     - The functional enable acts. The enable comes from scanned registers, so the patterns load it and the capture
+       tests the enable logic.
+   * - ``mbist``
+     - 0
+     - The functional enable acts. The read data registers load on their read-pending flop, which the collar's
+       read sets as in 1.1.
+   * - ``tap``
+     - 0
+     - The functional enable acts.
+
+A gated register takes its data at the same ``clk`` edge as an ungated one. A gated register that reads an ungated
+one takes its old value, and the other way round. ``tests/unit`` checks this with ``make clock_gate`` (Verilator,
+the kit's model) and ``make clock_gate_sim`` (the simulator, the kit's model), on random enables and a stretch of
+``test_enable``. ``make clock_gate_race`` and ``make clock_gate_sim_race`` run the same testbench on a gate whose
+output moves by a nonblocking assignment, and must fail on its first load. The sign-off runs the testbench with its
+own model of the cell from the Liberty.
+
+Enables and timing
+~~~~~~~~~~~~~~~~~~
+
+- Every enable is a register or a shallow decode of registers: the slot sequencer's ``slot_busy`` and
+  ``slot_cycle``, the pilot reference's count, the trellis ``front``, the traceback state and the FIFO pointers.
+  The load of each trellis set is registered a cycle ahead (``set_load``), and an assertion checks it against the
+  symbol schedule.
+- Where the gate's enable is exactly the load, the hold multiplexer goes. Where it is wider, the inner condition
+  stays: the pilot reference's sequence opens on every slot start because its start is the training decode, the
+  control registers open on every register write, and the SPI shift registers on every SCK edge.
+- No timing exception is put on a gate. Its setup and hold come from its Liberty.
+- Each gate is placed beside its group. The gate's clock pin is earlier than its flops by the tree below it, and
+  the enable path loses that insertion delay.
+- Gated and ungated sinks of ``clk`` must still meet at one insertion delay. The spread of ``clk`` arrival at its
+  sinks after the tree is budgeted at 1.1's 0.39 ns plus 0.1 ns at both corners, measured by the project's clock
+  report, and every gate drives only clock buffers.
 
 Test
 ----
@@ -183,6 +571,19 @@ flops after the floorplan and stitches by location after the first global placem
 
 MBIST runs March C- on every port of every macro through the BIST ports, on ``clk``, and is started and read through
 the TAP.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells for metal-only changes. About 100 groups are placed, each of two NAND2, two NOR2,
+two inverters, one MUX2, one A21OI, one O21AI, one BUF4 and two flops with reset, about 210 um2 a group. Every input,
+clock and reset is tied low through tie cells of the group's own, and every output is open, so the flops stay in
+reset with their clock held low. The flow places the groups after the scan swap and before global placement, fixed
+on an even grid over the standard-cell area clear of the core edge and the macros. It finds the free rows by query
+and names every cell ``spare_*``. The spare flops are not scan cells and are on no chain.
+
+A metal-only change takes the cells of the nearest group, moves the inputs that it needs from their tie net to the
+new nets and connects the outputs, all on the routing layers. The base layers stay as they are.
 
 Stuck-at test
 ~~~~~~~~~~~~~
