@@ -29,10 +29,12 @@ trellis_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mbist_collar.sv $(RTL
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --assert -j 2
 
-TESTS := mbist spi tap datapath
+TESTS := mbist spi tap datapath clock_gate
 
-.PHONY: all $(TESTS) frame_control equalizer trellis
-all: $(TESTS) frame_control equalizer trellis
+clock_gate_FILES := $(RTL)/lib/clock_gate.sv
+
+.PHONY: all $(TESTS) frame_control equalizer trellis clock_gate_race clock_gate_sim clock_gate_sim_race
+all: $(TESTS) frame_control equalizer trellis clock_gate_race
 
 # Vector benches read their cases from the project root
 frame_control_CASES := acquire fades resets
@@ -50,3 +52,21 @@ $(TESTS): %: $(BUILD)/%/V%_tb
 $(BUILD)/%/V%_tb: %_tb.sv $(RTL)
 	mkdir -p $(BUILD)/$*
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$* --top-module $*_tb -o V$*_tb $< $($*_FILES) $(KIT_MODELS)
+
+# CLOCK GATE RACE
+# The same bench on a gate whose output moves with the registers must fail on its first load.
+RACE_MESSAGE := gated register took
+
+clock_gate_race: clock_gate_tb.sv racing_clock_gate.sv
+	mkdir -p $(BUILD)/clock_gate_race
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/clock_gate_race --top-module clock_gate_tb -o Vclock_gate_tb $^
+	! $(BUILD)/clock_gate_race/Vclock_gate_tb > $(BUILD)/clock_gate_race/run.log 2>&1
+	grep -q '$(RACE_MESSAGE)' $(BUILD)/clock_gate_race/run.log
+
+# The simulator runs the kit's own model of the gate cell.
+clock_gate_sim:
+	$(ROOT)/tools/sim/run.sh $(BUILD)/clock_gate_sim/run.log 120 clock_gate_tb clock_gate_tb.sv $(clock_gate_FILES)
+
+clock_gate_sim_race:
+	! $(ROOT)/tools/sim/run.sh $(BUILD)/clock_gate_sim_race/run.log 120 clock_gate_tb clock_gate_tb.sv racing_clock_gate.sv
+	grep -q '$(RACE_MESSAGE)' $(BUILD)/clock_gate_sim_race/run.log
