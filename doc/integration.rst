@@ -936,7 +936,13 @@ patterns in section Test.
        ends by leaving scan mode.
    * - ``atpg_coverage.txt``
      - The coverage report: the count of each fault class, fault and test coverage, the pattern count, the tester
-       time at 25 MHz and the causes of the untestable faults.
+       time at 25 MHz and the causes of the untestable faults. From release 2.0 it also counts the clock gates,
+       their enable logic and the data pins of the gated flops as groups of their own.
+
+The classes are those of the specification: detected by a capture pattern (DC) or by the chain test (DT),
+redundant (RE), unused (UN), ATPG-untestable (AU, with its cause), aborted (AB) and undetected (UD). The chain test
+is credited only where its simulation shows the fault. Fault coverage counts every fault, while test coverage leaves
+out the redundant and unused faults.
 
 Each pattern file runs alone from power-up, so the tester may apply the files in any order, or repeat one. A file
 opens with the flush pattern's rows up to and including the two that raise ``test_en`` (72 rows), which reset the
@@ -997,7 +1003,8 @@ NOR2, two inverters, one MUX2, one A21OI, one O21AI, one BUF4 and two flops with
 even grid over the standard-cell area, clear of the core edge and the macros, and every cell is named
 ``spare_*``. Their inputs, clocks and resets are tied low through tie cells of their own group and their outputs
 are open, so the spare flops rest in reset with no clock. They are not scan cells and lie on no chain, so the chain
-order and the scan patterns do not see them. A change that uses them moves the needed inputs from their tie net to
+order and the scan patterns do not see them. Their faults, and those of their tie cells, are the class UN in the
+coverage report, because no output of theirs is observed. A change that uses them moves the needed inputs from their tie net to
 new nets on the routing layers and leaves the base layers as they are.
 
 Hand-off views

@@ -588,19 +588,24 @@ new nets and connects the outputs, all on the routing layers. The base layers st
 Stuck-at test
 ~~~~~~~~~~~~~
 
-Release 1.1 hands off stuck-at scan patterns beside the chain order, the MBIST pattern and the scan flush pattern.
-They are made for the final netlist of release 1.1, and the design does not change for them. Its netlist, DEF and
-GDS keep the SHA-256 sums of the release. The project's test generator under ``scripts/atpg/`` reads the final
-netlist, each cell's function from the kit's Liberty and the traced chain order, and writes the patterns in the
-tester's cycle-table format with their expected strobes. The interface document gives the steps of a pattern in
-section Tester sequences. No transition-fault patterns are made, because capture runs at the 25 MHz test clock and
-not at the core's 137.5 MHz.
+Each release hands off stuck-at scan patterns beside the chain order, the MBIST pattern and the scan flush pattern,
+made for its final netlist. Release 1.1 got them without a design change, and its netlist, DEF and GDS keep the
+SHA-256 sums of the release. The project's test generator under ``scripts/atpg/`` reads the final netlist, each
+cell's function from the kit's Liberty and the traced chain order, and writes the patterns in the tester's
+cycle-table format with their expected strobes. The interface document gives the steps of a pattern in section
+Tester sequences. No transition-fault patterns are made, because capture runs at the 25 MHz test clock and not at
+the core's 137.5 MHz.
 
 The fault list holds a stuck-at 0 and a stuck-at 1 on every pin of every standard cell in the final netlist (79,402
 cells in release 1.1). Tie cells count, so a tie output stuck at its own value is a redundant fault. The netlist
 holds no fill, tap or other physical cell, and the pads and SRAM macros are not standard cells. A fault on an input
-pin acts on that pin alone, and a fault on an output pin acts on the whole net. The total of the list must equal
-twice the netlist's count of standard-cell pins, so a pin that the netlist reader skips cannot shrink the list unseen.
+pin acts on that pin alone, and a fault on an output pin acts on the whole net. A flop with two outputs (the spare
+flops' ``Q`` and ``Q_N``) has faults on both, each on its own net. The total of the list must equal twice the
+netlist's count of standard-cell pins, so a pin that the netlist reader skips cannot shrink the list unseen.
+
+The generator takes a register's function from its ff or latch group and the clock gate's from its state table.
+The gate is read as a latch that takes GATE or SCE while CLK is low, with GCLK equal to CLK while the latch holds 1.
+Any other state table, or a register output that is neither the state nor its inverse, stops the model.
 
 Faults are collapsed by equivalence in two cases:
 
@@ -610,6 +615,23 @@ Faults are collapsed by equivalence in two cases:
 
 The generator targets each collapsed class once through its representative. Each fault of the uncollapsed list then
 gets one class, and the counts below are of uncollapsed faults.
+
+Capture behind a gate
+^^^^^^^^^^^^^^^^^^^^^
+
+In a ``clk`` capture a flop behind a gate takes its data only where the gate's latch holds 1. ``scan_en`` is 0 in
+capture, so the latch holds GATE as the load has set it through the enable logic. The generator finds the flops
+behind each gate by raising the test clock once with every gate open and once with each gate closed alone. It then
+decides each gated flop's capture per pattern from its gate, in the fault simulation and in the SAT search alike.
+A fault in the enable logic changes which flops capture, so it is an ordinary capture fault and never a clock
+fault, and a fault on a gated flop's data is detected only by a pattern that loads the enable high.
+
+Before it writes the files, the generator replays the first four patterns from scan entry on its own cycle model,
+in which each gate is a latch and an AND, and it fails on any strobe that differs from its expectation. A generator
+that lets the gated flops capture in every pattern, or in none, fails this replay.
+
+Classes
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -623,18 +645,21 @@ gets one class, and the counts below are of uncollapsed faults.
      - A capture pattern detects the fault in the fault simulation of the final pattern file.
    * - DT
      - detected by the chain test
-     - The fault simulation of the scan flush pattern detects the fault in that pattern's own cycles, from scan
-       entry through the 0011 flush. The class is given only from this simulation, never from the structure, so a
-       fault on a clock pin, the clock tree, the scan path (``SCD``, ``SCE``) or the scan-enable tree is DT only if
-       the flush shows it.
+     - The fault simulation of the chain test detects it, in the scan flush pattern from the end of scan entry or
+       in the load and unload shifts of the first four patterns. The class is given only from this simulation,
+       never from the structure.
    * - RE
      - redundant
      - The generator's SAT search finds no test with every test constraint lifted, or the equivalence check proves
        a copy of the netlist with the fault planted equal to the netlist.
+   * - UN
+     - unused
+     - No output of the cell reaches an output port or an SRAM input, through any cells and registers. These are
+       the spare cells and the tie cells of their groups.
    * - AU
      - ATPG-untestable
-     - No test is found under the test constraints, and the fault is not redundant. It carries one of the causes
-       below.
+     - No test is found under the test constraints, and the fault is neither redundant nor unused. It carries one
+       of the causes below.
    * - AB
      - aborted
      - The search reached its limit.
@@ -652,22 +677,48 @@ Under the test constraints the generator treats each SRAM as a black box and kee
 
    * - AU cause
      - Fault
-   * - SRAM
+   * - sram
      - Needs an SRAM output to be set, or an SRAM input to be observed.
-   * - TAP
+   * - tap
      - On the non-scanned TAP flops or ``test_mode``, or needs them to change.
-   * - held pin
+   * - held_pin
      - Needs a value on a pin that the scan tester holds.
+   * - scan_path
+     - Reaches only scan-path pins (``SCD``, ``SCE``, a gate's SCE), and the chain test does not show it.
    * - clock
-     - On a clock path, and not detected by the chain test.
-   * - unobserved
-     - Has no path to a scan flop or an output.
+     - On a clock path (a gate's CLK and GCLK included, its GATE and SCE not), and the chain test does not show it.
+   * - combined
+     - A test exists only with several constraints lifted at once.
 
-Fault coverage is (DC + DT) / all faults, and test coverage is (DC + DT) / (all faults - RE). The stuck-at test
-coverage must be at least 95% on the final netlist of release 1.1. The coverage report (``atpg_coverage.txt``)
-gives it with the fault coverage, the count of each class, the fault total against the pin count, the pattern count
-and the tester time at 25 MHz. Faults that only a design change could test, such as those behind the SRAMs or in the
-TAP, are listed with their cause for the next release, and release 1.1 keeps its design.
+Chain-test credit
+^^^^^^^^^^^^^^^^^
+
+The flush is simulated from the end of scan entry with every scan cell unknown. The registers off the chains keep
+what scan entry left them, except those that the fault reaches, which start unknown too. Every gate is open in
+shift, because ``scan_en`` drives SCE.
+
+A fault that stops a clock (a gate's output or a clock buffer stuck, a flop's ``CLK`` pin) or that takes a flop's
+scan enable leaves elements that keep their first value, which a run from unknown never knows. For such a fault
+the flush is simulated twice more, with the stopped element nearest scan-out in each chain at 0 in one run and at 1
+in the other. The fault is DT only where one chain shows a known mismatch in both runs. The chains shift
+independently, so that chain fails whatever the element's start value. This replaces the credit of release 1.1,
+which rested on the uniform start of several stopped flops (7,452 faults).
+
+The faults that then remain AU with the cause scan_path or clock, chiefly ``SCE`` stuck at 0, are simulated once
+more over the load and unload shifts of the first four patterns. Their loads are known, so a flop that takes its
+data in shift takes a known value, and each unload is a chain test. Such a fault names the last pattern that it
+needs.
+
+Coverage and checks
+^^^^^^^^^^^^^^^^^^^
+
+Fault coverage is (DC + DT) / all faults, and test coverage is (DC + DT) / (all faults - RE - UN). The stuck-at
+test coverage must be at least 95% on the final netlist. The coverage report (``atpg_coverage.txt``) gives it with
+the fault coverage, the count of each class, the chain-test credit by its three kinds, the fault total against the
+pin count, the pattern count and the tester time at 25 MHz. It also gives three groups of their own with their
+class counts: the gate cells, the enable logic (the fan-in of every GATE pin back to registers and ports) and the
+``D`` pins of the flops behind gates. Faults that only a design change could test, such as those behind the SRAMs or
+in the TAP, are listed with their cause for the next release.
 
 The generator also writes every uncollapsed fault with its class, cause, first detecting pattern and collapsed
 representative to ``atpg_faults.tsv``, a build file from which the samples below are drawn. The patterns are proved
@@ -680,7 +731,8 @@ by these checks on the final netlist:
   first pattern that detects each fault.
 - Detected sample. A seeded sample of at least 100 uncollapsed faults of classes DC and DT, with both classes in
   it. Each fault is planted in a copy of the netlist, which must fail the replay of scan entry and the fault's first
-  detecting pattern (DC), or of the scan flush pattern (DT).
+  detecting pattern (DC), of the scan flush pattern (DT) or of patterns 0 to the one that a DT fault names. A fault
+  that shows only unknowns is replayed again with every register starting at 0 and at 1, and must fail both times.
 - Redundant sample. A seeded sample of at least 20 RE faults, or all of them if there are fewer. Each fault is
   planted in a copy of the netlist, and the equivalence check must prove the copy equal to the netlist. A proof that
   does not finish fails.
@@ -690,6 +742,13 @@ by these checks on the final netlist:
 The samples are drawn from the uncollapsed faults and not from the class representatives, so a planted fault also
 tests the collapsing. The review's estimate of about 15 s a pattern in the simulator did not hold. The replay of run
 21 took about 1.8 s a pattern, so the 30-minute budget holds several thousand patterns.
+
+``make atpg-cases`` runs the generator's own cases on a small chip in ``tests/cases/checks/atpg/gated``: one gate
+over four flops in two chains, a clock buffer that also clocks a register off the chains, and a spare group. The
+fault on the gated flops' data must be DC and its patterns must replay in the simulator. A generator that lets the
+gated flops capture always, or never, must fail its own replay and the simulator's, and the second must miss that
+fault. The gate's stuck output must be DT, the spare cells UN, and the clock buffer's stuck output must not be DT,
+because chain 0 fails from both start values only with the register off the chains known.
 
 Corners and margins
 -------------------
