@@ -12,7 +12,8 @@ module branch_metric (
   input  logic                 parity,
   input  logic [3:0][1:0]      tail,
   output logic [3:0][6:0]      first_term,
-  output logic [3:0][3:0][6:0] second_term
+  output logic [3:0][3:0][6:0] second_term,
+  input  logic                 scan_en
 );
 
   logic signed [7:0]      first_i;
@@ -134,13 +135,21 @@ module branch_metric (
   endfunction
 
   // SAMPLES
-  always_ff @(posedge clk)
-    if (y_valid) begin
-      first_i  <= y0_i;
-      first_q  <= y0_q;
-      second_i <= y1_i;
-      second_q <= y1_q;
-    end
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    first_i  <= y0_i;
+    first_q  <= y0_q;
+    second_i <= y1_i;
+    second_q <= y1_q;
+  end
 
   // PROJECTION TABLES
   // A fill cycle shifts in the entries at angle and angle + pi/16, and a butterfly cycle turns

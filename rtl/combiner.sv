@@ -17,7 +17,8 @@ module combiner (
   output logic [7:0]         y0_q,
   output logic [7:0]         y1_i,
   output logic [7:0]         y1_q,
-  output logic [9:0]         y_pos
+  output logic [9:0]         y_pos,
+  input  logic               scan_en
 );
 
   function automatic logic [7:0] round8(input logic signed [12:0] a, input logic signed [12:0] b);
@@ -33,23 +34,34 @@ module combiner (
       return rounded[7:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
       y_valid <= 1'b0;
-      y0_i    <= 8'd0;
-      y0_q    <= 8'd0;
-      y1_i    <= 8'd0;
-      y1_q    <= 8'd0;
-      y_pos   <= 10'd0;
-    end else begin
+    else
       y_valid <= combine;
-      if (combine) begin
-        y0_i  <= round8(a0_i, b0_i);
-        y0_q  <= round8(a0_q, b0_q);
-        y1_i  <= round8(a1_i, b1_i);
-        y1_q  <= round8(a1_q, b1_q);
-        y_pos <= position;
-      end
+
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (combine),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      y0_i  <= 8'd0;
+      y0_q  <= 8'd0;
+      y1_i  <= 8'd0;
+      y1_q  <= 8'd0;
+      y_pos <= 10'd0;
+    end else begin
+      y0_i  <= round8(a0_i, b0_i);
+      y0_q  <= round8(a0_q, b0_q);
+      y1_i  <= round8(a1_i, b1_i);
+      y1_q  <= round8(a1_q, b1_q);
+      y_pos <= position;
     end
   end
 

@@ -136,7 +136,8 @@ module cpmd_core (
     .sample       (sample_a),
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
-    .bist_pass    (bist_pass[0])
+    .bist_pass    (bist_pass[0]),
+    .scan_en      (scan_en)
   );
 
   sample_buffer u_sample_buffer_b (
@@ -155,7 +156,8 @@ module cpmd_core (
     .sample       (sample_b),
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
-    .bist_pass    (bist_pass[1])
+    .bist_pass    (bist_pass[1]),
+    .scan_en      (scan_en)
   );
 
   // FRAME CONTROL
@@ -224,7 +226,8 @@ module cpmd_core (
     .lock_lost         (lock_lost),
     .train_done        (train_done),
     .decode_en         (decode_en),
-    .bist_pass         (bist_pass[3:2])
+    .bist_pass         (bist_pass[3:2]),
+    .scan_en           (scan_en)
   );
 
   // EQUALIZER
@@ -272,7 +275,8 @@ module cpmd_core (
     .tap_ready        (tap_ready),
     .tap_i            (tap_i),
     .tap_q            (tap_q),
-    .bist_pass        (bist_pass[7:4])
+    .bist_pass        (bist_pass[7:4]),
+    .scan_en          (scan_en)
   );
 
   // TRELLIS
@@ -295,7 +299,8 @@ module cpmd_core (
     .pilot_phase_valid (pilot_phase_valid),
     .byte_valid        (byte_valid),
     .byte_data         (byte_data),
-    .bist_pass         (bist_pass[10:8])
+    .bist_pass         (bist_pass[10:8]),
+    .scan_en           (scan_en)
   );
 
   // OUTPUT PORT
@@ -310,7 +315,8 @@ module cpmd_core (
     .byte_data  (byte_data),
     .out_data   (out_data),
     .out_valid  (out_valid),
-    .out_clk    (out_clk)
+    .out_clk    (out_clk),
+    .scan_en    (scan_en)
   );
 
   // SPI AND REGISTERS
@@ -320,17 +326,18 @@ module cpmd_core (
   logic [15:0] reg_rdata;
 
   spi_slave u_spi_slave (
-    .clk       (clk),
-    .rst_clk_n (rst_clk_n),
-    .spi_sck   (spi_sck),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
+    .clk         (clk),
+    .rst_clk_n   (rst_clk_n),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
     .spi_miso_en (spi_miso_en),
-    .reg_addr  (reg_addr),
-    .reg_write (reg_write),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata)
+    .reg_addr    (reg_addr),
+    .reg_write   (reg_write),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en)
   );
 
   reg_file u_reg_file (
@@ -361,7 +368,8 @@ module cpmd_core (
     .buffer_level     (level_a),
     .frame_position   (in_pos),
     .slot_start       (slot_start),
-    .irq              (irq)
+    .irq              (irq),
+    .scan_en          (scan_en)
   );
 
   // TAP AND MBIST

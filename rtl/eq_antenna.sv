@@ -49,7 +49,8 @@ module eq_antenna (
   output logic [31:0] active_data [2],
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic [1:0]  bist_pass
+  output logic [1:0]  bist_pass,
+  input  logic        scan_en
 );
 
   localparam int WINDOW = 25;
@@ -75,20 +76,34 @@ module eq_antenna (
   logic [19:0] staged_newest;
   logic [19:0] staged_older;
   logic [19:0] window [WINDOW];
+  logic        staged_clk;
+  logic        window_clk;
 
-  always_ff @(posedge clk) begin
-    if (x_valid) begin
-      staged_newest <= x;
-      staged_older  <= staged_newest;
-    end
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (x_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_newest <= x;
+    staged_older  <= staged_newest;
   end
 
   // The window is reset because the first 12 slots after a reset read samples never written.
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_shift),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       for (int position = 0; position < WINDOW; position++)
         window[position] <= 20'd0;
-    end else if (window_shift) begin
+    end else begin
       window[0] <= staged_newest;
       window[1] <= staged_older;
       for (int position = 2; position < WINDOW; position++)
@@ -101,16 +116,25 @@ module eq_antenna (
   // same stream shifted by one or three samples, so only its last three samples are kept aside.
   logic [19:0] chain [CHAIN];
   logic [19:0] tail [3];                 // x_(k-1)[21], [22], [23]
+  logic        tail_clk;
 
   always_ff @(posedge clk) begin
     chain[0] <= train_x;
     for (int stage = 1; stage < CHAIN; stage++)
       chain[stage] <= chain[stage - 1];
-    if (tail_capture) begin
-      tail[0] <= chain[11];
-      tail[1] <= chain[10];
-      tail[2] <= chain[9];
-    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_capture),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail[0] <= chain[11];
+    tail[1] <= chain[10];
+    tail[2] <= chain[9];
   end
 
   // OPERANDS OF UNIT 0 (TAPS 0 TO 11)
@@ -191,7 +215,8 @@ module eq_antenna (
       .y1_q                (unit_y1_q[unit]),
       .training_i          (training_i[unit]),
       .training_q          (training_q[unit]),
-      .updated_tap         (updated_tap[unit])
+      .updated_tap         (updated_tap[unit]),
+      .scan_en             (scan_en)
     );
 
     tap_store #(
@@ -215,18 +240,26 @@ module eq_antenna (
       .training_read_data (training_data[unit]),
       .bist_en            (bist_en),
       .bist_cmd           (bist_cmd),
-      .bist_pass          (bist_pass[unit])
+      .bist_pass          (bist_pass[unit]),
+      .scan_en            (scan_en)
     );
   end
 
   // ANTENNA OUTPUT
-  always_ff @(posedge clk) begin
-    if (output_sum) begin
-      y0_i <= antenna_round(unit_y0_i[0], unit_y0_i[1]);
-      y0_q <= antenna_round(unit_y0_q[0], unit_y0_q[1]);
-      y1_i <= antenna_round(unit_y1_i[0], unit_y1_i[1]);
-      y1_q <= antenna_round(unit_y1_q[0], unit_y1_q[1]);
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_sum),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    y0_i <= antenna_round(unit_y0_i[0], unit_y0_i[1]);
+    y0_q <= antenna_round(unit_y0_q[0], unit_y0_q[1]);
+    y1_i <= antenna_round(unit_y1_i[0], unit_y1_i[1]);
+    y1_q <= antenna_round(unit_y1_q[0], unit_y1_q[1]);
   end
 
 endmodule

@@ -24,7 +24,8 @@ module eq_mac (
   output logic signed [29:0] y1_q,
   output logic signed [29:0] training_i,
   output logic signed [29:0] training_q,
-  output logic [31:0] updated_tap
+  output logic [31:0] updated_tap,
+  input  logic        scan_en
 );
 
   function automatic logic signed [15:0] saturate16(input logic signed [27:0] value);
@@ -117,19 +118,44 @@ module eq_mac (
   end
 
   // ACCUMULATORS
-  always_ff @(posedge clk) begin
-    if (first_enable) begin
-      y0_i <= (first_restart ? 30'sd0 : y0_i) + 30'(first_real);
-      y0_q <= (first_restart ? 30'sd0 : y0_q) + 30'(first_imag);
-    end
-    if (second_enable) begin
-      y1_i <= (second_restart ? 30'sd0 : y1_i) + 30'(second_real);
-      y1_q <= (second_restart ? 30'sd0 : y1_q) + 30'(second_imag);
-    end
-    if (training_enable) begin
-      training_i <= (training_restart ? 30'sd0 : training_i) + 30'(second_real);
-      training_q <= (training_restart ? 30'sd0 : training_q) + 30'(second_imag);
-    end
+  logic first_clk;
+  logic second_clk;
+  logic training_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  clock_gate u_training_gate (
+    .clk         (clk),
+    .enable      (training_enable),
+    .test_enable (scan_en),
+    .gated_clk   (training_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    y0_i <= (first_restart ? 30'sd0 : y0_i) + 30'(first_real);
+    y0_q <= (first_restart ? 30'sd0 : y0_q) + 30'(first_imag);
+  end
+
+  always_ff @(posedge second_clk) begin
+    y1_i <= (second_restart ? 30'sd0 : y1_i) + 30'(second_real);
+    y1_q <= (second_restart ? 30'sd0 : y1_q) + 30'(second_imag);
+  end
+
+  always_ff @(posedge training_clk) begin
+    training_i <= (training_restart ? 30'sd0 : training_i) + 30'(second_real);
+    training_q <= (training_restart ? 30'sd0 : training_q) + 30'(second_imag);
   end
 
   // TAP UPDATE
@@ -145,11 +171,18 @@ module eq_mac (
   assign sum_i  = {{12{training_delay[2][31]}}, training_delay[2][31:16], 1'b1} + 29'(step_i);
   assign sum_q  = {{12{training_delay[2][15]}}, training_delay[2][15:0], 1'b1} + 29'(step_q);
 
-  always_ff @(posedge clk) begin
-    if (update_enable) begin
-      updated_tap[31:16] <= saturate16(28'(sum_i >>> 1));
-      updated_tap[15:0]  <= saturate16(28'(sum_q >>> 1));
-    end
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    updated_tap[31:16] <= saturate16(28'(sum_i >>> 1));
+    updated_tap[15:0]  <= saturate16(28'(sum_q >>> 1));
   end
 
 endmodule

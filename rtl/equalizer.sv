@@ -31,7 +31,8 @@ module equalizer (
   output logic        tap_ready,
   output logic [15:0] tap_i,
   output logic [15:0] tap_q,
-  output logic [3:0]  bist_pass
+  output logic [3:0]  bist_pass,
+  input  logic        scan_en
 );
 
   // SLOT SCHEDULE
@@ -389,7 +390,8 @@ module equalizer (
       .active_data         (active_data[antenna]),
       .bist_en             (bist_en),
       .bist_cmd            (bist_cmd),
-      .bist_pass           (bist_pass[2 * antenna +: 2])
+      .bist_pass           (bist_pass[2 * antenna +: 2]),
+      .scan_en             (scan_en)
     );
   end
 
@@ -399,11 +401,20 @@ module equalizer (
   assign snapshot_data = active_data[snapshot_select[5]][snapshot_select[4:0] >= 5'd12];
 
   // Reset so TAP_I and TAP_Q read 0 before the first snapshot, whatever the power-up state.
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_wait[2] & ~snapshot_pending),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       tap_i <= 16'd0;
       tap_q <= 16'd0;
-    end else if (snapshot_wait[2] && !snapshot_pending) begin
+    end else begin
       tap_i <= snapshot_data[31:16];
       tap_q <= snapshot_data[15:0];
     end
@@ -424,7 +435,8 @@ module equalizer (
     .error_load (control.lms_load),
     .error_odd  (control.lms_odd),
     .e_i        (error_i),
-    .e_q        (error_q)
+    .e_q        (error_q),
+    .scan_en    (scan_en)
   );
 
   // COMBINER
@@ -446,7 +458,8 @@ module equalizer (
     .y0_q     (y0_q),
     .y1_i     (y1_i),
     .y1_q     (y1_q),
-    .y_pos    (y_pos)
+    .y_pos    (y_pos),
+    .scan_en  (scan_en)
   );
 
   // CHECKS

@@ -37,7 +37,8 @@ module frame_control (
   output logic        lock_lost,
   output logic        train_done,
   output logic        decode_en,
-  output logic [1:0]  bist_pass
+  output logic [1:0]  bist_pass,
+  input  logic        scan_en
 );
 
   localparam logic [9:0] TRAIN_START   = 10'd160;
@@ -85,7 +86,8 @@ module frame_control (
     .frame_set      (frame_set),
     .lock           (lock),
     .lock_gained    (lock_gained),
-    .lock_lost      (lock_lost)
+    .lock_lost      (lock_lost),
+    .scan_en        (scan_en)
   );
 
   // PILOT CAPTURE
@@ -195,7 +197,8 @@ module frame_control (
     .read_sample  (train_x_a),
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
-    .bist_pass    (pass_flag[0])
+    .bist_pass    (pass_flag[0]),
+    .scan_en      (scan_en)
   );
 
   pilot_store u_store_b (
@@ -208,7 +211,8 @@ module frame_control (
     .read_sample  (train_x_b),
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
-    .bist_pass    (pass_flag[1])
+    .bist_pass    (pass_flag[1]),
+    .scan_en      (scan_en)
   );
 
   assign bist_pass = pass_flag;
@@ -248,12 +252,14 @@ module frame_control (
   pilot_reference u_reference (
     .clk         (clk),
     .rst_dp_n    (rst_dp_n),
+    .slot_start  (slot_start),
     .start       (train_slot),
     .first       (pass_start),
     .pilot_phase (phase_held),
     .d_valid     (train_d_valid),
     .d_i         (train_d_i),
-    .d_q         (train_d_q)
+    .d_q         (train_d_q),
+    .scan_en     (scan_en)
   );
 
   // CHECKS

@@ -13,7 +13,8 @@ module lms_error (
   input  logic               error_load,
   input  logic               error_odd,
   output logic [11:0]        e_i,
-  output logic [11:0]        e_q
+  output logic [11:0]        e_q,
+  input  logic               scan_en
 );
 
   function automatic logic signed [12:0] antenna_round(input logic signed [29:0] low,
@@ -42,37 +43,68 @@ module lms_error (
   // REFERENCE
   // The reference of iteration k + 1 can arrive before the error of iteration k is formed, so the
   // two iterations in flight keep their own register.
-  logic [9:0] reference_i [2];
-  logic [9:0] reference_q [2];
+  logic [19:0] reference_even;            // {I, Q}
+  logic [19:0] reference_odd;
+  logic [19:0] reference;
+  logic        even_clk;
+  logic        odd_clk;
 
-  always_ff @(posedge clk) begin
-    if (d_valid) begin
-      reference_i[d_odd] <= d_i;
-      reference_q[d_odd] <= d_q;
-    end
-  end
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (d_valid & ~d_odd),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (d_valid & d_odd),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge even_clk)
+    reference_even <= {d_i, d_q};
+
+  always_ff @(posedge odd_clk)
+    reference_odd <= {d_i, d_q};
 
   // ANTENNA OUTPUTS
   logic signed [12:0] antenna_a_i;
   logic signed [12:0] antenna_a_q;
   logic signed [12:0] antenna_b_i;
   logic signed [12:0] antenna_b_q;
+  logic               sum_clk;
 
-  always_ff @(posedge clk) begin
-    if (output_sum) begin
-      antenna_a_i <= antenna_round(a_i[0], a_i[1]);
-      antenna_a_q <= antenna_round(a_q[0], a_q[1]);
-      antenna_b_i <= antenna_round(b_i[0], b_i[1]);
-      antenna_b_q <= antenna_round(b_q[0], b_q[1]);
-    end
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (output_sum),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    antenna_a_i <= antenna_round(a_i[0], a_i[1]);
+    antenna_a_q <= antenna_round(a_q[0], a_q[1]);
+    antenna_b_i <= antenna_round(b_i[0], b_i[1]);
+    antenna_b_q <= antenna_round(b_q[0], b_q[1]);
   end
 
   // ERROR
-  always_ff @(posedge clk) begin
-    if (error_load) begin
-      e_i <= saturate12(15'(signed'(reference_i[error_odd])) - 15'(antenna_a_i) - 15'(antenna_b_i));
-      e_q <= saturate12(15'(signed'(reference_q[error_odd])) - 15'(antenna_a_q) - 15'(antenna_b_q));
-    end
+  logic error_clk;
+
+  assign reference = error_odd ? reference_odd : reference_even;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    e_i <= saturate12(15'(signed'(reference[19:10])) - 15'(antenna_a_i) - 15'(antenna_b_i));
+    e_q <= saturate12(15'(signed'(reference[9:0])) - 15'(antenna_a_q) - 15'(antenna_b_q));
   end
 
 endmodule

@@ -10,38 +10,54 @@ module output_port (
   input  logic [7:0] byte_data,
   output logic [7:0] out_data,
   output logic       out_valid,
-  output logic       out_clk
+  output logic       out_clk,
+  input  logic       scan_en
 );
 
   localparam int DEPTH = 8;
 
   // BYTE FIFO
-  logic [7:0] fifo [DEPTH];
-  logic [3:0] wr_ptr;
-  logic [3:0] rd_ptr;
-  logic       fifo_empty;
-  logic       fifo_full;
-  logic       fifo_pop;
+  logic [DEPTH-1:0][7:0] fifo;
+  logic [3:0]            wr_ptr;
+  logic [3:0]            rd_ptr;
+  logic                  fifo_empty;
+  logic                  fifo_full;
+  logic                  fifo_pop;
+  logic                  fifo_push;
 
   assign fifo_empty = (wr_ptr == rd_ptr);
   assign fifo_full  = (wr_ptr[3] != rd_ptr[3]) && (wr_ptr[2:0] == rd_ptr[2:0]);
   assign fifo_pop   = div4_rise & ~fifo_empty;
+  assign fifo_push  = byte_valid & ~fifo_full;
 
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       wr_ptr <= 4'd0;
       rd_ptr <= 4'd0;
     end else begin
-      if (byte_valid && !fifo_full)
+      if (fifo_push)
         wr_ptr <= wr_ptr + 4'd1;
       if (fifo_pop)
         rd_ptr <= rd_ptr + 4'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (byte_valid && !fifo_full)
-      fifo[wr_ptr[2:0]] <= byte_data;
+  // One gate a byte, since an entry is written once in eight bytes.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [7:0] word;
+    logic       entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (fifo_push && wr_ptr[2:0] == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= byte_data;
+
+    assign fifo[entry] = word;
   end
 
   // STAGING REGISTER
@@ -49,17 +65,26 @@ module output_port (
   // cycles before the next clk_div4 edge samples it.
   logic [7:0] stage_data;
   logic       stage_valid;
+  logic       stage_clk;
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      stage_data  <= 8'd0;
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
       stage_valid <= 1'b0;
-    end else if (div4_rise) begin
+    else if (div4_rise)
       stage_valid <= ~fifo_empty;
-      if (!fifo_empty)
-        stage_data <= fifo[rd_ptr[2:0]];
-    end
-  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      stage_data <= 8'd0;
+    else
+      stage_data <= fifo[rd_ptr[2:0]];
 
   // OUTPUT REGISTERS
   logic [7:0] data_q;

@@ -2,12 +2,14 @@
 module pilot_reference (
   input  logic       clk,
   input  logic       rst_dp_n,
+  input  logic       slot_start,
   input  logic       start,                // first cycle of a training slot
   input  logic       first,                // with start: iteration 0 of a pass
   input  logic [4:0] pilot_phase,          // start phase in units of pi/16, taken at iteration 0
   output logic       d_valid,
   output logic [9:0] d_i,
-  output logic [9:0] d_q
+  output logic [9:0] d_q,
+  input  logic       scan_en
 );
 
   // round(256 sin(2 pi p / 1024)) for p = 0 to 256.
@@ -107,8 +109,18 @@ module pilot_reference (
   logic [4:0] start_phase;
   logic [9:0] phase;
   logic [9:0] symbol_phase;
+  logic       sequence_clk;
 
-  always_ff @(posedge clk) begin
+  // The gate opens on every slot start, a superset of start, because start is the training
+  // decode and too deep for a gate enable.
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (slot_start | (count != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (start && first) begin
       lfsr        <= LFSR_SEED;
       valid       <= 3'b000;
@@ -131,13 +143,38 @@ module pilot_reference (
 
   // REFERENCE SAMPLE
   // One table serves both outputs: sine in one cycle, then cosine as the sine a quarter turn on.
-  always_ff @(posedge clk) begin
-    if (count == PHASE_COUNT)
-      phase <= symbol_phase;
-    if (count == SINE_COUNT)
-      d_q <= sine(phase);
-    if (count == COSINE_COUNT)
-      d_i <= sine({phase[9:8] + 2'd1, phase[7:0]});
-  end
+  logic phase_clk;
+  logic sine_clk;
+  logic cosine_clk;
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (count == PHASE_COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  clock_gate u_sine_gate (
+    .clk         (clk),
+    .enable      (count == SINE_COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (sine_clk)
+  );
+
+  clock_gate u_cosine_gate (
+    .clk         (clk),
+    .enable      (count == COSINE_COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (cosine_clk)
+  );
+
+  always_ff @(posedge phase_clk)
+    phase <= symbol_phase;
+
+  always_ff @(posedge sine_clk)
+    d_q <= sine(phase);
+
+  always_ff @(posedge cosine_clk)
+    d_i <= sine({phase[9:8] + 2'd1, phase[7:0]});
 
 endmodule

@@ -12,7 +12,8 @@ module pilot_search (
   output logic       frame_set,
   output logic       lock,
   output logic       lock_gained,
-  output logic       lock_lost
+  output logic       lock_lost,
+  input  logic       scan_en
 );
 
   // Sign pattern of pilot samples 4 to 67 at phase 0, bit i for window sample i.
@@ -39,12 +40,21 @@ module pilot_search (
   assign rotate_first = slot_busy & (slot_cycle == FIRST_ROTATION);
   assign rotation     = 4'(slot_cycle - FIRST_ROTATION);
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (x_valid | rotate),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (x_valid) begin
       for (int entry = 0; entry < 63; entry++)
         window[entry] <= window[entry + 1];
       window[63] <= x_sign;
-    end else if (rotate) begin
+    end else begin
       for (int entry = 0; entry < 64; entry++)
         window[entry] <= window[(entry + 4) % 64];
     end
@@ -83,13 +93,20 @@ module pilot_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotate) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        real_count[antenna]      <= (rotate_first ? 8'd0 : real_count[antenna]) + 8'(step_real[antenna]);
-        imaginary_count[antenna] <= (rotate_first ? 8'sd0 : imaginary_count[antenna])
-                                    + 8'(step_imaginary[antenna]);
-      end
+  logic correlation_clk;
+
+  clock_gate u_correlation_gate (
+    .clk         (clk),
+    .enable      (rotate),
+    .test_enable (scan_en),
+    .gated_clk   (correlation_clk)
+  );
+
+  always_ff @(posedge correlation_clk) begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      real_count[antenna]      <= (rotate_first ? 8'd0 : real_count[antenna]) + 8'(step_real[antenna]);
+      imaginary_count[antenna] <= (rotate_first ? 8'sd0 : imaginary_count[antenna])
+                                  + 8'(step_imaginary[antenna]);
     end
   end
 
@@ -110,10 +127,17 @@ module pilot_search (
     metric_sum = 8'(real_half[0]) + 8'(imaginary_half[0]) + 8'(real_half[1]) + 8'(imaginary_half[1]);
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_busy && slot_cycle == METRIC_CYCLE)
-      metric_half <= metric_sum;
-  end
+  logic metric_clk;
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (slot_busy && slot_cycle == METRIC_CYCLE),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk)
+    metric_half <= metric_sum;
 
   // DETECTION AND LOCK
   logic       decide;
@@ -128,6 +152,9 @@ module pilot_search (
   logic [7:0] previous_half;
   logic [7:0] best_half;
   logic [4:0] fill_count;
+  logic       lock_found;
+  logic       peak_found;
+  logic       detection_clk;
 
   assign decide  = slot_busy & (slot_cycle == DECIDE_CYCLE);
   assign filled  = fill_count == FILL_SLOTS;
@@ -136,19 +163,18 @@ module pilot_search (
   assign better  = ~frame_set | (previous_half > best_half);
   assign at_peak = in_pos == PEAK_POSITION;
 
+  assign lock_found = frame_set & ~lock & at_peak & above;
+  assign peak_found = ~lock & peak & better & ~lock_found;
+
+  // Lock and frame_set feed the pilot capture's gate, so they stay on the ungated clock.
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
-      in_pos         <= '1;
-      realign        <= 1'b0;
-      frame_set      <= 1'b0;
-      lock           <= 1'b0;
-      missed         <= 1'b0;
-      lock_gained    <= 1'b0;
-      lock_lost      <= 1'b0;
-      previous_above <= 1'b0;
-      previous_half  <= 8'd0;
-      best_half      <= 8'd0;
-      fill_count     <= 5'd0;
+      in_pos      <= '1;
+      realign     <= 1'b0;
+      frame_set   <= 1'b0;
+      lock        <= 1'b0;
+      lock_gained <= 1'b0;
+      lock_lost   <= 1'b0;
     end else begin
       lock_gained <= 1'b0;
       lock_lost   <= 1'b0;
@@ -159,33 +185,46 @@ module pilot_search (
       end
 
       if (decide) begin
-        previous_above <= above;
-        previous_half  <= metric_half;
-        if (!filled)
-          fill_count <= fill_count + 5'd1;
-
-        if (frame_set && !lock && at_peak && above) begin
+        if (lock_found) begin
           lock        <= 1'b1;
           lock_gained <= 1'b1;
-        end else if (!lock && peak && better) begin
+        end else if (peak_found) begin
           frame_set <= 1'b1;
-          best_half <= previous_half;
           realign   <= 1'b1;
         end else if (frame_set && !lock && at_peak) begin
           frame_set <= 1'b0;
-        end else if (lock && at_peak) begin
-          if (above) begin
-            missed <= 1'b0;
-          end else if (missed) begin
-            lock      <= 1'b0;
-            frame_set <= 1'b0;
-            missed    <= 1'b0;
-            lock_lost <= 1'b1;
-          end else begin
-            missed <= 1'b1;
-          end
+        end else if (lock && at_peak && !above && missed) begin
+          lock      <= 1'b0;
+          frame_set <= 1'b0;
+          lock_lost <= 1'b1;
         end
       end
+    end
+  end
+
+  clock_gate u_detection_gate (
+    .clk         (clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .gated_clk   (detection_clk)
+  );
+
+  always_ff @(posedge detection_clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      missed         <= 1'b0;
+      previous_above <= 1'b0;
+      previous_half  <= 8'd0;
+      best_half      <= 8'd0;
+      fill_count     <= 5'd0;
+    end else begin
+      previous_above <= above;
+      previous_half  <= metric_half;
+      if (!filled)
+        fill_count <= fill_count + 5'd1;
+      if (peak_found)
+        best_half <= previous_half;
+      if (lock && at_peak)
+        missed <= ~above & ~missed;
     end
   end
 

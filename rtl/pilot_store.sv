@@ -9,7 +9,8 @@ module pilot_store (
   output logic [19:0] read_sample,         // three cycles after read
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic        bist_pass
+  output logic        bist_pass,
+  input  logic        scan_en
 );
 
   // REQUEST REGISTERS
@@ -34,12 +35,22 @@ module pilot_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (write || read)
       address_q <= address;
-    if (write)
-      sample_q <= write_sample;
-  end
+
+  // Samples are written in the pilot block alone, a few slots a frame.
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk)
+    sample_q <= write_sample;
 
   // MEMORY
   mem_1p_256x32 u_mem (
@@ -52,7 +63,8 @@ module pilot_store (
     .dout      (dout),
     .bist_en   (bist_en),
     .bist_cmd  (bist_cmd),
-    .bist_pass (bist_pass)
+    .bist_pass (bist_pass),
+    .scan_en   (scan_en)
   );
 
   assign read_sample = {dout[25:16], dout[9:0]};

@@ -29,7 +29,8 @@ module reg_file (
   input  logic [8:0]  buffer_level,
   input  logic [9:0]  frame_position,
   input  logic        slot_start,
-  output logic        irq
+  output logic        irq,
+  input  logic        scan_en
 );
 
   localparam logic [6:0] ADDR_ID             = 7'h00;
@@ -63,20 +64,33 @@ module reg_file (
   assign write_tap_select     = reg_write && (reg_addr == ADDR_TAP_SELECT);
 
   // CONTROL REGISTERS
+  // One gate opens on every register write, and the address decode picks the register.
   logic [3:0] irq_enable;
+  logic       control_clk;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
-      run              <= 1'b0;
-      soft_reset       <= 1'b0;
-      mu_shift         <= 4'd8;
-      train_en         <= 1'b1;
-      irq_enable       <= 4'd0;
-      sync_threshold   <= 9'h080;
-      tap_select       <= 7'd0;
+  always_ff @(posedge clk or negedge rst_clk_n)
+    if (!rst_clk_n)
       tap_select_write <= 1'b0;
-    end else begin
+    else
       tap_select_write <= write_tap_select;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reg_write),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      run            <= 1'b0;
+      soft_reset     <= 1'b0;
+      mu_shift       <= 4'd8;
+      train_en       <= 1'b1;
+      irq_enable     <= 4'd0;
+      sync_threshold <= 9'h080;
+      tap_select     <= 7'd0;
+    end else begin
       if (write_ctrl) begin
         run        <= reg_wdata[0];
         soft_reset <= reg_wdata[1];
@@ -119,8 +133,16 @@ module reg_file (
 
   // OVERFLOW COUNT
   logic [15:0] overflow_count;
+  logic        count_clk;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (reg_write | overflow_event),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_clk_n) begin
     if (!rst_clk_n)
       overflow_count <= 16'd0;
     else if (write_overflow_count)
@@ -156,11 +178,19 @@ module reg_file (
   // FRAME POSITION
   // The register follows the slots, so it reads 0 until the first slot after a reset.
   logic [9:0] frame_position_q;
+  logic       position_clk;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_clk_n) begin
     if (!rst_clk_n)
       frame_position_q <= 10'd0;
-    else if (slot_start)
+    else
       frame_position_q <= frame_position;
   end
 

@@ -15,7 +15,8 @@ module sample_buffer (
   output logic [31:0] sample,
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic        bist_pass
+  output logic        bist_pass,
+  input  logic        scan_en
 );
 
   // WRITE PORT CLOCK
@@ -33,10 +34,18 @@ module sample_buffer (
   // READ POINTER
   logic [8:0] rd_ptr;
   logic [8:0] rd_ptr_next;
+  logic       pointer_clk;
 
   assign rd_ptr_next = rd_ptr + {8'd0, pop};
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       rd_ptr      <= 9'd0;
       rd_ptr_gray <= 9'd0;
@@ -91,7 +100,9 @@ module sample_buffer (
   // MEMORY
   logic [31:0] unused_a_dout;
 
-  mem_2p_256x32 u_mem (
+  mem_2p_256x32 #(
+    .GATED_PORT_A (1'b0)
+  ) u_mem (
     .a_clk     (write_clk),
     .a_men     (wr_en),
     .a_wen     (wr_en),
@@ -109,7 +120,8 @@ module sample_buffer (
     .bist_clk  (clk),
     .bist_en   (bist_en),
     .bist_cmd  (bist_cmd),
-    .bist_pass (bist_pass)
+    .bist_pass (bist_pass),
+    .scan_en   (scan_en)
   );
 
 endmodule

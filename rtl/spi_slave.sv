@@ -10,7 +10,8 @@ module spi_slave (
   output logic [6:0]  reg_addr,
   output logic        reg_write,
   output logic [15:0] reg_wdata,
-  input  logic [15:0] reg_rdata
+  input  logic [15:0] reg_rdata,
+  input  logic        scan_en
 );
 
   // PIN SYNCHRONIZERS
@@ -59,14 +60,13 @@ module spi_slave (
   logic        read_load;
   logic [15:0] tx_shift;
   logic        frame_done;
+  logic        receive_clk;
 
   assign frame_done = (bit_count == 5'd24);
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       bit_count <= 5'd0;
-      command   <= 8'd0;
-      rx_shift  <= 16'd0;
       read_load <= 1'b0;
       reg_write <= 1'b0;
     end else begin
@@ -76,14 +76,29 @@ module spi_slave (
         bit_count <= 5'd0;
       end else if (sck_rise && !frame_done) begin
         bit_count <= bit_count + 5'd1;
-        rx_shift  <= {rx_shift[14:0], mosi_q};
-        if (bit_count == 5'd7) begin
-          command   <= {rx_shift[6:0], mosi_q};
+        if (bit_count == 5'd7)
           read_load <= rx_shift[6];
-        end
         if (bit_count == 5'd23)
           reg_write <= ~command[7];
       end
+    end
+  end
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (sck_rise),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      command  <= 8'd0;
+      rx_shift <= 16'd0;
+    end else if (!cs_n_q && !frame_done) begin
+      rx_shift <= {rx_shift[14:0], mosi_q};
+      if (bit_count == 5'd7)
+        command <= {rx_shift[6:0], mosi_q};
     end
   end
 
@@ -93,22 +108,34 @@ module spi_slave (
   // MISO
   // MISO changes one clk cycle after the registered falling edge. Bit 15 follows the 8th
   // falling edge and the line returns low after the 24th.
+  logic shift_out;
+  logic transmit_clk;
+
+  assign shift_out = command[7] && bit_count >= 5'd8 && !frame_done;
+
   always_ff @(posedge clk or negedge rst_clk_n) begin
-    if (!rst_clk_n) begin
+    if (!rst_clk_n)
+      spi_miso <= 1'b0;
+    else if (cs_n_q)
+      spi_miso <= 1'b0;
+    else if (!read_load && sck_fall)
+      spi_miso <= shift_out & tx_shift[15];
+  end
+
+  clock_gate u_transmit_gate (
+    .clk         (clk),
+    .enable      (read_load | sck_fall),
+    .test_enable (scan_en),
+    .gated_clk   (transmit_clk)
+  );
+
+  always_ff @(posedge transmit_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n)
       tx_shift <= 16'd0;
-      spi_miso <= 1'b0;
-    end else if (cs_n_q) begin
-      spi_miso <= 1'b0;
-    end else if (read_load) begin
+    else if (!cs_n_q && read_load)
       tx_shift <= reg_rdata;
-    end else if (sck_fall) begin
-      if (command[7] && bit_count >= 5'd8 && !frame_done) begin
-        spi_miso <= tx_shift[15];
-        tx_shift <= {tx_shift[14:0], 1'b0};
-      end else begin
-        spi_miso <= 1'b0;
-      end
-    end
+    else if (!cs_n_q && shift_out)
+      tx_shift <= {tx_shift[14:0], 1'b0};
   end
 
   // MISO ENABLE

@@ -13,7 +13,8 @@ module survivor_memory (
   output logic [31:0]     read_word,
   input  logic            bist_en,
   input  logic [13:0]     bist_cmd,
-  output logic [2:0]      bist_pass
+  output logic [2:0]      bist_pass,
+  input  logic            scan_en
 );
 
   logic [31:0]      word;
@@ -29,9 +30,17 @@ module survivor_memory (
   // DECISION WORDS
   // Word w of a symbol holds the 16 states with theta' from 4w to 4w + 3, state (theta', a)
   // at bits 2 * (4 * theta'[1:0] + a).
-  always_ff @(posedge clk)
-    if (write_active)
-      word <= {decision[3], decision[2], decision[1], decision[0], word[31:8]};
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (write_active),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    word <= {decision[3], decision[2], decision[1], decision[0], word[31:8]};
 
   assign write_request = write_active && write_step[1:0] == 2'd3;
   assign write_address = {write_offset, write_step[3:2]};
@@ -79,7 +88,8 @@ module survivor_memory (
       .dout      (dout[bank]),
       .bist_en   (bist_en),
       .bist_cmd  (bist_cmd),
-      .bist_pass (bist_pass[bank])
+      .bist_pass (bist_pass[bank]),
+      .scan_en   (scan_en)
     );
   end
 

@@ -20,7 +20,8 @@ module tap_store #(
   output logic [31:0] training_read_data,
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic        bist_pass
+  output logic        bist_pass,
+  input  logic        scan_en
 );
 
   localparam logic [31:0] CENTER_TAP = 32'h2000_0000;   // 8192 + 0j, tap value 0.5
@@ -63,7 +64,8 @@ module tap_store #(
     .bist_clk  (clk),
     .bist_en   (bist_en),
     .bist_cmd  (bist_cmd),
-    .bist_pass (bist_pass)
+    .bist_pass (bist_pass),
+    .scan_en   (scan_en)
   );
 
   // CHECKS

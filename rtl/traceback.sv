@@ -17,7 +17,8 @@ module traceback (
   output logic        byte_valid,
   output logic [7:0]  byte_data,
   output logic [4:0]  pilot_phase,
-  output logic        pilot_phase_valid
+  output logic        pilot_phase_valid,
+  input  logic        scan_en
 );
 
   logic         busy;
@@ -92,7 +93,16 @@ module traceback (
         ready <= 1'b1;
     end
 
-  always_ff @(posedge clk)
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (start | data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk)
     if (start) begin
       pilot       <= start_pilot;
       first_bank  <= traceback_bank;
@@ -100,7 +110,7 @@ module traceback (
       theta       <= start_state[5:2];
       symbol      <= start_state[1:0];
       offset      <= 6'd63;
-    end else if (data_valid) begin
+    end else begin
       theta  <= predecessor;
       symbol <= previous;
       offset <= offset - 6'd1;
@@ -114,10 +124,19 @@ module traceback (
   // REVERSAL
   // Symbols enter at the top from the last to the first, so the first symbol of the segment
   // leaves first, in bits 7:6 of its byte.
-  always_ff @(posedge clk)
+  logic reversal_clk;
+
+  clock_gate u_reversal_gate (
+    .clk         (clk),
+    .enable      ((data_valid && decoding) || (bytes_left != 5'd0 && byte_wait == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (reversal_clk)
+  );
+
+  always_ff @(posedge reversal_clk)
     if (data_valid && decoding)
       reversed <= {symbol, reversed[127:2]};
-    else if (bytes_left != 5'd0 && byte_wait == 2'd0)
+    else
       reversed <= {reversed[119:0], 8'h00};
 
   // OUTPUT

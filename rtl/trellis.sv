@@ -15,7 +15,8 @@ module trellis (
   output logic        pilot_phase_valid,
   output logic        byte_valid,
   output logic [7:0]  byte_data,
-  output logic [2:0]  bist_pass
+  output logic [2:0]  bist_pass,
+  input  logic        scan_en
 );
 
   localparam int EMIT_DELAY = 18;                 // symbols from a segment end to its output
@@ -63,6 +64,23 @@ module trellis (
         read_set <= !read_set;
     end
 
+  // SET LOADS
+  // Each rotating set is read in 16 cycles of a symbol and written in 16 of the next. The load
+  // of each set is registered a cycle ahead, so its clock gate takes the enable from a flop.
+  logic [1:0] set_load;
+  logic       reading_next;
+  logic       read_set_next;
+
+  assign reading_next  = !y_valid && front >= 5'd8 && front <= 5'd23;
+  assign read_set_next = read_set ^ (write_active && write_step == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_dp_n)
+    if (!rst_dp_n)
+      set_load <= 2'b00;
+    else
+      for (int set = 0; set < 2; set++)
+        set_load[set] <= (reading_next && read_set_next == 1'(set)) || (acs_active && read_set_next != 1'(set));
+
   // SYMBOL CONTEXT
   logic [9:0] position;
   logic       have_position;
@@ -70,16 +88,24 @@ module trellis (
   logic       segment_contiguous;
   logic       segment_decode;
   logic [4:0] tilt;
+  logic       context_clk;
 
   assign contiguous = have_position && y_pos == position + 10'd1;
 
-  always_ff @(posedge clk or negedge rst_dp_n)
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_dp_n)
     if (!rst_dp_n) begin
       position           <= 10'd0;
       have_position      <= 1'b0;
       segment_contiguous <= 1'b0;
       segment_decode     <= 1'b0;
-    end else if (y_valid) begin
+    end else begin
       position      <= y_pos;
       have_position <= 1'b1;
       if (y_pos[5:0] == 6'd0) begin
@@ -94,7 +120,8 @@ module trellis (
   // Tilt D(y_pos) in pi/16, from D(0) = 0 and the steps of 12 and 15 that alternate with h.
   assign tilt = {y_pos[3:1], 2'b00} + y_pos[5:1] + (y_pos[0] ? 5'd17 : 5'd0);
 
-  // The write stage runs into the next symbol's fill, so it keeps its own copy.
+  // The write stage runs into the next symbol's fill, so it keeps its own copy. back_complete
+  // feeds the traceback start, an enable of the traceback's gate, so it stays ungated.
   logic       back_parity;
   logic [5:0] back_offset;
   logic       back_trigger;
@@ -102,16 +129,26 @@ module trellis (
   logic       back_decode;
   logic [3:0] back_index;
   logic       superseded;
+  logic       back_clk;
+
+  clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (front == 5'd8),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_parity  <= position[0];
+    back_offset  <= position[5:0];
+    back_trigger <= position[5:0] == 6'd63;
+    back_decode  <= segment_decode;
+    back_index   <= position[9:6];
+  end
 
   always_ff @(posedge clk)
-    if (front == 5'd8) begin
-      back_parity   <= position[0];
-      back_offset   <= position[5:0];
-      back_trigger  <= position[5:0] == 6'd63;
+    if (front == 5'd8)
       back_complete <= segment_contiguous;
-      back_decode   <= segment_decode;
-      back_index    <= position[9:6];
-    end
 
   // SEGMENTS
   // A segment ends with the symbol at y_pos mod 64 = 63. Its traceback decodes the segment
@@ -202,7 +239,8 @@ module trellis (
     .parity      (position[0]),
     .tail        (tail),
     .first_term  (first_term),
-    .second_term (second_term)
+    .second_term (second_term),
+    .scan_en     (scan_en)
   );
 
   path_metrics u_path_metrics (
@@ -210,13 +248,15 @@ module trellis (
     .rst_dp_n     (rst_dp_n),
     .read_set     (read_set),
     .read_active  (read_active),
+    .set_load     (set_load),
     .first_term   (first_term),
     .partial      (partial),
     .write_active (write_active),
     .write_step   (write_step),
     .write_parity (back_parity),
     .new_metric   (new_metric),
-    .best_state   (best_state)
+    .best_state   (best_state),
+    .scan_en      (scan_en)
   );
 
   survivor_tail u_survivor_tail (
@@ -224,10 +264,11 @@ module trellis (
     .rst_dp_n     (rst_dp_n),
     .read_set     (read_set),
     .read_active  (read_active),
+    .set_load     (set_load),
     .tail         (tail),
-    .write_active (write_active),
     .write_parity (back_parity),
-    .decision     (decision)
+    .decision     (decision),
+    .scan_en      (scan_en)
   );
 
   for (genvar a = 0; a < 4; a++) begin : g_acs
@@ -260,7 +301,8 @@ module trellis (
     .read_word    (read_word),
     .bist_en      (bist_en),
     .bist_cmd     (bist_cmd),
-    .bist_pass    (bist_pass)
+    .bist_pass    (bist_pass),
+    .scan_en      (scan_en)
   );
 
   traceback u_traceback (
@@ -281,7 +323,8 @@ module trellis (
     .byte_valid        (byte_valid),
     .byte_data         (byte_data),
     .pilot_phase       (pilot_phase),
-    .pilot_phase_valid (pilot_phase_valid)
+    .pilot_phase_valid (pilot_phase_valid),
+    .scan_en           (scan_en)
   );
 
   // ASSERTIONS
@@ -298,6 +341,9 @@ module trellis (
     if (rst_dp_n && reset_seen) begin
       assert (!y_valid || front == 5'd0 || front == 5'd24)
         else $error("y_valid less than 24 cycles after the previous one");
+      for (int set = 0; set < 2; set++)
+        assert (set_load[set] == ((read_active && read_set == 1'(set)) || (write_active && read_set != 1'(set))))
+          else $error("registered load of a rotating set disagrees with the symbol schedule");
     end
 
 endmodule

@@ -9,7 +9,8 @@ module mem_1p_256x32 (
   output logic [31:0] dout,
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic        bist_pass
+  output logic        bist_pass,
+  input  logic        scan_en
 );
 
   logic        sram_bist_en;
@@ -62,11 +63,19 @@ module mem_1p_256x32 (
   // The macro's clock-to-output takes most of a cycle at the slow corner, so its data goes
   // straight into this register and the word is held until the next read.
   logic read_pending;
+  logic read_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     read_pending <= sram_bist_en ? (sram_bist_men & sram_bist_ren) : (men & ren);
-    if (read_pending)
-      dout <= sram_dout;
-  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    dout <= sram_dout;
 
 endmodule

@@ -1,5 +1,7 @@
 // Two-port 256x32 SRAM with registered read data on both ports and its MBIST collar.
-module mem_2p_256x32 (
+module mem_2p_256x32 #(
+  parameter bit GATED_PORT_A = 1'b1     // port A read data behind a gate on a_clk
+) (
   input  logic        a_clk,
   input  logic        a_men,
   input  logic        a_wen,
@@ -17,7 +19,8 @@ module mem_2p_256x32 (
   input  logic        bist_clk,
   input  logic        bist_en,
   input  logic [13:0] bist_cmd,
-  output logic        bist_pass
+  output logic        bist_pass,
+  input  logic        scan_en
 );
 
   logic        sram_bist_en;
@@ -89,17 +92,41 @@ module mem_2p_256x32 (
   // READ DATA REGISTERS
   logic a_read_pending;
   logic b_read_pending;
+  logic b_read_clk;
 
-  always_ff @(posedge a_clk) begin
+  always_ff @(posedge a_clk)
     a_read_pending <= sram_bist_en ? (sram_bist_men[0] & sram_bist_ren) : (a_men & a_ren);
-    if (a_read_pending)
+
+  // The input buffer's port A runs on adc_clk outside MBIST, a domain that is never gated.
+  if (GATED_PORT_A) begin : g_gated_a
+    logic a_read_clk;
+
+    clock_gate u_a_read_gate (
+      .clk         (a_clk),
+      .enable      (a_read_pending),
+      .test_enable (scan_en),
+      .gated_clk   (a_read_clk)
+    );
+
+    always_ff @(posedge a_read_clk)
       a_dout <= sram_a_dout;
+  end else begin : g_held_a
+    always_ff @(posedge a_clk)
+      if (a_read_pending)
+        a_dout <= sram_a_dout;
   end
 
-  always_ff @(posedge b_clk) begin
+  always_ff @(posedge b_clk)
     b_read_pending <= sram_bist_en ? (sram_bist_men[1] & sram_bist_ren) : (b_men & b_ren);
-    if (b_read_pending)
-      b_dout <= sram_b_dout;
-  end
+
+  clock_gate u_b_read_gate (
+    .clk         (b_clk),
+    .enable      (b_read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk)
+    b_dout <= sram_b_dout;
 
 endmodule

@@ -23,7 +23,7 @@ equalizer_FILES := $(LIB) $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv $(R
                    $(RTL)/eq_antenna.sv $(RTL)/eq_mac.sv $(RTL)/tap_store.sv $(RTL)/lms_error.sv $(RTL)/combiner.sv
 trellis_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/trellis.sv \
                  $(RTL)/branch_metric.sv $(RTL)/acs_unit.sv $(RTL)/path_metrics.sv $(RTL)/survivor_tail.sv \
-                 $(RTL)/survivor_memory.sv $(RTL)/traceback.sv
+                 $(RTL)/survivor_memory.sv $(RTL)/traceback.sv $(RTL)/ring_set.sv
 
 # Kit models raise style warnings of their own, so warnings do not stop the build.
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
