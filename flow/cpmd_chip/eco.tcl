@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # PLACEMENT OF CHANGED CELLS
 # Unchanged cells are locked while the new and resized ones are legalized, so that no routed

@@ -86,6 +86,11 @@ set timing_modes {func shift capture mbist tap}
 set setup_margin 0.0
 set hold_margin 0.16
 
+# The post-route ECO repairs on extracted wires, so it needs only a small margin on hold, and
+# leaves alone any path that already meets it.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
+
 # Slew and load are repaired with a share of each limit in hand, because detailed routes come
 # out longer than the estimates that the repairs see.
 set slew_margin 10
