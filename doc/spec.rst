@@ -186,7 +186,8 @@ RTL. A group is the registers of one ``always_ff`` that share a load enable, wri
 multiplexer. Its load rate is the share of ``clk`` cycles, from the release of the ``clk`` domain's reset to the end
 of the run, in which its enable, or anything else that changes it, is active. The run has 163,421 such cycles.
 ``scripts/census/run.sh OUTDIR`` builds the locked testbench under a second top, ``tests/census/census_top.sv``,
-which counts every enable, and writes the table to ``OUTDIR/census.tsv``.
+which counts every enable, and writes the table to ``OUTDIR/census.tsv``. On the gated RTL the same run writes the
+share of cycles in which each gate is open to ``OUTDIR/gates.tsv``.
 
 The power of a group is taken from the per-instance power of the 1.1 layout at the workload (the sign-off power
 check, 99.30 mW). It is the power of its flops plus that of the leaf clock buffers that drive them, each buffer
@@ -456,8 +457,10 @@ in 1.1 and 37.8 mW predicted. The other 998 are never gated (see below) and keep
      - 99.30
      - 76.3
 
-The prediction is 76.3 mW, 8.7 mW under the goal, so no change of the data path is made for power. These effects
-are left out:
+The prediction is 76.3 mW, 8.7 mW under the goal, so no change of the data path is made for power. On the gated
+RTL every gate opens at its group's load rate, with one exception. The pilot reference's sequence gate opens on
+every slot start and opens in 7.9% of the cycles against a load rate of 0.4%, which adds about 0.02 mW. These
+effects are left out:
 
 - The clock tree above the leaf buffers is taken as in 1.1, although it no longer drives the gated leaves.
 - The hold multiplexers that go save some power of the other logic.
