@@ -687,7 +687,8 @@ Under the test constraints the generator treats each SRAM as a black box and kee
    * - held_pin
      - Needs a value on a pin that the scan tester holds.
    * - scan_path
-     - Reaches only scan-path pins (``SCD``, ``SCE``, a gate's SCE), and the chain test does not show it.
+     - Reaches only scan-path pins (``SCD``, ``SCE``, a gate's SCE) or has a test once ``test_en`` is free, and the
+       chain test does not show it.
    * - clock
      - On a clock path (a gate's CLK and GCLK included, its GATE and SCE not), and the chain test does not show it.
    * - combined
