@@ -21,7 +21,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $cell_growth)}]
+
+# The spare groups of a later stage count in full, with their tie cells.
+set spare_inputs 0
+set spare_area 0.0
+foreach {name master} $spare_cells {
+  set cell [$db findMaster $master]
+  set spare_area [expr {$spare_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+  foreach mterm [$cell getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr spare_inputs
+    }
+  }
+}
+set tie [$db findMaster [lindex $spare_tie 0]]
+set spare_ties [expr {($spare_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set spare_area [expr {$spare_groups * ($spare_area + $spare_ties * [um [$tie getWidth]] * [um [$tie getHeight]])}]
+set final_cell_area [expr {($cell_area + $scan_area + $spare_area) * (1.0 + $cell_growth)}]
 
 # CORE
 set side_raw [expr {sqrt(($final_cell_area + $macro_area) / $target_utilization)}]
@@ -169,6 +185,7 @@ remove_io_rows
 set report [open $stage_dir/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_growth_um2 %.1f" $scan_area]
+puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report [format "final_cell_area_um2 %.1f" $final_cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_side_raw_um %.2f" $side_raw]
