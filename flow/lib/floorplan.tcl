@@ -40,8 +40,13 @@ set spare_area [expr {$spare_groups * ($spare_area + $spare_ties * [um [$tie get
 set final_cell_area [expr {($cell_area + $scan_area + $spare_area) * (1.0 + $cell_growth)}]
 
 # CORE
+# A block may hold its core at a side fixed in its settings, which the estimate below then only
+# reports.
 set side_raw [expr {sqrt(($final_cell_area + $macro_area) / $target_utilization)}]
 set core_side [expr {round($side_raw / $side_step) * $side_step}]
+if {[info exists core_side_fixed]} {
+  set core_side $core_side_fixed
+}
 
 # DIE
 # The pad ring stands outside the core ring with the bond pads and the seal ring beyond it.
