@@ -8,7 +8,7 @@ module spi_tb;
   localparam real MISO_BOUND  = 4 * 2 * CLK_HALF + 0.1;   // chip delay before the output path
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -186,6 +186,12 @@ module spi_tb;
   logic [15:0] data;
 
   initial begin
+    // A reset that is low from the start makes no edge, and a register behind a closed clock
+    // gate would then keep its start value. The reset synchronizer is clocked out of its start
+    // state first, so the reset falls.
+    repeat (4) @(posedge clk);
+    rst_n = 1'b0;
+
     // SPI ignored in reset
     fork
       write_reg(7'h07, 16'h0155);
