@@ -546,6 +546,11 @@ the kit's model) and ``make clock_gate_sim`` (the simulator, the kit's model), o
 output moves by a nonblocking assignment, and must fail on its first load. The sign-off runs the testbench with its
 own model of the cell from the Liberty.
 
+A gated register with an asynchronous reset takes its reset value on the falling edge of the reset alone, because
+its gate is closed while the reset holds. In a two-state simulation a reset that is low from time 0 makes no edge,
+and such a register then keeps its start value. A testbench must therefore let the domain's reset fall after its
+reset synchronizer has been clocked out of its start state, as the top-level testbench does.
+
 Enables and timing
 ~~~~~~~~~~~~~~~~~~
 
