@@ -228,11 +228,22 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - 79,402 (cells in the fault list)
      - n/a
+   * - 22
+     - ECO 1 folded into the sources; equivalence with the 1.1 final netlist; first post-route ECO stage
+       (:doc:`22_fold`)
+     - final (routed, filled)
+     - +0.374 (f/m/t), +1.056 (s/c)
+     - 0
+     - +0.171 (fast)
+     - n/a
+     - 0 (router)
+     - 68,729 synthesized
+     - n/a
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4507b87. At run 10 its standard cells take 998,985 um2 at synthesis and 1,176,060 um2
+Release 1.0's RTL was frozen at commit 4507b87. At run 10 its standard cells take 998,985 um2 at synthesis and 1,176,060 um2
 placed, 55.13% of the 1905.12 um core with the SRAMs. 56% of that placed area gives a core side of 1890 um; the core
 keeps its 1905.12 um side. Later RTL changes need a reason from a report, a review or a failing test. Since the
 freeze, only the assertions have changed (run 12), and the synthesized netlist stayed byte-identical.
