@@ -10,7 +10,6 @@ set cts_cluster_diameter 60.0
 # CLOCK GATES
 # Every gate drives clock buffers alone. A net below a gate that the tree builder leaves without
 # buffers gets sg13g2_buf_8 cells, each beside the loads it takes over.
-set clock_gate_cell sg13g2_slgcp_1
 set gate_buffer sg13g2_buf_8
 
 # CLOCK REPORT

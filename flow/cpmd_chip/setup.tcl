@@ -105,6 +105,7 @@ set scan_cells {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_cell sg13g2_dllrq_1
+set clock_gate_cell sg13g2_slgcp_1   ;# test enable on the scan enable tree
 set scan_buffer_cell sg13g2_buf_4
 set scan_fanout 8
 set scan_domain_order {adc_clk clk clk_div4}        ;# along each chain, west to east

@@ -1,5 +1,14 @@
 set db [ord::get_db]
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # ROOT
 set root {}
 foreach inst [$block getInsts] {
@@ -20,9 +29,64 @@ if {$root_net eq "" || $root_net eq "NULL"} {
   error "the scan enable cell drives no net"
 }
 
+# CLOCK GATES
+# Synthesis buffers scan_en on its way to the clock gates' SCE pins, with buffers and inverter
+# pairs. Each SCE pin is traced back through them to the root, must see scan_en itself and not
+# its inverse, and joins the sinks. Buffers and inverters left driving nothing go.
+set gate_count 0
+set gate_pins {}
+set bypassed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set iterm [$inst findITerm SCE]
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne "NULL" && $net ne $root_net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp $scan_output_buffers [[$driver getMaster] getName]]} {
+      error "the SCE pin of [$inst getName] is not driven from scan_en through buffers"
+    }
+    if {[string match *_inv_* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    lappend bypassed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL" || $inversions % 2} {
+    error "the SCE pin of [$inst getName] does not see scan_en"
+  }
+  $iterm disconnect
+  lappend gate_pins $iterm
+  incr gate_count
+}
+set removed 0
+set bypassed [lsort -unique $bypassed]
+while {1} {
+  set idle {}
+  foreach inst $bypassed {
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} break
+  foreach inst $idle {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  set bypassed [lmap inst $bypassed {
+    if {[lsearch -exact $idle $inst] >= 0} continue
+    set inst
+  }]
+}
+
 # SINKS
-# The loads already on the scan enable (clock gates and test logic) join the scan flops, so
-# that every load hangs on the tree.
+# The loads left on the scan enable (test logic, and synthesis buffers that still serve it)
+# join the gates' pins and the scan flops, so that every load hangs on the tree.
 set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -30,6 +94,7 @@ foreach iterm [$root_net getITerms] {
     lappend sinks $iterm
   }
 }
+lappend sinks {*}$gate_pins
 set scan_masters [lmap {plain scan} $scan_cells {set scan}]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} continue
@@ -107,6 +172,8 @@ foreach iterm $sinks {
 
 set report [open $stage_dir/scan_enable.txt w]
 puts $report "sinks $sink_count"
+puts $report "clock_gates $gate_count"
+puts $report "synthesis_buffers_removed $removed"
 puts $report "buffers $buffer_count"
 puts $report "levels $level"
 close $report
