@@ -15,6 +15,7 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh]|slgcp|lgcp)|^RM_")
 PAD_IN = re.compile(r"^sg13g2_IOPadIn")
 PAD_OUT = re.compile(r"^sg13g2_IOPadOut")
 MUX = re.compile(r"^sg13g2_mux2_")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 POWER_PINS = {"VDD", "VSS", "vdd", "vss", "iovdd", "iovss"}
 SCAN_INS = [f"adc_a_data[{bit}]" for bit in range(4)] + [f"adc_b_data[{bit}]" for bit in range(4)]
 SCAN_OUTS = [f"out_data[{bit}]" for bit in range(8)]
@@ -352,6 +353,12 @@ class Tracer:
             return self.single_net(instance, "A1" if select else "A0"), 0
         raise TraceError(f"{instance} ({cell}) is neither a buffer, an inverter, a pad nor a multiplexer")
 
+    def open_gate_clock(self, instance):
+        """The clock input of a clock gate that scan shift holds open through its test pin."""
+        if self.value(self.single_net(instance, "SCE")) != 1:
+            raise TraceError(f"{instance}: the clock gate is not held open in scan shift")
+        return self.single_net(instance, "CLK")
+
     def trace_back(self, net, stop):
         """Follows a net back to the first instance that stop() accepts, or to an input port."""
         parity = 0
@@ -366,6 +373,9 @@ class Tracer:
             if instance == "port":
                 return "port", pin, parity
             cell = self.cell_of(instance)
+            if CLOCK_GATE.match(cell) and pin == "GCLK":
+                net = self.open_gate_clock(instance)
+                continue
             if stop(cell):
                 if pin not in ("Q", "Q_N"):
                     raise TraceError(f"the path ends at pin {pin} of {instance}")

@@ -178,6 +178,7 @@ expect trace_unknown_cell 1 "scan_lockup_0_0 is a sg13g2_dllrq_9, which no libra
   trace_case trace_unknown_cell
 expect trace_loop 1 "FAIL scan_out: out_data[0]: loop through net" trace_case trace_loop
 expect trace_open_end 1 "FAIL chain_order: chain 3 stops at" trace_case trace_open_end
+expect trace_gate_closed 1 "the clock gate is not held open in scan shift" trace_case trace_gate_closed
 
 if [ $missed -ne 0 ]; then
   echo "$missed checks did not fail as expected"
