@@ -83,16 +83,29 @@ picture: $(LAYOUT_DIR)/place/$(DESIGN_NAME).png $(LAYOUT_DIR)/final/$(DESIGN_NAM
 FORCE:
 
 # CLOCK TREES
-# Skew and insertion delay of each functional clock on the final layout, at the slow corner.
-CLOCK_REPORT := $(LAYOUT_DIR)/final/clock_report.txt
+# Skew and insertion delay of each clock, the spread of clk at its registers and the clock
+# gates' loads and slew, one corner a session. CLOCK_STAGE=cts reports the tree before routing,
+# on wires estimated from the placement, and CLOCK_SPREAD_BUDGET replaces the block's budget.
+CLOCK_STAGE ?= final
+CLOCK_CORNERS := slow fast typ
+CLOCK_REPORT := $(LAYOUT_DIR)/$(CLOCK_STAGE)/clock_report.txt
+CLOCK_SPEF = $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_DIR)/final/$(DESIGN_NAME).spef)
 
-$(CLOCK_REPORT): $(LAYOUT_DIR)/final/$(DESIGN_NAME).def scripts/clock_report.tcl
-	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< SDC=$(SDC_FILE) \
-	SPEF=$(LAYOUT_DIR)/final/$(DESIGN_NAME).spef \
-	$(OPENROAD_EXE) -exit -no_splash scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
-	  || { tail -n 20 $(@D)/clock_report.log; exit 1; }
-	grep -q '^Clock clk$$' $(@D)/clock_report.log
-	grep -v '^\[' $(@D)/clock_report.log > $@
+$(LAYOUT_DIR)/cts/$(DESIGN_NAME).def: $(call stage_db,cts) ;
+
+$(CLOCK_REPORT): $(LAYOUT_DIR)/$(CLOCK_STAGE)/$(DESIGN_NAME).def scripts/clock_report.tcl \
+    $(FLOW_DIR)/$(DESIGN_NAME)/clock.tcl FORCE
+	@rm -f $@ $@.part
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) DEF=$< SDC=$(SDC_FILE) SPEF=$(CLOCK_SPEF) CORNER=$$corner \
+	  CLOCK_SPREAD_BUDGET=$(CLOCK_SPREAD_BUDGET) $(OPENROAD_EXE) -exit -no_splash scripts/clock_report.tcl \
+	    > $(@D)/clock_report.$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[' $(@D)/clock_report.$$corner.log >> $@.part; \
+	done; \
+	mv $@.part $@; \
+	grep '^\(PASS\|FAIL\|Error\)' $@; \
+	if [ $$status -ne 0 ]; then echo "clock report failed: $@"; exit 1; fi
 
 clock-report: $(CLOCK_REPORT)
 

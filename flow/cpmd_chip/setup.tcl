@@ -24,6 +24,12 @@ set corner_libs(fast) [list \
   $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+# The typical corner serves the clock report's slew check alone.
+set corner_libs(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
 set rc_setup $platform_dir/setRC.tcl
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
