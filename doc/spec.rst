@@ -170,6 +170,40 @@ idle. Section Clock gating gives the groups and the gate.
 In test modes every scanned register is clocked on a rising edge: the falling-edge Q capture registers and the
 ``clk_div4`` domain are switched by clock muxes to the rising edge of their test clock.
 
+The clock trees are built after placement. The clock gates are nodes of the ``clk`` tree, each placed by the
+placer beside its registers, and the tree builder buffers the net below every gate and balances the gated branches
+against the rest. After the tree every gate must drive clock buffers alone, so a register that the builder leaves
+on a gate's own net is moved behind an sg13g2_buf_8, at most eight to a buffer. ``make clock-report`` checks the
+final layout on the flow's extraction, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Check
+     - Corner
+     - Limit
+   * - Spread of ``clk`` arrival over the registers that only ``clk`` reaches, latest late against earliest early
+       arrival with the constraints' 5% derates
+     - slow, fast
+     - 0.49 ns
+   * - Pins on each gate's output net
+     - any
+     - 8, clock buffers only
+   * - Slew at each gate's output and at its loads
+     - typical
+     - 150 ps
+   * - The same slew
+     - every corner
+     - the Liberty limit
+
+The spread budget is release 1.1's 0.39 ns of run 10 plus 0.1 ns. The 1.1 figure also held the SRAM clock pins,
+which the report now lists apart, as it does the registers that ``clk_div4`` reaches too. On the 1.0 final layout
+the registers alone spread 0.372 ns at the slow corner and 0.208 ns at the fast one. ``make clock-report
+CLOCK_STAGE=cts`` reads the tree stage instead, on wires estimated from the placement. Those estimates read wider
+than the extraction (0.690 ns against 0.503 ns on the gated layout at the slow corner), so only the final report
+counts.
+
 Clock gating
 ------------
 

@@ -14,6 +14,7 @@ The core side is set for 56% utilization, counting standard cells and macros ove
 synthesized cells, then the growth that the flow adds before sign-off:
 
 - every flop at the area of its scan twin, which it becomes after the floorplan,
+- from release 2.0, the spare cell groups with their tie cells (below), which the flow adds after the scan swap,
 - 8% of that for the clock tree, repair and hold buffers.
 
 The side is rounded to whole steps of 30.24 um, which is 8 rows of 3.78 um and 63 sites of 0.48 um, so that rows,
@@ -188,6 +189,23 @@ Metal4 bars (VDD!, VDDARRAY! and VSS!) and rise to the TopMetal1 straps above. T
 Metal1 to Metal5, and the macro straps take about 30% of Metal5's tracks, over the macros only. IHP's cells need
 no tap cells.
 
+Spare cell grid
+~~~~~~~~~~~~~~~
+
+The spare stage places the groups of section Spare cells after the power grid and before global placement. A
+group takes two rows of 29.76 um: the ten gates and three of its four tie-low cells in one row, the two flops and
+the fourth tie cell in the other, 216 um2 in all. A tie cell drives at most eight inputs, the kit's fanout limit. A
+group may stand only where it keeps 30 um from the core edge and from every macro, which keeps it out of the
+halos, out of the 40 um margin that carries the pad wires and out of the ends of the band channels, where the
+wires of the macro pins gather.
+
+The groups lie on a square grid centred on the core. Its pitch starts from the free area, counted on a 10 um
+raster of group centres and shared equally among 100 groups. Grid lines fall into the channels or onto the macros
+unevenly, so the count of groups that fit does not follow the pitch smoothly, and the pitch is then taken within
+10% of that first value, in steps of 1%, where the count comes nearest 100. The gated netlist gets 104 groups at a
+pitch of 135.7 um, 1,664 cells and 22,500 um2. The cells are fixed and dont_touch, so no repair removes them.
+After placement the check script finds every group complete, fixed, tied off within its own group and on no chain.
+
 Scan chains and pad order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,3 +225,10 @@ from the scan_en cell by splitting the loads along the longer side of their box.
 
 With the trial netlist the chains hold 1128 or 1129 flops each (a spread of 0.09%, against 2% allowed), with six
 lockup latches in all, and the enable tree has 1292 buffers on four levels.
+
+The stitch takes each flop's clock domain from the timer, which passes ``clk`` through a clock gate from CLK to
+GCLK, so a gated flop joins the ``clk`` part of its chain like any other. Synthesis buffers scan_en on its way to
+the gates' SCE pins. The stitch traces each SCE pin back to scan_en through those buffers and inverter pairs,
+stops if it sees the inverse, and moves the pin onto the enable tree, and the synthesis cells left driving nothing
+are removed. With the gated netlist the chains hold 1130 or 1131 flops each (0.09%) with five lockup latches, and
+the enable tree has 1305 buffers on four levels for 9,043 flops and 81 gates.
