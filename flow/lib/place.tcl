@@ -24,8 +24,8 @@ if {[llength $open_pins] > 0} {
 set_routing_layers -signal $route_layers -clock $clock_layers
 estimate_parasitics -placement
 set report [open $stage_dir/timing.txt w]
-foreach corner $corners {
-  puts $report [format "setup_wns_%s %.3f" $corner [sta::worst_slack_cmd max]]
+foreach scene [sta::scenes] {
+  puts $report [format "setup_wns_%s %s" [$scene name] [sta::format_time [sta::worst_slack_scene $scene max] 3]]
 }
 close $report
 report_design_area
