@@ -53,6 +53,34 @@ stands in the specification's limits as a goal, a die area of at most 7,246,900 
 (7,246,864 um2) meets. At freeze the placed cells and the SRAMs fill this core to 55.13% (run 10), and 56% of that
 area would give a core of 1890 um, less than one 30.24 um step below the core kept.
 
+Release 2.0 removes the hold multiplexers of the gated registers and adds the gates, their buffers and the spare
+cells, so its core is derived again at its own RTL freeze, from the placed cell area of its first layout at the 1.0
+outline (run 23):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Standard cells placed with scan, spares and repair, 2.0 netlist at the 1.0 outline
+     - 1,112,879 um2 (53.39% of the 1905.12 um core with the SRAMs)
+   * - Eleven SRAMs
+     - 825,042 um2
+   * - Core side, sqrt(1,937,921 / 0.56)
+     - 1860.27 um, 61.52 steps, rounded to 62 steps: 1874.88 um
+   * - Placed utilization on that core
+     - 55.13%
+   * - Die side, 1874.88 + 2 x 393.12 um rounded up to whole microns
+     - 2662 um
+   * - Die area
+     - 7,086,244 um2
+
+The next step down, 61 steps (1844.64 um), would fill the core to 56.95%, over the target. The die stays
+core-limited: a side between the corners is 2662 - 2 x (140 + 180) = 2022 um long, and the longest side's 18 pads
+take 1440 um of it. The floorplan setting ``core_side_fixed`` holds the 2.0 core, and the script's own estimate from
+the synthesized netlist, which gives the same 1874.88 um, is only reported.
+
 After placement the check script measures the utilization again from the DEF. At placement it must lie between 50%
 and 58%, since the clock tree and the hold buffers are still to come.
 

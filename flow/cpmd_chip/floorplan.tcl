@@ -2,9 +2,8 @@
 set cell_growth 0.08   ;# clock tree, repair and hold buffers over the scanned cell area
 set side_step 30.24    ;# 8 rows, 63 sites and 72 horizontal tracks
 
-# Release 2.0 keeps the 1.0 outline until its RTL freeze, when the core is derived again from the
-# placed cell area.
-set core_side_fixed 1905.12
+# Release 2.0's core, derived at its RTL freeze from 56% of the placed cell area on the 1.0 outline.
+set core_side_fixed 1874.88
 
 # PAD RING
 set seal_ring_space 70.0
