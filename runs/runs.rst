@@ -239,6 +239,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (router)
      - 68,729 synthesized
      - n/a
+   * - 23
+     - First full pass of the gated RTL at the 1.0 outline (:doc:`23_first_gated_pass`)
+     - GDS; every check
+     - +0.447 (f/m/t), +1.062 (s/c)
+     - 0
+     - +0.096 (fast)
+     - n/a
+     - 0 (DRC deck), LVS clean
+     - 56,832
+     - 1,199,600
 
 RTL freeze
 ----------
