@@ -5,7 +5,7 @@ The gated RTL of commit 4af516d (81 clock gates over 5,336 ``clk`` flops, hold m
 the whole flow at the 1.0 outline (core 1905.12 um, die 2692 um) from a clean checkout of commit 021e156 with the
 chain tracer of 0e6d21f: synthesis, scan swap, spare cells, placement, stitching, the tree with its gates, routing,
 the post-route ECO stage, fill and the GDS with seal ring and fill. The sign-off command then ran every check on
-``signoff/cpmd_chip.toml`` with 8 jobs in 84 minutes, and the project's checks ran on the final netlist.
+``signoff/cpmd_chip.toml`` with 8 jobs in about 80 minutes, and the project's checks ran on the final netlist.
 
 Sign-off
 --------
