@@ -12,6 +12,11 @@ set cts_cluster_diameter 60.0
 # buffers gets sg13g2_buf_8 cells, each beside the loads it takes over.
 set gate_buffer sg13g2_buf_8
 
+# The registers behind one gate or copy stay within this width plus height, in um. On the 2.0
+# placement no group within 400 um ended later than 1.957 ns at the slow corner, and ten wider
+# ones did, up to 2.056 ns.
+set gate_group_span 400.0
+
 # CLOCK REPORT
 # The spread of clk arrival at its registers is held to release 1.1's 0.39 ns plus 0.1 ns at
 # the slow and the fast corner, latest late arrival against earliest early arrival with the

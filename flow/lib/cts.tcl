@@ -2,8 +2,101 @@ source [file join $::env(FLOW_DIR) lib load.tcl]
 source $flow_dir/lib/modes.tcl
 source $block_dir/clock.tcl
 
-# CLOCK TREE
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc group_center {iterms} {
+  set xs [lmap iterm $iterms {lindex [inst_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [inst_center [$iterm getInst]] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# GATE COPIES
+# A gate whose registers lie far apart drives a wide tree of its own, and its far registers end
+# after every other sink of clk. Its registers are cut at the middle of their longer side until
+# each part fits within the span, and each part but the one nearest the gate gets a copy of the
+# gate on the same clock, enable and scan enable. The gate and its copies stand at the middle of
+# their parts.
+proc span_groups {iterms span} {
+  set points [lmap iterm $iterms {list $iterm {*}[inst_center [$iterm getInst]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set coordinates [expr {$axis == 1 ? $xs : $ys}]
+  set middle [expr {([tcl::mathfunc::max {*}$coordinates] + [tcl::mathfunc::min {*}$coordinates]) / 2}]
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $axis] <= $middle} {
+      lappend low [lindex $point 0]
+    } else {
+      lappend high [lindex $point 0]
+    }
+  }
+  return [concat [span_groups $low $span] [span_groups $high $span]]
+}
+
+proc place_at {inst center} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $center 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $center 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set copied_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set groups [span_groups $loads [dbu $gate_group_span]]
+  if {[llength $groups] == 1} continue
+  incr copied_gates
+
+  set centers [lmap group $groups {group_center $group}]
+  lassign [inst_center $gate] gate_x gate_y
+  set distances [lmap center $centers {
+    expr {abs([lindex $center 0] - $gate_x) + abs([lindex $center 1] - $gate_y)}
+  }]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  place_at $gate [lindex $centers $nearest]
+
+  set index 0
+  foreach group [lreplace $groups $nearest $nearest] center [lreplace $centers $nearest $nearest] {
+    incr index
+    set name [$gate getName]_copy$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $copy $center
+    incr gate_copies
+  }
+}
+puts "clock gates copied $copied_gates, copies added $gate_copies"
+
+# The copies take the enable and scan enable nets of their gates over the fanout limit.
 set_routing_layers -signal $route_layers -clock $clock_layers
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -14,11 +107,6 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # tree, and the gate would then drive its registers over the fanout and clock slew limits. The
 # registers left on a gate are cut by position into groups within the fanout limit, and each
 # group gets a buffer at its middle. The router numbers the names given.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc load_groups {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
@@ -47,10 +135,9 @@ foreach gate [$block getInsts] {
   }]
   if {[llength $loads] == 0} continue
   foreach group [load_groups $loads $clock_fanout_limit] {
-    set xs [lmap iterm $group {lindex [inst_center [$iterm getInst]] 0}]
-    set ys [lmap iterm $group {lindex [inst_center [$iterm getInst]] 1}]
-    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
-    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lassign [group_center $group] x y
+    set x [um $x]
+    set y [um $y]
     set pins [lmap iterm $group {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $gate_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name [$gate getName]_leaf_ -net_name [$gate getName]_leaf_net_
