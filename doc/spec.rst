@@ -170,11 +170,16 @@ idle. Section Clock gating gives the groups and the gate.
 In test modes every scanned register is clocked on a rising edge: the falling-edge Q capture registers and the
 ``clk_div4`` domain are switched by clock muxes to the rising edge of their test clock.
 
-The clock trees are built after placement. The clock gates are nodes of the ``clk`` tree, each placed by the
-placer beside its registers, and the tree builder buffers the net below every gate and balances the gated branches
-against the rest. After the tree every gate must drive clock buffers alone, so a register that the builder leaves
-on a gate's own net is moved behind an sg13g2_buf_8, at most eight to a buffer. ``make clock-report`` checks the
-final layout on the flow's extraction, one corner a session:
+The clock trees are built after placement. The clock gates are nodes of the ``clk`` tree, and the tree builder
+buffers the net below every gate and balances the gated branches against the rest. A gate whose registers lie far
+apart gets a wide tree of its own, whose far registers end after every other sink. Before the tree, the registers
+of each gate are therefore cut at the middle of their longer side until every part spans at most 400 um in width
+plus height. The gate keeps the part nearest to it, and each other part gets a copy of the gate (``GATE_copyN``) on
+the same clock, enable and scan enable. The gate and its copies are placed at the middle of their parts. On the 2.0
+placement 34 of the 81 gates get 60 copies between them. The copies take the enable and scan enable nets over the
+fanout limit of 8, so those nets are repaired before the tree. After the tree every gate must drive clock buffers
+alone, so a register that the builder leaves on a gate's own net is moved behind an sg13g2_buf_8, at most eight to a
+buffer. ``make clock-report`` checks the final layout on the flow's extraction, one corner a session:
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +206,8 @@ The spread budget is release 1.1's 0.39 ns of run 10 plus 0.1 ns. The 1.1 figure
 which the report now lists apart, as it does the registers that ``clk_div4`` reaches too. On the 1.0 final layout
 the registers alone spread 0.372 ns at the slow corner and 0.208 ns at the fast one. ``make clock-report
 CLOCK_STAGE=cts`` reads the tree stage instead, on wires estimated from the placement. Those estimates read wider
-than the extraction (0.690 ns against 0.503 ns on the gated layout at the slow corner), so only the final report
-counts.
+than the extraction (0.690 ns against 0.503 ns on the gated layout at the slow corner), and they do not even order
+the registers as the extraction does, so only the final report counts.
 
 Clock gating
 ------------
