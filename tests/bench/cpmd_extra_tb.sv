@@ -1,0 +1,360 @@
+`timescale 1ns / 1ps
+
+module cpmd_extra_tb;
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_CTRL           = 7'h01;
+  localparam logic [6:0] REG_STATUS         = 7'h02;
+  localparam logic [6:0] REG_IRQ_STATUS     = 7'h03;
+  localparam logic [6:0] REG_IRQ_ENABLE     = 7'h04;
+  localparam logic [6:0] REG_BUFFER_LEVEL   = 7'h06;
+  localparam logic [6:0] REG_SYNC_THRESHOLD = 7'h07;
+  localparam logic [6:0] REG_FRAME_POSITION = 7'h08;
+  localparam logic [6:0] REG_TAP_SELECT     = 7'h09;
+  localparam logic [6:0] REG_TAP_I          = 7'h0A;
+  localparam logic [6:0] REG_TAP_Q          = 7'h0B;
+
+  localparam logic [15:0] CTRL_RESET     = 16'h0060;
+  localparam logic [15:0] CTRL_RUN       = 16'h0001;
+  localparam logic [15:0] CTRL_MU_7      = 16'h005C;   // TRAIN_EN with MU_SHIFT 7
+  localparam logic [15:0] CTRL_MU_9      = 16'h0064;   // TRAIN_EN with MU_SHIFT 9
+  localparam logic [15:0] STATUS_LOCK    = 16'h0001;
+  localparam logic [15:0] IRQ_LOCK_LOST  = 16'h0002;
+  localparam logic [15:0] IRQ_TRAIN_DONE = 16'h0008;
+
+  // SIGNAL FORMAT
+  localparam int  FRAME_SYMBOLS = 1024;
+  localparam int  FRAME_SAMPLES = 2048;
+  localparam int  TAPS = 24;
+  localparam real FRAME_US = 184.32;
+
+  // PINS
+  logic       clk;
+  logic       rst_n;
+  logic       test_en;
+  wire        adc_clk;
+  wire  [9:0] adc_a_data;
+  wire  [9:0] adc_b_data;
+  wire  [7:0] out_data;
+  wire        out_valid;
+  wire        out_clk;
+  wire        lock;
+  wire        irq;
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        tck;
+  wire        tms;
+  wire        tdi;
+  wire        tdo;
+  wire        trst_n;
+
+  cpmd_chip dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .adc_clk    (adc_clk),
+    .adc_a_data (adc_a_data),
+    .adc_b_data (adc_b_data),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_clk    (out_clk),
+    .lock       (lock),
+    .irq        (irq),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .test_en    (test_en)
+  );
+
+  adc_source u_adc (
+    .adc_clk    (adc_clk),
+    .adc_a_data (adc_a_data),
+    .adc_b_data (adc_b_data)
+  );
+
+  spi_master u_spi (
+    .rst_n    (rst_n),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  tap_master u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  // CORE CLOCK
+  real clk_period_ns;
+  bit  clk_enable;
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      wait (clk_enable);
+      #(clk_period_ns / 2.0) clk = 1'b1;
+      #(clk_period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // RUN STATE
+  string test_name;
+  bit    failed;
+
+  initial begin
+    rst_n = 1'b1;
+    test_en = 1'b0;
+    clk_enable = 1'b0;
+    failed = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.2727;
+    clk_period_ns = 2.0 * $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "symmetric";
+    u_spi.clk_period_ns = clk_period_ns;
+  end
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (%0t)", message, $realtime);
+    failed = 1'b1;
+    $finish;
+    wait (1'b0);
+  endtask
+
+  task automatic start_watchdog(input real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s did not finish within %.0f us", test_name, limit_us));
+      end
+    join_none
+  endtask
+
+  // COMMON SEQUENCES
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [15:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [15:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  // Resets the chip with adc_clk stopped, so the capture drops the first two samples
+  task automatic power_up();
+    clk_enable = 1'b1;
+    u_tap.reset_by_trst();
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_cycles(100);
+    u_spi.monitor_on = 1'b1;
+  endtask
+
+  task automatic wait_irq(input real limit_us, input string what);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (irq !== 1'b1) begin
+      if ($realtime > deadline)
+        fail($sformatf("irq did not rise within %.0f us %s", limit_us, what));
+      #(200.0);
+    end
+  endtask
+
+  task automatic wait_buffer_drained();
+    logic [15:0] level;
+    realtime     deadline;
+    deadline = $realtime + 100000.0;
+    do begin
+      reg_read(REG_BUFFER_LEVEL, level);
+      if ($realtime > deadline)
+        fail($sformatf("the engine left %0d samples in the input buffer", level));
+    end while (level > 1);
+  endtask
+
+  // TESTS
+  initial begin
+    #(0.001);
+    case (test_name)
+      "symmetric":   test_symmetric();
+      "locked_peak": test_locked_peak();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed))
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // EQUAL ANTENNAS
+  // With the same samples on both antennas, both start from the same taps and every update uses
+  // the one combined error, so the two antennas must hold equal taps after any training pass.
+  // The passes run with odd step sizes, which the main testbench never uses.
+  task automatic read_active_tap(input int tap, input bit antenna, output logic [31:0] value);
+    logic [15:0] tap_i;
+    logic [15:0] tap_q;
+    reg_write(REG_TAP_SELECT, {10'd0, antenna, 5'(tap)});
+    reg_read(REG_TAP_I, tap_i);
+    reg_read(REG_TAP_Q, tap_q);
+    value = {tap_i, tap_q};
+  endtask
+
+  task automatic compare_antennas(input int pass);
+    logic [31:0] tap_a;
+    logic [31:0] tap_b;
+    logic [31:0] initial_tap;
+    int          moved;
+    moved = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      read_active_tap(tap, 1'b0, tap_a);
+      read_active_tap(tap, 1'b1, tap_b);
+      if (tap_a !== tap_b)
+        fail($sformatf("after training pass %0d, active tap %0d reads %08h on antenna A and %08h on antenna B",
+                       pass, tap, tap_a, tap_b));
+      initial_tap = (tap == 12) ? 32'h2000_0000 : 32'h0000_0000;
+      if (tap_a !== initial_tap)
+        moved++;
+    end
+    $display("symmetric: pass %0d left %0d of %0d taps away from their initial values on both antennas", pass,
+             moved, TAPS);
+    if (moved == 0)
+      fail($sformatf("training pass %0d moved no tap", pass));
+  endtask
+
+  task automatic test_symmetric();
+    start_watchdog(8.0 * FRAME_US);
+    u_adc.load("tests/cases/workload/adc.hex");
+    for (int index = 0; index < u_adc.sample_count; index++)
+      u_adc.samples[index][19:0] = u_adc.samples[index][39:20];
+    power_up();
+    reg_write(REG_IRQ_ENABLE, IRQ_TRAIN_DONE);
+    reg_write(REG_CTRL, CTRL_MU_7 | CTRL_RUN);
+    u_adc.start();
+
+    // Pause the engine after each pass and read the taps
+    wait_irq(3.0 * FRAME_US, "for the first training pass");
+    u_adc.stop();
+    reg_write(REG_IRQ_STATUS, IRQ_TRAIN_DONE);
+    compare_antennas(1);
+
+    reg_write(REG_CTRL, CTRL_MU_9 | CTRL_RUN);
+    u_adc.start();
+    wait_irq(1.2 * FRAME_US, "for the second training pass");
+    u_adc.stop();
+    compare_antennas(2);
+  endtask
+
+  // STRONGER PEAK WHILE LOCKED
+  // Synthetic frames carry the pilot template at samples 4 to 67, with the signs of two samples
+  // inverted on both antennas, which gives a metric of 240. The third frame also carries the
+  // whole template at sample 1004, with a metric of 256. The frame position must keep counting
+  // through it, because a locked search never moves the frame position.
+  localparam logic [63:0] TEMPLATE_I = 64'hFCE0_007F_FC3F_1C63;
+  localparam logic [63:0] TEMPLATE_Q = 64'h61F0_7E1F_0F01_C706;
+  localparam int          LEAD_SAMPLES = 200;       // two of them are dropped after the reset
+  localparam int          PILOT_START = 4;
+  localparam int          STRONGER_START = 1004;
+  localparam int          PEAK_THRESHOLD = 200;
+
+  bit [31:0] noise_state = 32'h6C8E_9CF5;
+
+  function automatic logic [9:0] level_of(input bit negative);
+    return negative ? 10'h380 : 10'h080;
+  endfunction
+
+  function automatic logic [39:0] noise_word();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return {level_of(noise_state[0]), level_of(noise_state[1]), level_of(noise_state[2]), level_of(noise_state[3])};
+  endfunction
+
+  function automatic logic [39:0] template_word(input int index, input bit weakened);
+    bit sign_i;
+    bit sign_q;
+    sign_i = TEMPLATE_I[index];
+    sign_q = TEMPLATE_Q[index];
+    if (weakened && (index == 10 || index == 40)) begin
+      sign_i = !sign_i;
+      sign_q = !sign_q;
+    end
+    return {level_of(sign_i), level_of(sign_q), level_of(sign_i), level_of(sign_q)};
+  endfunction
+
+  task automatic load_frames(input int frames);
+    logic [39:0] words [$];
+    repeat (LEAD_SAMPLES)
+      words.push_back(noise_word());
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int sample = 0; sample < FRAME_SAMPLES; sample++) begin
+        if (sample >= PILOT_START && sample < PILOT_START + 64)
+          words.push_back(template_word(sample - PILOT_START, 1'b1));
+        else if (frame == 2 && sample >= STRONGER_START && sample < STRONGER_START + 64)
+          words.push_back(template_word(sample - STRONGER_START, 1'b0));
+        else
+          words.push_back(noise_word());
+      end
+    end
+    u_adc.load_words(words);
+  endtask
+
+  // Feeds samples with adc_clk stopped between steps, so the engine stops at a known symbol
+  task automatic advance(input int samples, input logic [15:0] from_position, output logic [15:0] position,
+                         input string what);
+    logic [15:0] expected;
+    u_adc.run_cycles(samples);
+    wait_buffer_drained();
+    reg_read(REG_FRAME_POSITION, position);
+    expected = 16'((int'(from_position) + samples / 2) % FRAME_SYMBOLS);
+    $display("locked_peak: FRAME_POSITION %0d %s", position, what);
+    if (position !== expected)
+      fail($sformatf("FRAME_POSITION %0d %s, expected %0d, %0d symbols after %0d", position, what, expected,
+                     samples / 2, from_position));
+    if (lock !== 1'b1)
+      fail($sformatf("lock is low %s", what));
+  endtask
+
+  task automatic test_locked_peak();
+    logic [15:0] position;
+    logic [15:0] later;
+    logic [15:0] status;
+
+    start_watchdog(6.0 * FRAME_US);
+    load_frames(4);
+    power_up();
+    reg_write(REG_SYNC_THRESHOLD, 16'(PEAK_THRESHOLD));
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+
+    // The first pilot sets the frame position and the second confirms it
+    u_adc.run_cycles(LEAD_SAMPLES + FRAME_SAMPLES + 600);
+    wait_buffer_drained();
+    if (lock !== 1'b1)
+      fail("no lock after the second pilot");
+    reg_read(REG_FRAME_POSITION, position);
+    $display("locked_peak: FRAME_POSITION %0d after the second pilot", position);
+
+    // Past the stronger template in the third frame, then past the fourth pilot
+    advance(FRAME_SAMPLES - 600 + 1400, position, later, "past the stronger template");
+    advance(FRAME_SAMPLES - 1400 + 600, later, position, "past the fourth pilot");
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & IRQ_LOCK_LOST) != 16'h0000)
+      fail("LOCK_LOST is set after the stronger template");
+    reg_read(REG_STATUS, status);
+    if ((status & STATUS_LOCK) == 16'h0000)
+      fail("STATUS.LOCK is clear after the fourth pilot");
+  endtask
+
+endmodule
