@@ -249,6 +249,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 56,832
      - 1,199,600
+   * - 24
+     - The gated RTL at the 2.0 outline (:doc:`24_new_outline`)
+     - GDS; project checks; sign-off stopped early
+     - +0.421 (f/m/t), +0.976 (s/c)
+     - 0
+     - +0.100 (fast)
+     - n/a
+     - 0 (router)
+     - 56,832
+     - 1,195,719
 
 RTL freeze
 ----------
