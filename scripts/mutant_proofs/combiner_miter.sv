@@ -15,6 +15,8 @@ module combiner_miter (
 );
 
   // DESIGNS
+  // Scan shift replaces every register through chains that the RTL does not contain, so both
+  // copies run with scan_en low.
   logic [1:0]      y_valid;
   logic [1:0][7:0] y0_i;
   logic [1:0][7:0] y0_q;
@@ -40,7 +42,8 @@ module combiner_miter (
     .y0_q     (y0_q[0]),
     .y1_i     (y1_i[0]),
     .y1_q     (y1_q[0]),
-    .y_pos    (y_pos[0])
+    .y_pos    (y_pos[0]),
+    .scan_en  (1'b0)
   );
 
   combiner_mutant mutant (
@@ -61,7 +64,8 @@ module combiner_miter (
     .y0_q     (y0_q[1]),
     .y1_i     (y1_i[1]),
     .y1_q     (y1_q[1]),
-    .y_pos    (y_pos[1])
+    .y_pos    (y_pos[1]),
+    .scan_en  (1'b0)
   );
 
   // START FROM RESET

@@ -32,6 +32,8 @@ module output_port_miter (
   // DESIGNS
   // Every register steps on clk in this model, the output registers included. These copy
   // the staging registers, which are compared below, so the result holds for clk_div4 too.
+  // Scan shift replaces every register through chains that the RTL does not contain, so both
+  // copies run with scan_en low.
   logic [1:0][7:0] out_data;
   logic [1:0]      out_valid;
   logic [1:0]      out_clk;
@@ -47,7 +49,8 @@ module output_port_miter (
     .byte_data  (byte_data),
     .out_data   (out_data[0]),
     .out_valid  (out_valid[0]),
-    .out_clk    (out_clk[0])
+    .out_clk    (out_clk[0]),
+    .scan_en    (1'b0)
   );
 
   output_port_mutant mutant (
@@ -61,7 +64,8 @@ module output_port_miter (
     .byte_data  (byte_data),
     .out_data   (out_data[1]),
     .out_valid  (out_valid[1]),
-    .out_clk    (out_clk[1])
+    .out_clk    (out_clk[1]),
+    .scan_en    (1'b0)
   );
 
   // CUT OUTPUTS

@@ -11,14 +11,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "scripts" / "mutant_proofs"
 BUILD = ROOT / "build" / "mutant_proofs"
 
-# Files read whole, and submodules reduced to their ports, for each mutated module.
+# Files read whole, and submodules reduced to their ports, for each mutated module. Every
+# proof also reads the clock gate wrapper and the gate cell model of this folder.
 PROOFS = {
     "combiner": {
         "read": ["rtl/combiner.sv"],
         "cut": [],
     },
     "trellis": {
-        "read": ["rtl/trellis.sv", "rtl/path_metrics.sv", "rtl/survivor_memory.sv"],
+        "read": ["rtl/trellis.sv", "rtl/path_metrics.sv", "rtl/ring_set.sv", "rtl/survivor_memory.sv"],
         "cut": ["rtl/branch_metric.sv", "rtl/survivor_tail.sv", "rtl/acs_unit.sv",
                 "rtl/traceback.sv", "rtl/mem/mem_1p_256x32.sv"],
     },
@@ -31,6 +32,9 @@ PROOFS = {
         "cut": ["rtl/lib/scan_out_mux.sv", "rtl/lib/clock_mux.sv"],
     },
 }
+
+GATE = ["rtl/lib/clock_gate.sv"]
+GATE_MODEL = HERE / "sg13g2_slgcp_1.sv"
 
 SOLVER_LIMIT = 2400                               # seconds, above the timeout in the .sby files
 
@@ -47,7 +51,13 @@ def read_mutants(path):
         fields = line.split("\t")
         if len(fields) != 4 or not all(fields):
             raise ProofError(f"{path}:{number}: expected name, file, old text and new text")
-        mutants.append(dict(zip(("name", "file", "old", "new"), fields)))
+        mutant = dict(zip(("name", "file", "old", "new"), fields))
+        file, _, line = mutant["file"].partition(":")
+        if line and not line.isdigit():
+            raise ProofError(f"{path}:{number}: expected the file as PATH or PATH:LINE")
+        mutant["file"] = file
+        mutant["line"] = int(line) if line else None
+        mutants.append(mutant)
     if not mutants:
         raise ProofError(f"{path}: no mutants")
     return mutants
@@ -82,10 +92,13 @@ def port_header(path):
     return match.group(0) + "\nendmodule\n"
 
 
-def replace_once(text, old, new, origin):
+def replace_once(text, old, new, origin, line=None):
     count = text.count(old)
     if count != 1:
         raise ProofError(f"{origin}: '{old}' found {count} times, expected once")
+    found = text[:text.index(old)].count("\n") + 1
+    if line is not None and found != line:
+        raise ProofError(f"{origin}: '{old}' is on line {found}, expected line {line}")
     return text.replace(old, new)
 
 
@@ -97,13 +110,14 @@ def stage(mutant, work):
     setup = PROOFS[module]
 
     # ORIGINAL
-    for name in setup["read"]:
+    for name in setup["read"] + GATE:
         path = ROOT / name
         (work / path.name).write_text(strip_assertions(path.read_text(), name))
+    shutil.copy(GATE_MODEL, work)
 
     # MUTANT
     original = strip_assertions(source.read_text(), mutant["file"])
-    text = replace_once(source.read_text(), mutant["old"], mutant["new"], mutant["file"])
+    text = replace_once(source.read_text(), mutant["old"], mutant["new"], mutant["file"], mutant["line"])
     text = replace_once(text, f"module {module} (", f"module {module}_mutant (", mutant["file"])
     text = strip_assertions(text, mutant["file"])
     if text.replace(f"module {module}_mutant (", f"module {module} (") == original:
@@ -120,8 +134,8 @@ def stage(mutant, work):
     return module
 
 
-def prove(mutant):
-    work = BUILD / mutant["name"]
+def prove(mutant, out):
+    work = out / mutant["name"]
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     module = stage(mutant, work)
@@ -156,6 +170,12 @@ def prove(mutant):
         status += " undecided"
         if any(".induction: " in line for line in lines):
             status += ", the induction step fails"
+
+    # An error before the engines, such as a failed elaboration, is only in the model log.
+    if not failed:
+        for path in sorted(work.glob(f"{module}/model/*.log")):
+            failed += [line.strip() for line in path.read_text(errors="replace").splitlines()
+                       if "error:" in line.lower()][:1]
     detail = "; ".join(dict.fromkeys(failed[:3]))
     raise ProofError(f"{status} after {seconds:.0f} s{', ' + detail if detail else ''} ({log})")
 
@@ -163,7 +183,8 @@ def prove(mutant):
 def main():
     parser = argparse.ArgumentParser(description="Prove surviving mutants equal to the original RTL.")
     parser.add_argument("mutants", nargs="?", type=pathlib.Path, default=HERE / "mutants.tsv",
-                        help="tab-separated list: name, RTL file, text to replace, replacement")
+                        help="tab-separated list: name, RTL file or file:line, text to replace, replacement")
+    parser.add_argument("--out", type=pathlib.Path, default=BUILD, help="work folder, one folder a mutant")
     args = parser.parse_args()
 
     try:
@@ -175,7 +196,7 @@ def main():
     failed = 0
     for mutant in mutants:
         try:
-            seconds, how = prove(mutant)
+            seconds, how = prove(mutant, args.out.resolve())
             print(f"PASS {mutant['name']}: {how} in {seconds:.0f} s", flush=True)
         except (OSError, ProofError) as error:
             print(f"FAIL {mutant['name']}: {error}", flush=True)

@@ -9,35 +9,42 @@ module spi_slave_miter (
 );
 
   // DESIGNS
+  // Scan shift replaces every register through chains that the RTL does not contain, so both
+  // copies run with scan_en low.
   logic [1:0]       spi_miso;
+  logic [1:0]       spi_miso_en;
   logic [1:0][6:0]  reg_addr;
   logic [1:0]       reg_write;
   logic [1:0][15:0] reg_wdata;
 
   spi_slave gold (
-    .clk       (clk),
-    .rst_clk_n (rst_clk_n),
-    .spi_sck   (spi_sck),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso[0]),
-    .reg_addr  (reg_addr[0]),
-    .reg_write (reg_write[0]),
-    .reg_wdata (reg_wdata[0]),
-    .reg_rdata (reg_rdata)
+    .clk         (clk),
+    .rst_clk_n   (rst_clk_n),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso[0]),
+    .spi_miso_en (spi_miso_en[0]),
+    .reg_addr    (reg_addr[0]),
+    .reg_write   (reg_write[0]),
+    .reg_wdata   (reg_wdata[0]),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0)
   );
 
   spi_slave_mutant mutant (
-    .clk       (clk),
-    .rst_clk_n (rst_clk_n),
-    .spi_sck   (spi_sck),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso[1]),
-    .reg_addr  (reg_addr[1]),
-    .reg_write (reg_write[1]),
-    .reg_wdata (reg_wdata[1]),
-    .reg_rdata (reg_rdata)
+    .clk         (clk),
+    .rst_clk_n   (rst_clk_n),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso[1]),
+    .spi_miso_en (spi_miso_en[1]),
+    .reg_addr    (reg_addr[1]),
+    .reg_write   (reg_write[1]),
+    .reg_wdata   (reg_wdata[1]),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0)
   );
 
   // START FROM RESET
@@ -72,6 +79,7 @@ module spi_slave_miter (
   // The engine finds its own invariant, so the outputs alone are compared.
   always_comb begin
     assert (spi_miso[1] == spi_miso[0]);
+    assert (spi_miso_en[1] == spi_miso_en[0]);
     assert (reg_addr[1] == reg_addr[0]);
     assert (reg_write[1] == reg_write[0]);
     assert (reg_wdata[1] == reg_wdata[0]);

@@ -32,6 +32,8 @@ module trellis_miter (
 );
 
   // DESIGNS
+  // Scan shift replaces every register through chains that the RTL does not contain, so both
+  // copies run with scan_en low.
   logic [1:0][4:0] pilot_phase;
   logic [1:0]      pilot_phase_valid;
   logic [1:0]      byte_valid;
@@ -54,7 +56,8 @@ module trellis_miter (
     .pilot_phase_valid (pilot_phase_valid[0]),
     .byte_valid        (byte_valid[0]),
     .byte_data         (byte_data[0]),
-    .bist_pass         (bist_pass[0])
+    .bist_pass         (bist_pass[0]),
+    .scan_en           (1'b0)
   );
 
   trellis_mutant mutant (
@@ -73,7 +76,8 @@ module trellis_miter (
     .pilot_phase_valid (pilot_phase_valid[1]),
     .byte_valid        (byte_valid[1]),
     .byte_data         (byte_data[1]),
-    .bist_pass         (bist_pass[1])
+    .bist_pass         (bist_pass[1]),
+    .scan_en           (1'b0)
   );
 
   // CUT OUTPUTS
@@ -149,7 +153,7 @@ module trellis_miter (
     assert (mutant.u_survivor_tail.rst_dp_n == gold.u_survivor_tail.rst_dp_n);
     assert (mutant.u_survivor_tail.read_set == gold.u_survivor_tail.read_set);
     assert (mutant.u_survivor_tail.read_active == gold.u_survivor_tail.read_active);
-    assert (mutant.u_survivor_tail.write_active == gold.u_survivor_tail.write_active);
+    assert (mutant.u_survivor_tail.set_load == gold.u_survivor_tail.set_load);
     assert (mutant.u_survivor_tail.write_parity == gold.u_survivor_tail.write_parity);
     assert (mutant.u_survivor_tail.decision == gold.u_survivor_tail.decision);
 
@@ -212,6 +216,7 @@ module trellis_miter (
     assert (mutant.acs_active == gold.acs_active);
     assert (mutant.write_active == gold.write_active);
     assert (mutant.read_set == gold.read_set);
+    assert (mutant.set_load == gold.set_load);
     assert (mutant.position == gold.position);
     assert (mutant.have_position == gold.have_position);
     assert (mutant.segment_contiguous == gold.segment_contiguous);
@@ -231,7 +236,8 @@ module trellis_miter (
     assert (mutant.emit_pending == gold.emit_pending);
     assert (mutant.emit_count == gold.emit_count);
 
-    assert (mutant.u_path_metrics.ring == gold.u_path_metrics.ring);
+    assert (mutant.u_path_metrics.g_set[0].u_set.ring == gold.u_path_metrics.g_set[0].u_set.ring);
+    assert (mutant.u_path_metrics.g_set[1].u_set.ring == gold.u_path_metrics.g_set[1].u_set.ring);
     assert (mutant.u_path_metrics.partial == gold.u_path_metrics.partial);
     assert (mutant.u_path_metrics.best_metric == gold.u_path_metrics.best_metric);
     assert (mutant.u_path_metrics.best_state == gold.u_path_metrics.best_state);

@@ -89,6 +89,11 @@ expect readback_gds_size 1 "FAIL gds size" "${READBACK[@]}" gds --gds $BAD_VIEWS
 expect mutant_saturation_125 1 "FAIL saturation_125" $PYTHON scripts/mutant_proofs/prove.py \
   $CASES/mutant_saturation_125.tsv
 
+# A combiner whose sum gate never closes must fail, which shows that a register behind a closed
+# gate keeps its value in the proofs.
+expect mutant_gate_always_open 1 "FAIL sum_gate_always_open" $PYTHON scripts/mutant_proofs/prove.py \
+  $CASES/mutant_gate_always_open.tsv
+
 # SIMULATIONS
 # The scan shift and replay cases corrupt a copy of a tester file, so `make tester-files` must
 # have run first.
