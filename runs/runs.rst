@@ -259,6 +259,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (router)
      - 56,832
      - 1,195,719
+   * - 26
+     - Mutant proofs on the gated RTL, with a model of the gate cell (:doc:`26_mutant_proofs_gated`)
+     - proofs, 5 of 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze
 ----------
