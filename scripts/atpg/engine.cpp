@@ -161,6 +161,7 @@ struct Generator {
   void prepare_shift(CycleSim& sim, int row, const std::vector<std::pair<int, uint64_t>>& unknown,
                      const std::vector<std::pair<int, uint64_t>>& held, int value) const;
   void chain_test();
+  void gate_clock_credit();
   void pattern_shifts();
   CycleTable tester_rows(size_t count);
   void pattern_text(const Block& block, int lane, const Pattern& pattern, int kind, std::string& measure,
@@ -905,10 +906,48 @@ void Generator::classify_untested(const std::vector<int>& untested) {
   std::vector<std::string> causes(untested.size(), "-");
   const std::pair<int, const char*> single_lifts[] = {
       {L_SCAN, "scan_path"}, {L_SRAM, "sram"}, {L_TAP, "tap"}, {L_HELD, "held_pin"}};
+  // Nets that hold one value in every mode: ties and the logic of ties alone.
+  std::vector<int8_t> constant(model.net_names.size(), -1);
+  constant[0] = 0;
+  constant[1] = 1;
+  for (int instance : model.order) {
+    if (model.kind[instance] != static_cast<uint8_t>(Kind::comb) || model.output_net[instance] < 0)
+      continue;
+    Word inputs[8];
+    bool known = true;
+    for (int pin = model.input_start[instance]; pin < model.input_start[instance + 1] && known; pin++) {
+      int net = model.input_nets[pin];
+      known = net >= 0 && constant[net] >= 0;
+      if (known)
+        inputs[pin - model.input_start[instance]] = word_constant(constant[net]);
+    }
+    if (!known)
+      continue;
+    Word value = model.evaluate_field(instance, Model::F_OUT, inputs, Word{0, 0});
+    if ((value.zero | value.one) & 1)
+      constant[model.output_net[instance]] = value.one & 1;
+  }
+  long clock_not_redundant = 0;
+  std::vector<uint8_t> kept_off(untested.size(), 0);
+
   parallel_for(static_cast<int>(untested.size()), options.threads, [&](int index, int worker) {
     Fault fault = fault_of(untested[index]);
+    const CellType& type = model.type_of(fault.instance);
+    int role = gate_role(fault.instance, fault.pin);
+    bool on_clock = ((clock_logic[fault.instance] && role != ROLE_ENABLE && role != ROLE_TEST) ||
+                     (fault.pin > 0 && type.pins[fault.pin] == "CLK") ||
+                     (fault.pin > 0 && type.kind == Kind::latch && type.pins[fault.pin] == "GATE_N"));
     SearchResult lifted = searches[worker]->run(frames[K_CLK], fault, L_ALL, {}, LIFTED_CONFLICTS, LIFTED_CONE_LIMIT);
     if (lifted.outcome == Search::none || lifted.outcome == Search::no_path) {
+      // The frame holds the test clock low, so it cannot show that a clock fault changes nothing.
+      // On a clock path only a tie stuck at its own value is redundant.
+      int site = model.instances[fault.instance].nets[fault.pin];
+      if (on_clock && (site < 0 || constant[site] != fault.value)) {
+        classes[index] = C_AU;
+        causes[index] = "clock";
+        kept_off[index] = 1;
+        return;
+      }
       classes[index] = C_RE;
       causes[index] = lifted.outcome == Search::no_path ? "no_path" : "no_test";
       return;
@@ -919,11 +958,6 @@ void Generator::classify_untested(const std::vector<int>& untested) {
       return;
     }
     classes[index] = C_AU;
-    const CellType& type = model.type_of(fault.instance);
-    int role = gate_role(fault.instance, fault.pin);
-    bool on_clock = ((clock_logic[fault.instance] && role != ROLE_ENABLE && role != ROLE_TEST) ||
-                     (fault.pin > 0 && type.pins[fault.pin] == "CLK") ||
-                     (fault.pin > 0 && type.kind == Kind::latch && type.pins[fault.pin] == "GATE_N"));
     if (on_clock) {
       causes[index] = "clock";
       return;
@@ -948,6 +982,11 @@ void Generator::classify_untested(const std::vector<int>& untested) {
     fault_cause[untested[index]] = causes[index];
     tally[std::string(CLASS_NAMES[classes[index]]) + " " + causes[index]]++;
   }
+  for (uint8_t kept : kept_off)
+    clock_not_redundant += kept;
+  say("untested classes: " + std::to_string(clock_not_redundant) + " on clock paths have no test in the frame "
+      "and stay AU, not RE");
+  figures["clock_not_redundant"] = clock_not_redundant;
   std::string text = "untested classes: " + std::to_string(untested.size());
   for (auto& [name, count] : tally)
     text += ", " + name + " " + std::to_string(count);
@@ -990,8 +1029,9 @@ Generator::Reach Generator::reach_of(const Fault& fault) const {
     work.push_back(model.instances[fault.instance].nets[fault.pin]);
   else if (add_load(fault.instance, fault.pin))
     push_outputs(fault.instance);
+  // The walk runs to the end even past CHAIN_GROUP_FULL flops, so that no reached register is missed.
   std::set<int> seen;
-  while (!work.empty() && static_cast<int>(reach.scan_enable.size()) <= CHAIN_GROUP_FULL) {
+  while (!work.empty()) {
     int net = work.back();
     work.pop_back();
     if (net < 0)
@@ -1233,6 +1273,28 @@ void Generator::chain_test() {
   figures["dt_held_start"] = by_held;
   say("chain test: " + std::to_string(detected) + " of " + std::to_string(candidates.size()) +
       " candidate classes detected", start);
+}
+
+// A gate whose CLK is stuck at 1 never opens its latch, so GCLK is stuck at the latch's first
+// value. Where both stuck GCLK faults are DT from every start, so is this one.
+void Generator::gate_clock_credit() {
+  long credited = 0;
+  for (int gate : model.gates) {
+    const CellType& type = model.type_of(gate);
+    auto class_of = [&](int pin, int value) {
+      return fault_class[representative[2 * (model.pin_base[gate] + pin) + value]];
+    };
+    int clock_id = representative[2 * (model.pin_base[gate] + 1 + type.clock_pin) + 1];
+    if (fault_class[clock_id] != C_NONE && fault_class[clock_id] != C_AB && fault_class[clock_id] != C_UD)
+      continue;
+    if (class_of(0, 0) == C_DT && class_of(0, 1) == C_DT) {
+      fault_class[clock_id] = C_DT;
+      fault_cause[clock_id] = "held_start";
+      credited++;
+    }
+  }
+  say("chain test: " + std::to_string(credited) + " gates' CLK stuck at 1 credited from both stuck GCLK faults");
+  figures["dt_gate_clock"] = credited;
 }
 
 // PATTERN SHIFTS
@@ -1806,6 +1868,7 @@ int main(int argc, char** argv) {
     generator.random_phase();
     generator.deterministic_phase();
     generator.chain_test();
+    generator.gate_clock_credit();
     std::vector<int> untested;
     for (int id : generator.untested_after_search)
       if (generator.fault_class[id] == C_NONE)
