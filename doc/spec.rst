@@ -698,7 +698,8 @@ Classes
    * - RE
      - redundant
      - The generator's SAT search finds no test with every test constraint lifted, or the equivalence check proves
-       a copy of the netlist with the fault planted equal to the netlist.
+       a copy of the netlist with the fault planted equal to the netlist. The search holds the test clock low, so
+       on a clock path only a tie stuck at its own value is RE, and any other such fault stays AU.
    * - UN
      - unused
      - No output of the cell reaches an output port or an SRAM input, through any cells and registers. These are
@@ -750,7 +751,9 @@ scan enable leaves elements that keep their first value, which a run from unknow
 the flush is simulated twice more, with the stopped element nearest scan-out in each chain at 0 in one run and at 1
 in the other. The fault is DT only where one chain shows a known mismatch in both runs. The chains shift
 independently, so that chain fails whatever the element's start value. This replaces the credit of release 1.1,
-which rested on the uniform start of several stopped flops (7,452 faults).
+which rested on the uniform start of several stopped flops (7,452 faults). A gate whose CLK is stuck at 1 never
+opens its latch, so its GCLK is stuck at the latch's first value, and the fault is DT where both stuck GCLK faults
+are.
 
 The faults that then remain AU with the cause scan_path or clock, chiefly ``SCE`` stuck at 0, are simulated once
 more over the load and unload shifts of the first four patterns. Their loads are known, so a flop that takes its

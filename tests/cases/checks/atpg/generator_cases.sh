@@ -78,7 +78,7 @@ planted() {
   rm -rf "$OUT/planted"
   $PYTHON scripts/atpg/planted_faults.py --faults "$OUT/planted_faults.tsv" --raw "$folder/atpg_patterns.raw" \
     --flush "$OUT/scan_flush_patterns.txt" --netlist "$NETLIST" --liberty "$CELL_LIBERTY" --classes DC DT \
-    --count 2 --minimum 1 --seed 1 --work "$OUT/planted" --table "$OUT/planted/table.txt" --jobs 2 \
+    --count 3 --minimum 1 --seed 1 --work "$OUT/planted" --table "$OUT/planted/table.txt" --jobs 2 \
     --run-seconds 300 --budget 600 --known-start="${SIM_KNOWN_START:?SIM_KNOWN_START is not set}" --remove cache \
     -- tools/sim/run.sh {log} 300 pattern_replay_tb {netlist} "${REPLAY_BENCH[@]}" +pattern={pattern}
 }
@@ -99,7 +99,7 @@ must_pass gated_window_fault require_class "$OUT/enable/atpg_faults.tsv" u_windo
 must_pass gated_stopped_credit require_class "$OUT/enable/atpg_faults.tsv" u_window_gate GCLK 0 DT
 must_pass gated_spare_unused require_class "$OUT/enable/atpg_faults.tsv" spare_0_dfrbp Q_N 0 UN
 must_pass gated_register_credit require_class "$OUT/enable/atpg_faults.tsv" u_clk_leaf_b X 0 '!DT'
-must_pass gated_planted planted "$OUT/enable" u_window_xor/X/1 u_window_gate/GCLK/0
+must_pass gated_planted planted "$OUT/enable" u_window_xor/X/1 u_window_gate/GCLK/0 u_window_gate/CLK/1
 
 # A generator that ignores the enable: with every gated flop capturing in every pattern its
 # expected unloads are wrong wherever the enable is 0, and with none capturing it misses the
