@@ -21,7 +21,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cpmd_chip.v
 
-.PHONY: synth eqcheck equivalence
+.PHONY: synth eqcheck equivalence equivalence-1.1 equivalence-1.1-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -47,6 +47,26 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
 	$(TCLSH) tools/eqcheck/prepare.tcl $(EQCHECK_NETLIST) $(BUILD)/eqcheck/reference/cpmd_chip.v $(EQCHECK_DIR) $(TOOL_THREADS)
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config cpmd_chip.yaml
+
+# EQUIVALENCE WITH RELEASE 1.1
+# Release 2.0 keeps the function of release 1.1 at the ports. The 1.1 sources come from their
+# commit, so the check runs from a clean clone. The 2.0 netlist is the final one unless named.
+RELEASE_1_1 := 125d6d7
+RELEASE_1_1_NETLIST ?= $(BUILD)/final/cpmd_chip.v
+
+equivalence-1.1: $(RELEASE_1_1_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) TCLSH=$(TCLSH) \
+	  tools/eqcheck/against_release.sh $(RELEASE_1_1) $< $(BUILD)/release_1.1 $(TOOL_THREADS) "$(SCAN_OUTPUTS)"
+
+# Bad case: the copy of the netlist has the enable of the control registers' gate tied low, so no
+# register write lands. The 1.1 RTL still proves against its netlist, and the release job has to
+# find the difference (exit 1).
+equivalence-1.1-bad: $(RELEASE_1_1_NETLIST)
+	@mkdir -p $(BUILD)/release_1.1_bad
+	sed -E -z "s/(u_reg_file\.u_control_gate\.u_gate +\([^;]*\.GATE\()[^)]*\)/\11'b0)/" $< > $(BUILD)/release_1.1_bad/cpmd_chip.v
+	grep -q "GATE(1'b0)" $(BUILD)/release_1.1_bad/cpmd_chip.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) TCLSH=$(TCLSH) tools/eqcheck/against_release.sh $(RELEASE_1_1) \
+	  $(BUILD)/release_1.1_bad/cpmd_chip.v $(BUILD)/release_1.1_bad/work $(TOOL_THREADS) "$(SCAN_OUTPUTS)"; test $$? -eq 1
 
 # A planted copy of the final netlist is proved equal to it by this script, which the pattern
 # checks and their bad cases call by the variable's name.
