@@ -259,6 +259,16 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (router)
      - 56,832
      - 1,195,719
+   * - 25
+     - Gate copies for the clock spread; sign-off and patterns at the 2.0 outline (:doc:`25_gate_copies_signoff`)
+     - GDS; every check; stuck-at patterns
+     - +0.453 (f/m/t), +1.095 (s/c)
+     - 0
+     - +0.070 (fast)
+     - n/a
+     - 0 (DRC deck); LVS timed out
+     - 56,832
+     - 1,193,120
    * - 26
      - Mutant proofs on the gated RTL, with a model of the gate cell (:doc:`26_mutant_proofs_gated`)
      - proofs, 5 of 5

@@ -1,6 +1,10 @@
 include = "signoff/cpmd_chip.limits.toml"
 design = "design.json"
 
+# The layout extraction of LVS took over an hour on a loaded machine at 72,000 cells, which is the
+# time-out; twice every time-out leaves room for that.
+patience = 2
+
 [files]
 synth = "build/cpmd_chip/synth/cpmd_chip.v"
 def = "build/cpmd_chip/final/cpmd_chip.def"
