@@ -143,6 +143,8 @@ atpg-replay: $(ATPG_LIST)
 	  --run-seconds 900 --budget $(ATPG_REPLAY_BUDGET) --remove cache -- $(call ATPG_REPLAY_COMMAND,900)
 
 # PLANTED FAULTS
+# A fault credited in the shifts of the first patterns is replayed on patterns 0 to N from each known
+# start, which took over 300 s a run on a loaded machine, so each run has 900 s.
 # A seeded sample of the detected faults is planted one at a time. A fault of class DC must fail
 # the replay of its first detecting pattern alone, which passes on the netlist as it is, and a
 # fault of class DT must fail the scan flush. A fault that shows only as unknowns is run again
@@ -153,8 +155,8 @@ atpg-planted: $(ATPG_FAULTS) $(ATPG_RAW) $(TESTER_DIR)/scan_flush_patterns.txt
 	$(ATPG_RUN) scripts/atpg/planted_faults.py --faults $(ATPG_FAULTS) --raw $(ATPG_RAW) \
 	  --flush $(TESTER_DIR)/scan_flush_patterns.txt --netlist $(FINAL_NETLIST) --liberty $(ATPG_LIBERTY) \
 	  --classes DC DT --count 100 --minimum 20 --seed $(ATPG_SAMPLE_SEED) --work $(ATPG_CHECKS)/planted \
-	  --table $(ATPG_CHECKS)/planted.txt --jobs $(ATPG_JOBS) --run-seconds 300 --budget $(ATPG_CHECK_BUDGET) \
-	  --known-start="$(ATPG_KNOWN_START)" --remove cache -- $(call ATPG_REPLAY_COMMAND,300)
+	  --table $(ATPG_CHECKS)/planted.txt --jobs $(ATPG_JOBS) --run-seconds 900 --budget $(ATPG_CHECK_BUDGET) \
+	  --known-start="$(ATPG_KNOWN_START)" --remove cache -- $(call ATPG_REPLAY_COMMAND,900)
 
 # Each planted redundant fault must be proved equal to the netlist, one checker thread a job.
 atpg-redundant: $(ATPG_FAULTS)
