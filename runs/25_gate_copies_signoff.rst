@@ -79,7 +79,9 @@ Sign-off
 
 The layout extraction of LVS did not finish within its hour. The machine ran the generator, the equivalence work
 and a second sign-off beside it, about 30 jobs on 15 cores, and the same extraction had passed on run 23's layout.
-The configuration now doubles every time-out (``patience = 2``), and LVS alone was started again on this layout.
+The configuration now doubles every time-out (``patience = 2``), and LVS alone then passed on this layout in 45
+minutes (``PASS lvs 26 of 26 items passed``, 197,128 instances, 71,837 nets and 49 ports compared). No single run
+has passed every check on this layout yet.
 The run was made with ``--record``, so ``runs/signoff.csv`` now holds release 2.0's figures in place of release
 1.0's.
 
@@ -208,4 +210,19 @@ Every pattern was replayed on the final netlist in the simulator (``make atpg-re
 ::
 
     FIGURE atpg_replay 17 chunks, 973381 rows, 7429192 strobes, 0 mismatches, 333.9 s wall
+
+The planted sample (seed 11) first left two faults without a verdict: both are ``SCE`` stuck-at-0 faults credited in
+the shifts of the first patterns, whose replays of patterns 0 to 2 from known starts were killed at their 300 s
+limit on the loaded machine. With 900 s a run (commit 37676f3) the sample passed, and the redundant sample passed
+the first time:
+
+::
+
+    FIGURE atpg_planted 100 faults (80 of 399033 DC, 20 of 60616 DT): 100 detected, 3 of them only from known
+      starts (3 replayed from them), 0 not detected, 0 without verdict; 38 of 38 unplanted replays pass; 582.4 s wall
+    FIGURE atpg_redundant 20 of 9710 RE faults: 20 proved equal, 0 not proved; 21.2 s wall
+
+The generator was not run a second time on this netlist to compare its files, and the pattern checks' bad cases
+(``make atpg-check-failures``) were not run on it. The generator's later commits (22803ff and after) were not used
+for these figures.
 
