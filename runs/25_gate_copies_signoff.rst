@@ -226,3 +226,9 @@ The generator was not run a second time on this netlist to compare its files, an
 (``make atpg-check-failures``) were not run on it. The generator's later commits (22803ff and after) were not used
 for these figures.
 
+The generator of commit 22803ff keeps a clock-path fault that the capture frame cannot test as AU (cause clock)
+instead of RE, and credits a gate's CLK stuck at 1 to the chain test where both stuck GCLK faults are. Run on the
+same inputs it gives 96.42% test coverage and 92.79% fault coverage with the same 840 patterns (raw file
+5a23971eb0ec51c9): the figures above had 140 gate CLK faults in the redundant class, none of them in the
+redundant sample. Its redundant sample has not been run under the new rule.
+
