@@ -3,42 +3,14 @@ set top cpmd_chip
 set scan_outputs {out_data}
 file mkdir $job_dir/in
 
-# CANDIDATE
-# The scan outputs share out_data with the output word, so they leave the netlist's copy as
-# they leave the reference, together with their pads.
-set handle [open $netlist]
-set text [read $handle]
-close $handle
-foreach port $scan_outputs {
-  # The port may stand last in the header, where its comma comes before it.
-  if {![regsub "(module\\s+$top\\s*\\(\[^;\]*?)\\m$port\\M\\s*," $text {\1} text]} {
-    regsub "(module\\s+$top\\s*\\(\[^;\]*?),\\s*\\m$port\\M(\\s*\\))" $text {\1\2} text
-  }
-  regsub "\\moutput(\\s+(?:wire\\s+)?\\\[\[^\]\]*\\\])\\s+$port\\s*;" $text "wire\\1 $port;" text
-  regsub -all "\\n\\s*\[^\\s;\]+\\s+\[^\\s;\]+\\s*\\(\[^;\]*\\.pad\\(\\s*$port\\\[\[^;\]*\\);" $text "" text
-}
-# The checker keeps pads as boxes, which would leave scan_en free in the placed netlist. The
-# test_en pad becomes a wire on both sides, so holding the port low holds every scan enable low.
-proc pad_to_wire {text} {
-  if {![regexp {\n\s*sg13g2_IOPadIn\s+u_pad_test_en\s*\(([^;]*)\);} $text whole pins]} {
-    error "no test_en pad in the netlist"
-  }
-  regexp {\.p2c\(\s*([^)\s]+)\s*\)} $pins -> net
-  return [string map [list $whole "\n  assign $net = test_en;"] $text]
-}
-set text [pad_to_wire $text]
+source [file join [file dirname [info script]] netlist_edits.tcl]
 
-set handle [open $job_dir/in/net.v w]
-puts -nonewline $handle $text
-close $handle
-
-set handle [open $reference]
-set golden [read $handle]
-close $handle
-set golden [pad_to_wire $golden]
-set handle [open $job_dir/in/ref.v w]
-puts -nonewline $handle $golden
-close $handle
+# NETLISTS
+# The scan outputs share out_data with the output word, so they leave the netlist's copy as they
+# leave the reference. The test_en pad becomes a wire on both sides, so holding the port low holds
+# every scan enable of the placed netlist low.
+write_text $job_dir/in/net.v [pads_to_wires [cut_ports [read_text $netlist] $top $scan_outputs] test_en]
+write_text $job_dir/in/ref.v [pads_to_wires [read_text $reference] test_en]
 file copy -force $reference.boxes $job_dir/in/ref.v.boxes
 
 # REFERENCE FINDINGS
@@ -54,15 +26,8 @@ if {[file exists $reference.findings]} {
   close $handle
 }
 
-# LIBRARIES
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The real pad library gives each pad its function, so test_en reaches scan_en through its pad
-# and holds the scan enables of the placed netlist low.
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+# and holds the scan enables of the placed netlist low; netlist_edits.tcl lists the libraries.
 
 # JOB
 # Scan is held off by test_en, which gates scan_en. The three clocks are asynchronous, so the

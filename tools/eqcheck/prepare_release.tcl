@@ -2,46 +2,11 @@ lassign $argv golden candidate job_dir threads scan_outputs
 set top cpmd_chip
 file mkdir $job_dir/in $job_dir/hints
 
-proc read_text {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-proc write_text {path text} {
-  set handle [open $path w]
-  puts -nonewline $handle $text
-  close $handle
-}
+source [file join [file dirname [info script]] netlist_edits.tcl]
 
 # The checker keeps pads as boxes, which would leave the scan enables free and the registers
-# without their reset. The pads of test_en and of both resets become wires on both sides.
-proc pads_to_wires {text} {
-  foreach port {test_en rst_n trst_n} {
-    if {![regexp "\\n\\s*sg13g2_IOPadIn\\s+u_pad_$port\\s*\\((\[^;\]*)\\);" $text whole pins]} {
-      error "no $port pad in the netlist"
-    }
-    regexp {\.p2c\(\s*([^)\s]+)\s*\)} $pins -> net
-    set text [string map [list $whole "\n  assign $net = $port;"] $text]
-  }
-  return $text
-}
-
-# The scan outputs share their pins with functional outputs and follow the chain order, so they
-# leave both netlists together with their pads.
-proc cut_ports {text ports} {
-  global top
-  foreach port $ports {
-    # The port may stand last in the header, where its comma comes before it.
-    if {![regsub "(module\\s+$top\\s*\\(\[^;\]*?)\\m$port\\M\\s*," $text {\1} text]} {
-      regsub "(module\\s+$top\\s*\\(\[^;\]*?),\\s*\\m$port\\M(\\s*\\))" $text {\1\2} text
-    }
-    regsub "\\moutput(\\s+(?:wire\\s+)?\\\[\[^\]\]*\\\])\\s+$port\\s*;" $text "wire\\1 $port;" text
-    regsub -all "\\n\\s*\[^\\s;\]+\\s+\[^\\s;\]+\\s*\\(\[^;\]*\\.pad\\(\\s*$port\\\[\[^;\]*\\);" $text "" text
-  }
-  return $text
-}
+# without their reset, so the pads of test_en and of both resets become wires on both sides.
+set wired_pads {test_en rst_n trst_n}
 
 # Synthesis names each register cell after its bit, followed by the kind of flip-flop
 # ($_DFF_PN0_ and the like). Layout keeps these names.
@@ -54,10 +19,10 @@ proc registers {text} {
 }
 
 # NETLISTS
-set text [cut_ports [pads_to_wires [read_text $golden]] $scan_outputs]
+set text [cut_ports [pads_to_wires [read_text $golden] $wired_pads] $top $scan_outputs]
 write_text $job_dir/in/golden.v $text
 set golden_cells [registers $text]
-set text [cut_ports [pads_to_wires [read_text $candidate]] $scan_outputs]
+set text [cut_ports [pads_to_wires [read_text $candidate] $wired_pads] $top $scan_outputs]
 write_text $job_dir/in/candidate.v $text
 set candidate_cells [registers $text]
 unset text
@@ -148,14 +113,6 @@ if {[llength $unpaired] || [dict size $left]} {
   exit 1
 }
 write_text $job_dir/hints/release.lec [join $lines \n]\n
-
-# LIBRARIES
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 
 # JOB
 # Both sides are netlists, so an x of the 1.1 RTL is already settled and no hint is refused. Scan
