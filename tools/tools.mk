@@ -21,7 +21,7 @@ SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/cpmd_chip.v
 
-.PHONY: synth eqcheck equivalence equivalence-1.1 equivalence-1.1-bad
+.PHONY: synth eqcheck eqcheck-bad equivalence equivalence-bad equivalence-1.1 equivalence-1.1-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -33,20 +33,47 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(SDC_FILES)
 # EQUIVALENCE
 # The project's Makefile calls the step by its function.
 equivalence: eqcheck
+equivalence-bad: eqcheck-bad
 
-# The checker refuses inputs in its working folder and paths through a link, so the job runs in
+# The checker refuses inputs in its working folder and paths through a link, so each job runs in
 # the real build folder with its inputs one level below.
 EQCHECK_NETLIST ?= $(BUILD)/place/cpmd_chip.v
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQCHECK_REFERENCE := $(BUILD)/eqcheck/reference/cpmd_chip.v
 SCAN_OUTPUTS := out_data
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
-	@mkdir -p $(BUILD)/eqcheck/reference
+# Only exit 0 of the checker is a proof. Exit 1 is a difference and 2 no answer.
+eqcheck_job = $(TCLSH) tools/eqcheck/prepare.tcl $(2) $(3) $(EQCHECK_DIR)/$(1) $(TOOL_THREADS) || exit 5; \
+  (cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config cpmd_chip.yaml > run.log 2>&1); status=$$?; \
+  echo "$(1): $$(grep -h Verdict $(EQCHECK_DIR)/$(1)/run.log | sed 's/^.*\] //' | tail -n 1)"; \
+  [ $$status -eq 0 ] || grep -h diagnosis $(EQCHECK_DIR)/$(1)/run.log | sed 's/^.*\] //' | cut -c1-300
+
+$(EQCHECK_REFERENCE): $(RTL_FILES)
+	@mkdir -p $(@D)
 	$(GATESYN) ref --top cpmd_chip $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	  --findings $(BUILD)/eqcheck/reference/cpmd_chip.v.findings -o $(BUILD)/eqcheck/reference/cpmd_chip.v $(RTL_FILES) \
-	  > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
-	$(TCLSH) tools/eqcheck/prepare.tcl $(EQCHECK_NETLIST) $(BUILD)/eqcheck/reference/cpmd_chip.v $(EQCHECK_DIR) $(TOOL_THREADS)
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config cpmd_chip.yaml
+	  --findings $@.findings -o $@ $(RTL_FILES) > $(BUILD)/eqcheck/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
+
+# The proof runs in two steps, the synthesized netlist against the RTL and the placed netlist
+# against the synthesized one. Both claim that every start of their candidate acts as a start of
+# their golden, so together they prove the placed netlist against the RTL. In one step the checker
+# found no relation between the registers of the 2.0 placed netlist and the RTL in 2,425 s, while
+# the two steps take about 80 and 5 s.
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_REFERENCE)
+	@$(call eqcheck_job,synthesis,$(SYNTH_NETLIST),$(EQCHECK_REFERENCE)); exit $$status
+	@$(call eqcheck_job,layout,$(EQCHECK_NETLIST),$(SYNTH_NETLIST)); exit $$status
+
+# Bad case: copies of both netlists with the core side of the tdo pad tied low. Each step has to
+# find the difference (exit 1).
+EQCHECK_BAD := $(BUILD)/eqcheck/bad
+tdo_tied_low = sed -E -z "s/(u_pad_tdo +\([^;]*\.c2p\()[^)]*\)/\11'b0)/" $(1) > $(2) && grep -q "c2p(1'b0)" $(2)
+
+eqcheck-bad: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_REFERENCE)
+	@mkdir -p $(EQCHECK_BAD)
+	@$(call tdo_tied_low,$(SYNTH_NETLIST),$(EQCHECK_BAD)/synthesized.v)
+	@$(call tdo_tied_low,$(EQCHECK_NETLIST),$(EQCHECK_BAD)/placed.v)
+	@$(call eqcheck_job,bad/synthesis,$(EQCHECK_BAD)/synthesized.v,$(EQCHECK_REFERENCE)); test $$status -eq 1
+	@$(call eqcheck_job,bad/layout,$(EQCHECK_BAD)/placed.v,$(SYNTH_NETLIST)); test $$status -eq 1
 
 # EQUIVALENCE WITH RELEASE 1.1
 # Release 2.0 keeps the function of release 1.1 at the ports. The 1.1 sources come from their
