@@ -46,7 +46,7 @@ check-floorplan: $(BUILD)/place/cpmd_chip.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --setup flow/cpmd_chip/setup.tcl
 
 # CONTINUOUS INTEGRATION
-ci: function place equivalence early check-floorplan atpg-engine
+ci: function place equivalence equivalence-bad early check-floorplan atpg-engine
 
 # FULL SIGN-OFF
 # Every stage from synthesis to the GDS, the sign-off command on the final layout, then the
