@@ -20,10 +20,22 @@ REPLAY_BENCH=(tb/tester/tester_pins.sv tb/tester/chip_socket.sv tb/tester/patter
 # The replay case flips the first expected scan-out bit of an unload in a copy of the first
 # chunk, so the chunks must have been written first. The fault cases plant the output of an
 # inverter in the functional logic, which the scan flush does not reach and which changes the
-# function, under a class that it does not have.
+# function, under a class that it does not have. Cell names change with every synthesis, so the
+# inverter is the first one whose output stuck at 0 the netlist's own fault table calls detected
+# by a capture pattern.
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 CELL_LIBERTY=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FIRST_CHUNK=$(head -n 1 "$TESTER/atpg_patterns.list" 2>/dev/null)
+
+functional_inverter() {
+  local class=$1 pattern=$2 table=$OUT/inverter_$1.tsv
+  awk -F'\t' -v OFS='\t' -v class="$class" -v pattern="$pattern" '
+    NR == 1 { print; next }
+    $2 ~ /^sg13g2_inv_/ && $3 == "Y" && $4 == "0" && $5 == "DC" { $5 = class; $7 = pattern; $8 = 0; print; exit }
+  ' "$TESTER/atpg_faults.tsv" > "$table"
+  [ "$(wc -l < "$table")" -eq 2 ] || { echo "no detected inverter output in $TESTER/atpg_faults.tsv"; return 1; }
+  echo "$table"
+}
 
 atpg_unload_flipped() {
   awk -f "$CASES/flip_unload.awk" "$TESTER/${FIRST_CHUNK:?no chunk list in $TESTER}" > "$OUT/atpg_unload_flipped.txt" &&
@@ -32,8 +44,10 @@ atpg_unload_flipped() {
 }
 
 atpg_planted_undetected() {
+  local faults
+  faults=$(functional_inverter DT chain) || return 1
   rm -rf "$OUT/atpg_planted"
-  $PYTHON scripts/atpg/planted_faults.py --faults "$CASES/atpg_faults_undetected.tsv" \
+  $PYTHON scripts/atpg/planted_faults.py --faults "$faults" \
     --flush "$TESTER/scan_flush_patterns.txt" --netlist "$NETLIST" --liberty "$CELL_LIBERTY" --classes DT --count 1 \
     --minimum 1 --seed 1 --work "$OUT/atpg_planted" --table "$OUT/atpg_planted/table.txt" --jobs 1 \
     --run-seconds 300 --budget 600 --remove cache -- tools/sim/run.sh {log} 300 pattern_replay_tb {netlist} \
@@ -53,8 +67,10 @@ atpg_planted_known_start() {
 }
 
 atpg_redundant_not_equal() {
+  local faults
+  faults=$(functional_inverter RE -) || return 1
   rm -rf "$OUT/atpg_redundant"
-  $PYTHON scripts/atpg/redundant_faults.py --faults "$CASES/atpg_faults_not_redundant.tsv" --netlist "$NETLIST" \
+  $PYTHON scripts/atpg/redundant_faults.py --faults "$faults" --netlist "$NETLIST" \
     --liberty "$CELL_LIBERTY" --count 20 --seed 1 --work "$OUT/atpg_redundant" \
     --table "$OUT/atpg_redundant/table.txt" --jobs 1 --run-seconds 900 --budget 900 \
     -- "$PROVE_EQUAL" {golden} {candidate} {work} 1 600
