@@ -16,10 +16,11 @@ budget, the 100 planted detected faults and the 20 proofs of planted redundant f
 
 Release 2.0 (clock gating, spare cells and the stuck-at patterns on the gated netlist) was reviewed before any 2.0
 work, in two readings of the plan against the requirements, the 1.1 RTL and test generator, the kit's Liberty and
-the per-instance power of the 1.1 layout. The findings are DR-30 to DR-36. Their covers ran in runs 23 to 25: the
+the per-instance power of the 1.1 layout. The findings are DR-30 to DR-36. Their covers ran in runs 23 to 27: the
 census and the power check against it (DR-30, DR-31), the clock report at both corners, which failed the slow
 spread before the gate copies and passed after them (DR-32, DR-34), the stuck-at patterns on the 2.0 final netlist
-with the generator's own gated cases (DR-33), the structure check and chain report with the spare cells (DR-35),
+with the generator's own gated cases, its repeat and the pattern bad cases (DR-33, runs 25 and 27), the structure
+check and chain report with the spare cells (DR-35),
 and the mutant draws of the 2.0 RTL with the locked bench (DR-36). The release run that DR-36 also names has not
 run yet.
 

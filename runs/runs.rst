@@ -279,6 +279,17 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
      - n/a
+   * - 27
+     - CI equivalence in two steps, equivalence with 1.1, pattern repeat and bad cases, and SIGNOFF PASS on run
+       25's layout (:doc:`27_equivalence_patterns_signoff`)
+     - sign-off of run 25's GDS; stuck-at patterns
+     - +0.453 (f/m/t), +1.095 (s/c)
+     - 0
+     - +0.070 (fast)
+     - n/a
+     - 0 (DRC deck), LVS clean
+     - 56,832
+     - 1,193,120
 
 RTL freeze
 ----------
