@@ -12,7 +12,19 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
   puts "FAIL spef $::env(CORNER) annotation: report not understood"
   exit 1
 }
+# OPEN SPARE OUTPUTS
+# The spare cells' outputs stay unconnected until a metal-only change uses them. A pin without a
+# net has no parasitics, so the timer counts it as an unannotated driver; these pins are taken
+# out of the count and nothing else is.
+set open_outputs 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction == output"] {
+  if {[$pin net] eq "NULL"} {
+    incr open_outputs
+  }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+
 set nets [llength [get_nets *]]
 set ok [expr {$unannotated == 0 && $partial == 0}]
-puts "[expr {$ok ? "PASS" : "FAIL"}] spef $::env(CORNER) annotation: $unannotated unannotated and $partial partially unannotated drivers, $nets nets in the netlist"
+puts "[expr {$ok ? "PASS" : "FAIL"}] spef $::env(CORNER) annotation: $unannotated unannotated and $partial partially unannotated drivers, $open_outputs open spare-cell outputs left out, $nets nets in the netlist"
 exit [expr {!$ok}]
