@@ -68,7 +68,7 @@ BAD_VIEWS=build/readback/bad
 READBACK_PYTHON=build/readback/venv/bin/python
 READBACK=($PYTHON scripts/readback/readback.py --log-dir $BAD_VIEWS --gds-python $READBACK_PYTHON)
 mkdir -p $BAD_VIEWS
-sed 's/^  SIZE 2692 BY /  SIZE 2690 BY /' $HANDOFF/cpmd_chip.lef > $BAD_VIEWS/size_wrong.lef
+awk '!done && /^  SIZE / { sub(/SIZE [0-9.]+/, "SIZE " ($2 - 2)); done = 1 } 1' $HANDOFF/cpmd_chip.lef > $BAD_VIEWS/size_wrong.lef
 sed 's/related_pin : "tck"/related_pin : "clk"/' $HANDOFF/cpmd_chip.slow.lib > $BAD_VIEWS/tap_arcs_on_clk.lib
 sed 's/get_ports {tdi}/get_ports {tdj}/' $HANDOFF/cpmd_chip.func.sdc > $BAD_VIEWS/port_misspelled.sdc
 awk '/^\*D_NET /{skip = ++nets == 1000} !skip; /^\*END/{skip = 0}' $HANDOFF/cpmd_chip.slow.spef \
@@ -124,7 +124,7 @@ expect scan_order_swapped 1 "chain 5, bit 600" scan_order_case scan_order_swappe
 expect scan_order_parity 1 "chain 2, bit 100" scan_order_case scan_order_parity \
   awk -v chain=2 -v bit=100 -f $CASES/chain_order_parity.awk
 expect scan_order_short 1 "chain 5 scan-out after shift edge" scan_order_case scan_order_short \
-  sed '/^5\t[0-9]*\t1129\tflop\t/d'
+  awk -F '\t' '{ line[NR] = $0 } $1 == 5 && $4 == "flop" { last = NR } END { for (row = 1; row <= NR; row++) if (row != last) print line[row] }'
 expect replay_mbist_pass_flag 1 "tdo is 1, expected L" replay_flipped replay_mbist_pass_flag mbist_patterns.txt \
   -v label=MBIST_STATUS -v count=2 -v offset=5 -v pin=tdo
 expect replay_flush_bit 1 "out_data[0] is 0, expected H" replay_flipped replay_flush_bit scan_flush_patterns.txt \
