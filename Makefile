@@ -50,10 +50,13 @@ ci: function place equivalence equivalence-bad early check-floorplan atpg-engine
 
 # FULL SIGN-OFF
 # Every stage from synthesis to the GDS, the sign-off command on the final layout, then the
-# project's own checks, the scan test patterns, the hand-off views and their readback.
+# project's own checks, the scan test patterns, the hand-off views and their readback. The readback
+# reads only the hand-off folder and names no view as a prerequisite, so it runs in a make of its
+# own after the views are written, also under make -j.
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/cpmd_chip
-	$(MAKE) checks clock-report atpg-checks atpg-repeat handoff readback
+	$(MAKE) checks clock-report atpg-checks atpg-repeat handoff
+	$(MAKE) readback
 
 handoff: views
 
