@@ -1,5 +1,5 @@
-Run 27: equivalence on the 2.0 layout, the pattern repeat and a second sign-off
-===============================================================================
+Run 27: equivalence on the 2.0 layout, the pattern repeat and a clean sign-off
+==============================================================================
 
 Run 25 left four items open on its layout: a full sign-off run that passes, CI's equivalence step,
 ``make equivalence-1.1`` on the netlist with the gate copies, and the repeat and bad cases of the stuck-at
@@ -143,10 +143,76 @@ The checkout had no copy of the locked files beside it, so ``lock`` was not appl
 lock`` passed on the project's own checkout (3 of 3 items). The figures equal run 25's in ``runs/signoff.csv``
 (setup +0.453 ns, hold +0.070 ns, 76.73 mW).
 
+Hand-off views
+--------------
+
+On run 25's build, ``make handoff readback`` then wrote the views and read each back with another tool. The SPEF
+readback failed at both corners:
+
+::
+
+    FAIL spef slow annotation: 1456 unannotated and 0 partially unannotated drivers, 70377 nets in the netlist
+
+The 1,456 drivers are the outputs of the 104 spare groups (ten single-output cells and two flops with ``Q`` and
+``Q_N`` each), which stay unconnected until a metal-only change uses them. A pin without a net has no parasitics,
+so the timer counts it. The readback now takes the open outputs of ``spare_*`` cells out of that count and names
+them. The readback then passed (22 passed, 0 failed), and its bad case, a SPEF with one net removed, still fails
+with ``1 unannotated ... 1456 open spare-cell outputs left out``.
+
+Project bad cases
+-----------------
+
+``make check-failures`` ran each project check on its bad case on run 25's build, for the first time on a 2.0
+layout.
+Three of the 42 cases did not fail as meant, because they leaned on figures of release 1.x:
+
+::
+
+    NOT AS EXPECTED  readback_lef_size: exit 0, wanted 1 and 'FAIL lef size'
+    NOT AS EXPECTED  scan_order_short: exit 1, wanted 1 and 'chain 5 scan-out after shift edge'
+    NOT AS EXPECTED  trace_loop: exit 1, wanted 1 and 'FAIL scan_out: out_data[0]: loop through net'
+
+The LEF case replaced a size of 2692 um, which the 2.0 view no longer has. The short chain table deleted chain
+5's bit 1129, its last flop in 1.1 but not in 2.0 (1,131 flops), so the table reader refused the gap before the
+shift bench ran. The loop case tied the scan-out multiplexer's input to a 1.1 net name, which is another net in
+2.0. The cases now take 2 um off whatever size the LEF has, drop chain 5's last flop whatever its bit, and feed
+the multiplexer its own output net. Then every case failed as expected (42 of 42, 8 minutes).
+
+Clean build
+-----------
+
+A clean clone of commit 83faf03 then ran ``make -j2 signoff`` with an empty build folder. Synthesis and every
+layout stage took 8 minutes, and the synthesized, placed and final netlists, the final DEF and the GDS came out
+byte-identical to run 25's. The sign-off command gave SIGNOFF PASS again, with the same figures, in 52 minutes. The
+project's checks, the tester files and the generator followed, and the generator's files equal those above. Under
+``-j2`` the readback started before any hand-off view existed and failed on all 22 of its inputs, which stopped
+the target. ``make signoff`` now runs the readback in a make of its own after the hand-off (commit 9d41e02). The
+clone was brought to that commit, whose changes since 83faf03 touch no input of the layout, the checks or the
+generator, and the rest of the target ran with ``make -j3 checks clock-report atpg-checks atpg-repeat handoff``
+and ``make readback``:
+
+::
+
+    PASS placed_utilization: 55.17% against 56% +- 2 points
+    PASS hold_buffers: 2805 cells, 31767 um2, 2.66% of 1193120 um2 of standard cells (limit 8%)
+    PASS netlist: all 9049 elements found with their cells, 9043 scan flops
+    PASS clk_spread_slow: 0.475 ns over 8769 registers (5338 behind gates), 1.435 to 1.910 ns
+    PASS clk_spread_fast: 0.262 ns over 8769 registers (5338 behind gates), 0.633 to 0.895 ns
+    PASS gate_fanout: 141 gates drive at most 2 pins (limit 8)
+    FIGURE atpg_replay 17 chunks, 973381 rows, 7429192 strobes, 0 mismatches, 309.3 s wall
+    PASS atpg_planted: every one of 100 planted faults detected
+    PASS atpg_redundant: 20 planted faults proved equal
+    PASS atpg_repeat: two runs give the same patterns, faults and report
+    PASS spef slow annotation: 0 unannotated and 0 partially unannotated drivers, 1456 open spare-cell outputs left out
+    22 passed, 0 failed
+
+The scan shift through every chain, the four-state reset simulation, MBIST on the final netlist (5,133 cycles)
+and the MBIST and flush tester replays passed as well. The whole target took 88 minutes to the stop and 36 more for
+the rest, on the machine with nothing else running.
+
 Not run or open
 ---------------
 
-- This pass is of the sign-off command on a build made in two steps (run 24's stages before the tree, run 25's
-  from it), not of one ``make signoff`` from a clean checkout, and not of ``signoff run --release``.
-- The hand-off views and their readback were not written from this build.
-- The extra bench's two tests are not yet in the locked bench (DR-36).
+- ``make signoff`` ran from a clean checkout in two parts, around the readback's place in the target, not in one
+  call.
+- ``signoff run --release`` has not run. The extra bench's two tests are not yet in the locked bench (DR-36).

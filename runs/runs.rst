@@ -280,9 +280,9 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - n/a
      - n/a
    * - 27
-     - CI equivalence in two steps, equivalence with 1.1, pattern repeat and bad cases, and SIGNOFF PASS on run
-       25's layout (:doc:`27_equivalence_patterns_signoff`)
-     - sign-off of run 25's GDS; stuck-at patterns
+     - CI equivalence in two steps, equivalence with 1.1, pattern repeat and bad cases, and SIGNOFF PASS from a
+       clean clone, which rebuilt run 25's layout byte for byte (:doc:`27_equivalence_patterns_signoff`)
+     - GDS; every check; stuck-at patterns; hand-off
      - +0.453 (f/m/t), +1.095 (s/c)
      - 0
      - +0.070 (fast)
