@@ -42,11 +42,8 @@ EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_REFERENCE := $(BUILD)/eqcheck/reference/cpmd_chip.v
 SCAN_OUTPUTS := out_data
 
-# Only exit 0 of the checker is a proof. Exit 1 is a difference and 2 no answer.
 eqcheck_job = $(TCLSH) tools/eqcheck/prepare.tcl $(2) $(3) $(EQCHECK_DIR)/$(1) $(TOOL_THREADS) || exit 5; \
-  (cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config cpmd_chip.yaml > run.log 2>&1); status=$$?; \
-  echo "$(1): $$(grep -h Verdict $(EQCHECK_DIR)/$(1)/run.log | sed 's/^.*\] //' | tail -n 1)"; \
-  [ $$status -eq 0 ] || grep -h diagnosis $(EQCHECK_DIR)/$(1)/run.log | sed 's/^.*\] //' | cut -c1-300
+  EQCHECK=$(EQCHECK) tools/eqcheck/run_job.sh $(EQCHECK_DIR)/$(1) $(1)
 
 $(EQCHECK_REFERENCE): $(RTL_FILES)
 	@mkdir -p $(@D)
@@ -60,8 +57,8 @@ $(EQCHECK_REFERENCE): $(RTL_FILES)
 # found no relation between the registers of the 2.0 placed netlist and the RTL in 2,425 s, while
 # the two steps take about 80 and 5 s.
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_REFERENCE)
-	@$(call eqcheck_job,synthesis,$(SYNTH_NETLIST),$(EQCHECK_REFERENCE)); exit $$status
-	@$(call eqcheck_job,layout,$(EQCHECK_NETLIST),$(SYNTH_NETLIST)); exit $$status
+	@$(call eqcheck_job,synthesis,$(SYNTH_NETLIST),$(EQCHECK_REFERENCE))
+	@$(call eqcheck_job,layout,$(EQCHECK_NETLIST),$(SYNTH_NETLIST))
 
 # Bad case: copies of both netlists with the core side of the tdo pad tied low. Each step has to
 # find the difference (exit 1).
@@ -72,8 +69,8 @@ eqcheck-bad: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_REFERENCE)
 	@mkdir -p $(EQCHECK_BAD)
 	@$(call tdo_tied_low,$(SYNTH_NETLIST),$(EQCHECK_BAD)/synthesized.v)
 	@$(call tdo_tied_low,$(EQCHECK_NETLIST),$(EQCHECK_BAD)/placed.v)
-	@$(call eqcheck_job,bad/synthesis,$(EQCHECK_BAD)/synthesized.v,$(EQCHECK_REFERENCE)); test $$status -eq 1
-	@$(call eqcheck_job,bad/layout,$(EQCHECK_BAD)/placed.v,$(SYNTH_NETLIST)); test $$status -eq 1
+	@$(call eqcheck_job,bad/synthesis,$(EQCHECK_BAD)/synthesized.v,$(EQCHECK_REFERENCE)); test $$? -eq 1
+	@$(call eqcheck_job,bad/layout,$(EQCHECK_BAD)/placed.v,$(SYNTH_NETLIST)); test $$? -eq 1
 
 # EQUIVALENCE WITH RELEASE 1.1
 # Release 2.0 keeps the function of release 1.1 at the ports. The 1.1 sources come from their

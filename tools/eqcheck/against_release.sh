@@ -13,12 +13,8 @@ TCLSH=${TCLSH:-tclsh}
 tools=$(realpath "$(dirname "$0")/..")
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
-# Only exit 0 of the checker is a proof. Exit 1 is a difference and 2 no answer.
 prove() {
-  (cd "$work/$1" && "$EQCHECK" --config cpmd_chip.yaml > run.log 2>&1)
-  local status=$?
-  echo "$1: $(grep -h 'Verdict' "$work/$1/run.log" | sed 's/^.*\] //' | tail -n 1)"
-  return $status
+  EQCHECK=$EQCHECK "$tools/eqcheck/run_job.sh" "$work/$1" "$1"
 }
 
 # OLD SOURCES
