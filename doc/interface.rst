@@ -222,8 +222,8 @@ Resets
      - A level. Holds the data path (pilot search, equalizer, trellis, traceback, output FIFO) and the ADC capture in
        reset. It reaches the ADC capture asynchronously, so the input buffers are emptied even with ``adc_clk``
        stopped. Lock and TRAINED are cleared, no byte is delivered, and incoming samples are dropped without being
-       counted. Registers and the TAP keep their state, except TAP_I and TAP_Q, which are snapshots of the data path
-       and read 0 until the next snapshot. SPI frames and TAP shifts work as usual, and so do ``spi_miso`` and
+       counted. Registers and the TAP keep their state, except TAP_I, TAP_Q and STATUS.TAP_READY, which read 0
+       until the next snapshot. SPI frames and TAP shifts work as usual, and so do ``spi_miso`` and
        ``tdo``. When the bit is cleared, the tap stores are initialized and acquisition starts again on fresh
        samples.
 
@@ -376,7 +376,8 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0, and
      - RW
      - 0x0000
      - [4:0] Tap 0 to 23. [5] Antenna (0 = A, 1 = B). [6] Bank (0 = active, 1 = training). A write starts a
-       snapshot read: STATUS.TAP_READY falls and rises again within 64 core cycles.
+       snapshot read: STATUS.TAP_READY falls and rises again within 64 core cycles. A write made while
+       STATUS.DP_RESET is 1 is kept, and TAP_READY rises within 64 core cycles after DP_RESET falls.
    * - 0x0A
      - TAP_I
      - RO

@@ -68,11 +68,20 @@ module reg_file (
   logic [3:0] irq_enable;
   logic       control_clk;
 
-  always_ff @(posedge clk or negedge rst_clk_n)
-    if (!rst_clk_n)
+  // SNAPSHOT REQUEST
+  // The snapshot logic is in the data-path reset. A TAP_SELECT write, or a pulse that met the
+  // start of that reset, is held here while the reset is on and passed on when it ends.
+  logic tap_select_held;
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
       tap_select_write <= 1'b0;
-    else
-      tap_select_write <= write_tap_select;
+      tap_select_held  <= 1'b0;
+    end else begin
+      tap_select_write <= (write_tap_select | tap_select_held) & ~dp_in_reset;
+      tap_select_held  <= (write_tap_select | tap_select_held | tap_select_write) & dp_in_reset;
+    end
+  end
 
   clock_gate u_control_gate (
     .clk         (clk),
