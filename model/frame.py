@@ -13,6 +13,8 @@ RESET_POSITION = POSITION_MASK           # so that the first slot after a reset 
 WINDOW = 64                              # samples in the correlation window
 TEMPLATE_START = 4                       # first pilot sample of the template
 PEAK_POSITION = (TEMPLATE_START + WINDOW) // 2 - 1     # slot whose window ends on pilot sample 67
+CHECK_START = TEMPLATE_START + WINDOW    # first pilot sample of the lock check's second template
+CHECK_POSITION = (CHECK_START + WINDOW) // 2 - 1       # slot whose window ends on pilot sample 131
 REALIGN_POSITION = PEAK_POSITION + 2     # a peak is found one slot after it happened
 FILL_SLOTS = WINDOW // 2 - 1             # slots after a reset before the window holds only new samples
 
@@ -28,13 +30,14 @@ CANDIDATE = "candidate"
 LOCKED = "locked"
 
 
-# TEMPLATE
-def _template():
-    wave = cpm.pilot_waveform(0)[TEMPLATE_START:TEMPLATE_START + WINDOW]
+# TEMPLATES
+def _template(start):
+    wave = cpm.pilot_waveform(0)[start:start + WINDOW]
     return (wave.real < 0).astype(np.int64), (wave.imag < 0).astype(np.int64)
 
 
-TEMPLATE_I, TEMPLATE_Q = _template()
+TEMPLATE_I, TEMPLATE_Q = _template(TEMPLATE_START)
+CHECK_I, CHECK_Q = _template(CHECK_START)
 
 
 def template_word(bits):
@@ -43,20 +46,20 @@ def template_word(bits):
 
 
 # CORRELATOR METRIC
-def antenna_metric(window_i, window_q):
+def antenna_metric(window_i, window_q, check=False):
     """|Re C| + |Im C| of one antenna, C = sum of sign(x) conj(sign(t)), window oldest sample first."""
     sign_i = np.where(np.asarray(window_i) < 0, -1, 1)
     sign_q = np.where(np.asarray(window_q) < 0, -1, 1)
-    template_i = 1 - 2 * TEMPLATE_I
-    template_q = 1 - 2 * TEMPLATE_Q
+    template_i = 1 - 2 * (CHECK_I if check else TEMPLATE_I)
+    template_q = 1 - 2 * (CHECK_Q if check else TEMPLATE_Q)
     real = int(np.sum(sign_i * template_i + sign_q * template_q))
     imaginary = int(np.sum(sign_q * template_i - sign_i * template_q))
     return abs(real) + abs(imaginary)
 
 
-def metric(window_a, window_b):
+def metric(window_a, window_b, check=False):
     """Both antennas' metrics summed, 0 to 256. Each window is (I samples, Q samples)."""
-    return antenna_metric(*window_a) + antenna_metric(*window_b)
+    return antenna_metric(*window_a, check) + antenna_metric(*window_b, check)
 
 
 # TRAINING STREAM
@@ -115,6 +118,7 @@ class FrameControl:
         self.in_pos = RESET_POSITION
         self.state = SEARCH
         self.missed = False
+        self.first_hit = False
         self.best = 0
         self.realign = False
         self.fill = 0
@@ -183,12 +187,15 @@ class FrameControl:
             values = (*given.samples_a[tau], *given.samples_b[tau])
             for lane, value in enumerate(values):
                 self.window[lane] = self.window[lane][1:] + [int(value)]
-        result.metric = metric((self.window[0], self.window[1]), (self.window[2], self.window[3]))
+        check = self.state == LOCKED and self.in_pos == CHECK_POSITION
+        result.metric = metric((self.window[0], self.window[1]), (self.window[2], self.window[3]), check)
 
         # DECISION
         filled = self.fill == FILL_SLOTS
         self.fill = min(self.fill + 1, FILL_SLOTS)
         above = filled and result.metric >= given.threshold
+        if self.in_pos == PEAK_POSITION:
+            self.first_hit = above
         peak = self.previous_above and self.previous_metric >= result.metric
         better = self.state == SEARCH or self.previous_metric > self.best
 
@@ -201,8 +208,8 @@ class FrameControl:
             self.realign = True
         elif self.state == CANDIDATE and self.in_pos == PEAK_POSITION:
             self.state = SEARCH
-        elif self.state == LOCKED and self.in_pos == PEAK_POSITION:
-            if above:
+        elif check:
+            if above and self.first_hit:
                 self.missed = False
             elif self.missed:
                 self.state = SEARCH
@@ -214,6 +221,6 @@ class FrameControl:
         if not self.lock:
             self.trained = False
 
-        self.previous_above = above
+        self.previous_above = above and not check
         self.previous_metric = result.metric
         return result

@@ -20,11 +20,16 @@ module pilot_search (
   localparam logic [63:0] TEMPLATE_I = 64'hFCE0_007F_FC3F_1C63;
   localparam logic [63:0] TEMPLATE_Q = 64'h61F0_7E1F_0F01_C706;
 
+  // Pilot samples 68 to 131, the second half of the lock check
+  localparam logic [63:0] CHECK_I = 64'h0000_787F_FC43_FE19;
+  localparam logic [63:0] CHECK_Q = 64'hFC00_E001_F1FF_0780;
+
   localparam logic [4:0] FIRST_ROTATION = 5'd4;
   localparam logic [4:0] LAST_ROTATION  = 5'd19;
   localparam logic [4:0] METRIC_CYCLE   = 5'd20;
   localparam logic [4:0] DECIDE_CYCLE   = 5'd21;
   localparam logic [9:0] PEAK_POSITION    = 10'd33;
+  localparam logic [9:0] CHECK_POSITION   = 10'd65;
   localparam logic [9:0] REALIGN_POSITION = 10'd35;
   localparam logic [4:0] FILL_SLOTS = 5'd31;
 
@@ -64,6 +69,7 @@ module pilot_search (
   // Per antenna, real_count counts sign agreements of I with template I and of Q with template Q,
   // so Re C = 2 real_count - 128. imaginary_count counts Q against template I less I against
   // template Q, so Im C = 2 imaginary_count.
+  logic              check_slot;
   logic [3:0]        template_i;
   logic [3:0]        template_q;
   logic [3:0]        step_real [2];
@@ -71,8 +77,10 @@ module pilot_search (
   logic [7:0]        real_count [2];
   logic signed [7:0] imaginary_count [2];
 
-  assign template_i = TEMPLATE_I[{rotation, 2'b00} +: 4];
-  assign template_q = TEMPLATE_Q[{rotation, 2'b00} +: 4];
+  // While locked, the slot at position 65 correlates with the second template.
+  assign check_slot = lock & (in_pos == CHECK_POSITION);
+  assign template_i = check_slot ? CHECK_I[{rotation, 2'b00} +: 4] : TEMPLATE_I[{rotation, 2'b00} +: 4];
+  assign template_q = check_slot ? CHECK_Q[{rotation, 2'b00} +: 4] : TEMPLATE_Q[{rotation, 2'b00} +: 4];
 
   always_comb begin
     logic sign_i;
@@ -146,8 +154,10 @@ module pilot_search (
   logic       peak;
   logic       better;
   logic       at_peak;
+  logic       hit;
   logic       realign;
   logic       missed;
+  logic       first_hit;
   logic       previous_above;
   logic [7:0] previous_half;
   logic [7:0] best_half;
@@ -162,6 +172,7 @@ module pilot_search (
   assign peak    = previous_above & (previous_half >= metric_half);
   assign better  = ~frame_set | (previous_half > best_half);
   assign at_peak = in_pos == PEAK_POSITION;
+  assign hit     = above & first_hit;
 
   assign lock_found = frame_set & ~lock & at_peak & above;
   assign peak_found = ~lock & peak & better & ~lock_found;
@@ -193,7 +204,7 @@ module pilot_search (
           realign   <= 1'b1;
         end else if (frame_set && !lock && at_peak) begin
           frame_set <= 1'b0;
-        end else if (lock && at_peak && !above && missed) begin
+        end else if (check_slot && !hit && missed) begin
           lock      <= 1'b0;
           frame_set <= 1'b0;
           lock_lost <= 1'b1;
@@ -212,19 +223,22 @@ module pilot_search (
   always_ff @(posedge detection_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       missed         <= 1'b0;
+      first_hit      <= 1'b0;
       previous_above <= 1'b0;
       previous_half  <= 8'd0;
       best_half      <= 8'd0;
       fill_count     <= 5'd0;
     end else begin
-      previous_above <= above;
+      previous_above <= above & ~check_slot;
       previous_half  <= metric_half;
       if (!filled)
         fill_count <= fill_count + 5'd1;
       if (peak_found)
         best_half <= previous_half;
-      if (lock && at_peak)
-        missed <= ~above & ~missed;
+      if (at_peak)
+        first_hit <= above;
+      if (check_slot)
+        missed <= ~hit & ~missed;
     end
   end
 

@@ -90,8 +90,28 @@ position is set so that the slot after the decision has position 35.
        frame position to it. At the next position 33 an above-threshold metric sets ``lock`` and pulses
        ``lock_gained``. Otherwise the state returns to search, unless the slot before was itself a better peak.
    * - Locked
-     - The metric is checked at every position 33. A miss is counted, a hit clears the count, and a second miss in
-       a row clears ``lock``, pulses ``lock_lost`` and returns to search. The frame position never moves here.
+     - Each pilot is checked twice. Position 33 correlates with the template as above, and position 65 with a
+       second template, pilot samples 68 to 131. The pilot is a hit when both metrics reach the threshold and a
+       miss otherwise. The decision is taken at position 65. A miss is counted, a hit clears the count, and a
+       second miss in a row clears ``lock``, pulses ``lock_lost`` and returns to search. The frame position never
+       moves here.
+
+The second template of the lock check is, bit i for pilot sample 68 + i:
+
+- I: ``0x0000787FFC43FE19``
+- Q: ``0xFC00E001F1FF0780``
+
+Its metric is judged like the first, but it is never a peak. The check needs two windows because the pilot
+correlates with itself. On a clean channel at the worst carrier phase, a pilot displaced by L samples from the
+frame position gives up to 144 in the first window alone (L = 161 and 162, and 136 at L = 14), so a frame position
+that has slipped could keep the lock on the wrong samples. With both windows, no lag of two samples or more gives
+more than 112 in both at once, at either slot pairing and any carrier phase (where the second window reaches the
+data after the pilot, over 20 random draws of that data). At the default threshold every such slip is therefore
+missed and loses the lock at the second missed pilot. A slip of one sample, and at an odd pilot offset a slip of
+two samples across the even offset, leaves the pilot within one sample of position 33. Both metrics then stay
+from 152 to 232 on a clean channel, so these slips keep the lock. At 9 dB Es/N0 on the multipath channel of the
+noisy case the check misses the real pilot in up to 5.2% of frames at an odd offset and in none at an even offset,
+against 4.8% with the first window alone (400 pilots each). ``model/lock_check.py`` gives these figures.
 
 The candidate state keeps looking for a better peak because data symbols can give sidelobes near the threshold.
 In the unit-test cases (10 to 20 dB Es/N0) about 0.2% of the data slots reached the default threshold, with
@@ -123,7 +143,7 @@ A pass is decided in the first cycle of the slot with position 160. It runs when
 - A ``pilot_phase_valid`` pulse has come since the start of the slot with position 0 of this frame.
 
 The pass then runs iterations k = 0 to 115 in the slots of positions 160 + k, and ``pilot_phase`` is taken at
-k = 0 for the whole pass. Lock can only drop at position 33, so a pass that has started always ends with its swap.
+k = 0 for the whole pass. Lock can only drop at position 65, so a pass that has started always ends with its swap.
 
 In iteration k the unit reads the stored samples m_k down to m_k - 23, where m_k = 24 + 2k + (k mod 2), one word a
 cycle from cycle 0 of the slot. The words reach ``train_x_a`` and ``train_x_b`` three cycles after each read, with
@@ -161,7 +181,7 @@ Each pilot store is one ``mem_1p_256x32``. Its enables, address and write data c
 ``pilot_store``, and it is read through the wrapper's read register. The pass flags are ``bist_pass[0]`` for
 antenna A and ``bist_pass[1]`` for antenna B. During MBIST the unit is held in reset, so its enables stay low.
 
-The unit testbench ``tests/unit/frame_control_tb.sv`` runs three vector sets, which
+The unit testbench ``tests/unit/frame_control_tb.sv`` runs four vector sets, which
 ``tests/cases/frame_control/generate.py`` writes from ``model/stimulus.py`` and ``model/frame.py``:
 
 - ``acquire``: 20 dB, acquisition and three passes, with RUN pauses.
@@ -170,6 +190,8 @@ The unit testbench ``tests/unit/frame_control_tb.sv`` runs three vector sets, wh
   largest metric.
 - ``resets``: 10 dB, a short data-path reset during a pass and a 3000-cycle hold like that of MBIST, each followed
   by a new acquisition.
+- ``slips``: 20 dB, 161 samples dropped while locked (lock lost at the second check, lock regained), then one
+  sample dropped (lock kept) and then two (lock lost).
 
 The input buffers are modelled in the testbench, with samples arriving either at once, which gives back-to-back
 slots, or at about two a slot, which leaves idle cycles. Every slot's ``in_pos``, ``lock``, ``trained``,

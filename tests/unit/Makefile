@@ -37,7 +37,7 @@ clock_gate_FILES := $(RTL)/lib/clock_gate.sv
 all: $(TESTS) frame_control equalizer trellis clock_gate_race
 
 # Vector benches read their cases from the project root
-frame_control_CASES := acquire fades resets
+frame_control_CASES := acquire fades resets slips
 equalizer_CASES := nominal saturate fine
 trellis_CASES := clean noisy slip
 

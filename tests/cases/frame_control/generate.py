@@ -33,6 +33,7 @@ class Scenario:
     resets: dict = field(default_factory=dict)           # slot -> True for a long (MBIST-like) hold
     pauses: list = field(default_factory=list)           # slots that wait for RUN
     thresholds: dict = field(default_factory=dict)       # slot -> threshold from that slot on
+    drops: dict = field(default_factory=dict)            # sample -> samples dropped from there on
 
 
 SCENARIOS = [
@@ -41,6 +42,7 @@ SCENARIOS = [
              train_off_frames=[1], phase_missing=[2], thresholds={9300: 300, 9600: 112}),
     Scenario("resets", seed=13, frames=11, es_n0_db=10.0, resets={4350: False, 7300: True},
              pauses=[1500, 4360]),
+    Scenario("slips", seed=14, frames=14, es_n0_db=20.0, drops={6700: 161, 17500: 1, 21600: 2}),
 ]
 
 
@@ -84,7 +86,10 @@ def run(scenario):
     generator = np.random.default_rng(scenario.seed + 1000)
     case = stimulus.make_case(scenario.name, scenario.seed, scenario.frames, scenario.es_n0_db, (0.05, 0.3))
     adc_i, adc_q = blank(case, scenario.blank_frames, generator)
-    slots = case.sample_count // 2
+    for sample, count in sorted(scenario.drops.items(), reverse=True):
+        adc_i = np.delete(adc_i, np.s_[sample:sample + count], axis=1)
+        adc_q = np.delete(adc_q, np.s_[sample:sample + count], axis=1)
+    slots = adc_i.shape[1] // 2
 
     model = frame.FrameControl()
     threshold = DEFAULT_THRESHOLD
