@@ -6,13 +6,22 @@ set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # SPI
 # The SPI pins are sampled on clk through two-flop synchronizers.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {spi_sck spi_cs_n spi_mosi}]
+set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {spi_cs_n spi_mosi}]
 set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi}]
 
-# spi_miso changes one clk cycle after the synchronized falling SCK edge, and the master
-# samples it half an SCK period later, so it is bounded instead of timed against a clock.
-set_max_delay 7.2727 -ignore_clock_latency -to [get_ports spi_miso]
+# SCK TO MISO
+# spi_miso follows a falling SCK edge by the input pad, up to one core period until the first
+# synchronizer stage takes the edge, three core cycles and the MISO register's path to the pad.
+# The interface allows five core periods from pad to pad, so the two pad paths share one period:
+# 0.3 ns for spi_sck and 6.9727 ns for spi_miso. Both count the clock's arrival at their register,
+# which cancels in the sum, so the share holds whatever the skew between the two registers.
+set_max_delay 0.3 -from [get_ports spi_sck]
+set_max_delay 6.9727 -through [get_pins u_pad_spi_miso/c2p] -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
+
+# The pad enable of spi_miso rises three core cycles after spi_cs_n falls, eight SCK edges
+# before the first data bit, so its path from the select register keeps a whole period.
+set_max_delay 7.2727 -ignore_clock_latency -through [get_pins u_pad_spi_miso/c2p_en] -to [get_ports spi_miso]
 
 # spi_cs_n rising releases spi_miso through the pad's enable without waiting for clk, so the
 # master can select another slave at once. The pin-to-pin path through the enable gate gets the

@@ -83,6 +83,11 @@ set utilization_band {0.50 0.58}   ;# placed, before the clock tree and hold buf
 set place_density 0.62
 set macro_halo {5.0 10.0}   ;# across and along the pin edges
 
+# The SPI timing shares one core period between the spi_sck input and the spi_miso output, and
+# the output pad alone takes about 4.8 ns at the slow corner, so the MISO register and the first
+# synchronizer stage of spi_sck are fixed in the core row next to their pads.
+set pad_registers {u_pad_spi_miso c2p u_pad_spi_sck p2c}
+
 # TIMING
 # Repairs time every mode of the sign-off at both corners. The first mode is the one whose
 # constraints every stage reads. Hold on extracted wires at the fast corner, with minimum RC,
