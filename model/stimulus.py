@@ -1,4 +1,5 @@
 import dataclasses
+import itertools
 from dataclasses import dataclass
 
 import numpy as np
@@ -118,6 +119,52 @@ def with_carrier_data(case, level, sigma):
         adc_i[antenna, data] = quantize(carrier.real + sigma * generator.standard_normal(np.count_nonzero(data)))
         adc_q[antenna, data] = quantize(carrier.imag + sigma * generator.standard_normal(np.count_nonzero(data)))
     return dataclasses.replace(case, adc_i=adc_i, adc_q=adc_q)
+
+
+# SINGLE PATH WITH CLOSED FRAMES
+CLOSING_SYMBOLS = 3                      # last data symbols of a frame that may be changed
+
+
+def close_frames(symbols):
+    """The symbols with the last data symbols of each frame changed so that a frame turns the phase by whole turns.
+
+    Every pilot then starts at the same carrier phase. Of the choices that close a frame, the one that changes the
+    fewest symbols is taken.
+    """
+    symbols = symbols.copy()
+    positions = np.arange(cpm.FRAME_LENGTH)
+    steps = cpm.full_step(cpm.h_numerator(positions), 1)
+    choices = [np.array(choice) for choice in itertools.product((-3, -1, 1, 3), repeat=CLOSING_SYMBOLS)]
+    for start in range(0, len(symbols), cpm.FRAME_LENGTH):
+        frame = symbols[start:start + cpm.FRAME_LENGTH]
+        head = int(np.sum(steps[:-CLOSING_SYMBOLS] * frame[:-CLOSING_SYMBOLS]))
+        closing = [choice for choice in choices
+                   if (head + int(np.sum(steps[-CLOSING_SYMBOLS:] * choice))) % cpm.PHASE_UNITS == 0]
+        best = min(closing, key=lambda choice: int(np.count_nonzero(choice != frame[-CLOSING_SYMBOLS:])))
+        frame[-CLOSING_SYMBOLS:] = best
+    return symbols
+
+
+def make_single_path_case(name, seed, frame_count, amplitude, carrier, pilot_start):
+    """A noise-free case with the same single-path signal on both antennas.
+
+    pilot_start is the ADC sample at which the pilot of transmitted frame 1 arrives.
+    """
+    generator = np.random.default_rng(seed)
+    symbols = close_frames(make_symbols(frame_count, generator))
+    positions = np.arange(len(symbols)) % cpm.FRAME_LENGTH
+    transmit = np.exp(1j * cpm.continuous_phase(symbols, positions))
+
+    taps = np.zeros(4, dtype=complex)
+    taps[MAIN_TAP] = 1.0
+    offset = cpm.SAMPLES_PER_SYMBOL * cpm.FRAME_LENGTH + MAIN_TAP - pilot_start
+    received = (amplitude * np.exp(1j * carrier) * np.convolve(transmit, taps)[:len(transmit)])[offset:]
+    adc_i = np.array([quantize(received.real)] * 2)
+    adc_q = np.array([quantize(received.imag)] * 2)
+
+    return Case(name=name, seed=seed, frame_count=frame_count, es_n0_db=float("inf"), offset=offset,
+                amplitude=(amplitude, amplitude), channels=np.array([taps, taps]), carrier=np.array([carrier] * 2),
+                symbols=symbols, data=data_symbols(symbols), adc_i=adc_i, adc_q=adc_q)
 
 
 # VERIFICATION CASES
