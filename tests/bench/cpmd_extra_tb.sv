@@ -16,11 +16,18 @@ module cpmd_extra_tb;
 
   localparam logic [15:0] CTRL_RESET     = 16'h0060;
   localparam logic [15:0] CTRL_RUN       = 16'h0001;
+  localparam logic [15:0] CTRL_SOFT      = 16'h0002;
   localparam logic [15:0] CTRL_MU_7      = 16'h005C;   // TRAIN_EN with MU_SHIFT 7
   localparam logic [15:0] CTRL_MU_9      = 16'h0064;   // TRAIN_EN with MU_SHIFT 9
-  localparam logic [15:0] STATUS_LOCK    = 16'h0001;
-  localparam logic [15:0] IRQ_LOCK_LOST  = 16'h0002;
-  localparam logic [15:0] IRQ_TRAIN_DONE = 16'h0008;
+  localparam logic [15:0] STATUS_LOCK      = 16'h0001;
+  localparam logic [15:0] STATUS_DP_RESET  = 16'h0004;
+  localparam logic [15:0] STATUS_TAP_READY = 16'h0008;
+  localparam logic [15:0] IRQ_LOCK_LOST    = 16'h0002;
+  localparam logic [15:0] IRQ_TRAIN_DONE   = 16'h0008;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'h9;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'hA;
 
   // SIGNAL FORMAT
   localparam int  FRAME_SYMBOLS = 1024;
@@ -96,8 +103,9 @@ module cpmd_extra_tb;
   );
 
   // CORE CLOCK
-  real clk_period_ns;
-  bit  clk_enable;
+  real    clk_period_ns;
+  bit     clk_enable;
+  longint cycle;
 
   initial begin
     clk = 1'b0;
@@ -108,6 +116,23 @@ module cpmd_extra_tb;
     end
   end
 
+  always @(posedge clk)
+    cycle++;
+
+  // SPI CAPTURE TIMES
+  // A read takes its register after the 8th rising SCK edge of the frame
+  int     sck_rises;
+  longint capture_cycle;
+
+  always @(negedge spi_cs_n)
+    sck_rises = 0;
+
+  always @(posedge spi_sck) begin
+    sck_rises++;
+    if (sck_rises == 8)
+      capture_cycle = cycle;
+  end
+
   // RUN STATE
   string test_name;
   bit    failed;
@@ -116,6 +141,9 @@ module cpmd_extra_tb;
     rst_n = 1'b1;
     test_en = 1'b0;
     clk_enable = 1'b0;
+    cycle = 0;
+    sck_rises = 0;
+    capture_cycle = 0;
     failed = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 7.2727;
@@ -154,6 +182,10 @@ module cpmd_extra_tb;
     u_spi.read(address, data);
   endtask
 
+  task automatic reg_expect(input logic [6:0] address, input logic [15:0] expected, input string what);
+    u_spi.expect_value(address, expected, what);
+  endtask
+
   // Resets the chip with adc_clk stopped, so the capture drops the first two samples
   task automatic power_up();
     clk_enable = 1'b1;
@@ -190,9 +222,10 @@ module cpmd_extra_tb;
   initial begin
     #(0.001);
     case (test_name)
-      "symmetric":   test_symmetric();
-      "locked_peak": test_locked_peak();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "symmetric":        test_symmetric();
+      "locked_peak":      test_locked_peak();
+      "tap_select_reset": test_tap_select_reset();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed))
       $display("BENCH PASS");
@@ -355,6 +388,106 @@ module cpmd_extra_tb;
     reg_read(REG_STATUS, status);
     if ((status & STATUS_LOCK) == 16'h0000)
       fail("STATUS.LOCK is clear after the fourth pilot");
+  endtask
+
+  // TAP SELECTION ACROSS DATA PATH RESETS
+  // A TAP_SELECT write made while the data path is held in reset is kept, and its snapshot must
+  // follow once the hold ends, first after SOFT_RESET and then after the hold of a march.
+  localparam int          SNAPSHOT_CYCLES = 64;
+  localparam logic [15:0] SELECT_TAP_12_A = 16'h000C;
+  localparam logic [15:0] SELECT_TAP_12_B = 16'h002C;
+  localparam logic [15:0] INITIAL_TAP_12  = 16'h2000;
+
+  task automatic expect_snapshot(input logic [15:0] tap_i, input logic [15:0] tap_q, input string what);
+    reg_expect(REG_TAP_I, tap_i, {"TAP_I ", what});
+    reg_expect(REG_TAP_Q, tap_q, {"TAP_Q ", what});
+  endtask
+
+  // SPI polling sees the fall of DP_RESET only to within one read, so TAP_READY is judged at the
+  // first read taken more than 64 core cycles after one that already showed DP_RESET clear. Each
+  // capture may lie a cycle later behind the synchronizers, hence the cycle in hand.
+  task automatic wait_tap_ready(input real limit_us, input string what);
+    logic [15:0] status;
+    longint      clear_cycle;
+    realtime     deadline;
+
+    clear_cycle = -1;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & STATUS_DP_RESET) != 16'h0000) begin
+        if (clear_cycle >= 0)
+          fail($sformatf("DP_RESET is set again %s", what));
+        if ($realtime > deadline)
+          fail($sformatf("DP_RESET is still set %.0f us %s", limit_us, what));
+      end else begin
+        if (clear_cycle < 0)
+          clear_cycle = capture_cycle;
+        if ((status & STATUS_TAP_READY) != 16'h0000)
+          break;
+        if (capture_cycle > clear_cycle + SNAPSHOT_CYCLES + 1)
+          fail($sformatf("TAP_READY is still 0 %0d core cycles after STATUS showed DP_RESET clear %s",
+                         capture_cycle - clear_cycle, what));
+      end
+    end
+    if (status !== STATUS_TAP_READY)
+      fail($sformatf("STATUS 0x%04h once the snapshot is ready %s, expected 0x%04h", status, what,
+                     STATUS_TAP_READY));
+  endtask
+
+  task automatic mbist_write_run(input bit run);
+    logic [63:0] captured;
+    u_tap.load_ir(IR_MBIST_CTRL);
+    u_tap.shift_dr(1, 64'(run), captured);
+  endtask
+
+  task automatic mbist_read_status(output logic [28:0] status);
+    logic [63:0] captured;
+    u_tap.load_ir(IR_MBIST_STATUS);
+    u_tap.shift_dr(29, 64'd0, captured);
+    status = captured[28:0];
+  endtask
+
+  task automatic test_tap_select_reset();
+    logic [28:0] mbist;
+    int          polls;
+
+    start_watchdog(400.0);
+    power_up();
+
+    // Snapshot out of reset
+    reg_write(REG_TAP_SELECT, SELECT_TAP_12_A);
+    reg_expect(REG_STATUS, STATUS_TAP_READY, "STATUS after a TAP_SELECT write");
+    expect_snapshot(INITIAL_TAP_12, 16'h0000, "of active tap 12 of antenna A after reset");
+
+    // Selection written under SOFT_RESET
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_SOFT);
+    reg_write(REG_TAP_SELECT, SELECT_TAP_12_A);
+    wait_cycles(128);
+    reg_expect(REG_STATUS, STATUS_DP_RESET, "STATUS under SOFT_RESET after a TAP_SELECT write");
+    reg_expect(REG_TAP_I, 16'h0000, "TAP_I under SOFT_RESET");
+    reg_write(REG_CTRL, CTRL_RESET);
+    wait_tap_ready(20.0, "after SOFT_RESET was cleared");
+    expect_snapshot(INITIAL_TAP_12, 16'h0000, "of the selection written under SOFT_RESET");
+
+    // Selection written during a march
+    mbist_write_run(1'b1);
+    reg_write(REG_TAP_SELECT, SELECT_TAP_12_B);
+    mbist_read_status(mbist);
+    if (mbist[1:0] !== 2'b01)
+      fail($sformatf("MBIST_STATUS 0x%08h after the TAP_SELECT write, expected RUNNING", mbist));
+    reg_expect(REG_STATUS, STATUS_DP_RESET, "STATUS during MBIST after a TAP_SELECT write");
+    polls = 0;
+    do begin
+      mbist_read_status(mbist);
+      polls++;
+      if (polls > 100)
+        fail("MBIST did not finish");
+    end while (!mbist[1]);
+    wait_tap_ready(20.0, "after the march");
+    reg_expect(REG_TAP_SELECT, SELECT_TAP_12_B, "TAP_SELECT written during MBIST");
+    expect_snapshot(INITIAL_TAP_12, 16'h0000, "of the selection written during MBIST");
+    mbist_write_run(1'b0);
   endtask
 
 endmodule
