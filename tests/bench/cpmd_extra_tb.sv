@@ -7,6 +7,7 @@ module cpmd_extra_tb;
   localparam logic [6:0] REG_STATUS         = 7'h02;
   localparam logic [6:0] REG_IRQ_STATUS     = 7'h03;
   localparam logic [6:0] REG_IRQ_ENABLE     = 7'h04;
+  localparam logic [6:0] REG_OVERFLOW_COUNT = 7'h05;
   localparam logic [6:0] REG_BUFFER_LEVEL   = 7'h06;
   localparam logic [6:0] REG_SYNC_THRESHOLD = 7'h07;
   localparam logic [6:0] REG_FRAME_POSITION = 7'h08;
@@ -20,8 +21,10 @@ module cpmd_extra_tb;
   localparam logic [15:0] CTRL_MU_7      = 16'h005C;   // TRAIN_EN with MU_SHIFT 7
   localparam logic [15:0] CTRL_MU_9      = 16'h0064;   // TRAIN_EN with MU_SHIFT 9
   localparam logic [15:0] STATUS_LOCK      = 16'h0001;
+  localparam logic [15:0] STATUS_TRAINED   = 16'h0002;
   localparam logic [15:0] STATUS_DP_RESET  = 16'h0004;
   localparam logic [15:0] STATUS_TAP_READY = 16'h0008;
+  localparam logic [15:0] IRQ_LOCK_GAINED  = 16'h0001;
   localparam logic [15:0] IRQ_LOCK_LOST    = 16'h0002;
   localparam logic [15:0] IRQ_TRAIN_DONE   = 16'h0008;
 
@@ -33,6 +36,7 @@ module cpmd_extra_tb;
   localparam int  FRAME_SYMBOLS = 1024;
   localparam int  FRAME_SAMPLES = 2048;
   localparam int  TAPS = 24;
+  localparam int  BUFFER_SAMPLES = 256;
   localparam real FRAME_US = 184.32;
 
   // PINS
@@ -102,6 +106,13 @@ module cpmd_extra_tb;
     .tdo    (tdo)
   );
 
+  byte_checker u_checker (
+    .clk       (clk),
+    .out_clk   (out_clk),
+    .out_valid (out_valid),
+    .out_data  (out_data)
+  );
+
   // CORE CLOCK
   real    clk_period_ns;
   bit     clk_enable;
@@ -151,6 +162,7 @@ module cpmd_extra_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "symmetric";
     u_spi.clk_period_ns = clk_period_ns;
+    u_checker.clk_period_ns = clk_period_ns;
   end
 
   task automatic fail(input string message);
@@ -225,9 +237,10 @@ module cpmd_extra_tb;
       "symmetric":        test_symmetric();
       "locked_peak":      test_locked_peak();
       "tap_select_reset": test_tap_select_reset();
+      "slipped_pilot":    test_slipped_pilot();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
-    if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed))
+    if (!(failed || u_adc.failed || u_spi.failed || u_tap.failed || u_checker.failed))
       $display("BENCH PASS");
     $finish;
   end
@@ -488,6 +501,156 @@ module cpmd_extra_tb;
     reg_expect(REG_TAP_SELECT, SELECT_TAP_12_B, "TAP_SELECT written during MBIST");
     expect_snapshot(INITIAL_TAP_12, 16'h0000, "of the selection written during MBIST");
     mbist_write_run(1'b0);
+  endtask
+
+  // SLIPPED PILOT
+  // The slip case carries one noise-free signal on both antennas, with every pilot at the same
+  // carrier phase. Samples are fed with adc_clk stopped until the engine stands at position 300 of
+  // the frame after lock. The input buffers then fill with RUN clear and 161 samples are dropped,
+  // which moves the stream by 80.5 symbols against the frame position. The window of position 33
+  // then ends on pilot sample 228, whose metric of 144 still reaches the threshold, so the pilot
+  // checks alone do not show that the frame position is wrong.
+  localparam int SLIP_PILOT_SAMPLE = 100;     // ADC sample at which the first whole pilot arrives
+  localparam int SLIP_DROPS = 161;
+  localparam int RESET_DROPS = 2;             // dropped by the capture after rst_n with adc_clk stopped
+  localparam int HELD_SAMPLES = 2;            // waiting in the capture while adc_clk is stopped
+  localparam int SLIP_PILOT_SLOT = (SLIP_PILOT_SAMPLE - RESET_DROPS) / 2;
+  localparam int RUN_POSITION = 300;
+
+  longint case_start;                         // adc_clk cycles before the case
+
+  // Feeds samples until the engine has run the slot of a frame position, with frames counted from
+  // the first whole pilot
+  task automatic run_to_position(input int frame, input int position);
+    longint      target;
+    logic [15:0] reached;
+    target = RESET_DROPS + HELD_SAMPLES + 2 * (SLIP_PILOT_SLOT + FRAME_SYMBOLS * frame + position + 1);
+    u_adc.run_cycles(int'(case_start + target - u_adc.cycles));
+    wait_buffer_drained();
+    reg_read(REG_FRAME_POSITION, reached);
+    if (reached !== 16'(position))
+      fail($sformatf("FRAME_POSITION %0d after %0d ADC samples, expected %0d", reached, target, position));
+  endtask
+
+  // The capture sees room that the engine freed while adc_clk was stopped only through its pointer
+  // synchronizer, so a restart from full buffers drops a few more samples. Their number is taken
+  // from a fill with noise before the case, and the case fill stops that many short of 161.
+  task automatic measure_restart_drops(output int drops);
+    logic [15:0] full_count;
+    logic [15:0] count;
+
+    u_adc.set_noise(1'b1);
+    u_adc.run_cycles(BUFFER_SAMPLES + 8);
+    #(300.0);
+    reg_read(REG_OVERFLOW_COUNT, full_count);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    wait_buffer_drained();
+    u_adc.run_cycles(8);
+    #(300.0);
+    reg_read(REG_OVERFLOW_COUNT, count);
+    reg_write(REG_CTRL, CTRL_RESET);
+    u_adc.set_noise(1'b0);
+    drops = int'(count) - int'(full_count);
+    $display("slipped_pilot: a restart from full buffers drops %0d samples", drops);
+    if (drops > 3)
+      fail($sformatf("a restart from full buffers dropped %0d samples, at most three are allowed", drops));
+  endtask
+
+  task automatic test_slipped_pilot();
+    logic [15:0] count;
+    logic [15:0] status;
+    longint      drops_end;
+    longint      deadline;
+    int          restart_drops;
+    int          last_before;
+    int          segments;
+
+    start_watchdog(12.0 * FRAME_US);
+    power_up();
+    measure_restart_drops(restart_drops);
+
+    u_adc.load("tests/cases/slip/adc.hex");
+    u_checker.load("tests/cases/slip/data.hex");
+    power_up();
+    case_start = u_adc.cycles;
+    u_checker.byte_checks = 1'b1;
+    u_checker.clock_checks = 1'b1;
+    reg_write(REG_IRQ_ENABLE, IRQ_LOCK_LOST);
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+
+    // Lock at position 33 of the second whole pilot
+    run_to_position(1, 32);
+    if (lock !== 1'b0)
+      fail("lock is high before position 33 of the second whole pilot");
+    run_to_position(1, 33);
+    if (lock !== 1'b1)
+      fail("lock is low after position 33 of the second whole pilot");
+    reg_expect(REG_IRQ_STATUS, IRQ_LOCK_GAINED, "IRQ_STATUS after the first lock");
+    reg_write(REG_IRQ_STATUS, IRQ_LOCK_GAINED);
+
+    // Bytes after the first training pass
+    run_to_position(2, RUN_POSITION);
+    reg_expect(REG_STATUS, STATUS_LOCK | STATUS_TRAINED, "STATUS before the slip");
+    reg_expect(REG_BUFFER_LEVEL, 16'h0000, "BUFFER_LEVEL before the slip");
+    $display("slipped_pilot: %0d segments checked before the slip", u_checker.segments_checked);
+    if (u_checker.segments_checked < 8)
+      fail($sformatf("%0d segments checked before the slip, expected at least 8", u_checker.segments_checked));
+
+    // Fill and drop
+    reg_write(REG_CTRL, CTRL_RESET);
+    last_before = u_checker.last_index;
+    u_checker.restart(1'b1, 0);
+    u_adc.run_cycles(BUFFER_SAMPLES + 8);
+    #(300.0);
+    reg_expect(REG_BUFFER_LEVEL, 16'(BUFFER_SAMPLES), "BUFFER_LEVEL after the fill");
+    reg_read(REG_OVERFLOW_COUNT, count);
+    $display("slipped_pilot: %0d dropped when the buffers were first seen full", count);
+    u_adc.run_cycles(SLIP_DROPS - restart_drops - int'(count));
+    #(300.0);
+    reg_expect(REG_OVERFLOW_COUNT, 16'(SLIP_DROPS - restart_drops), "OVERFLOW_COUNT after the fill");
+
+    // Restart
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    wait_buffer_drained();
+    u_adc.start();
+    drops_end = u_adc.cycles + restart_drops;
+    #(2000.0);
+    reg_expect(REG_OVERFLOW_COUNT, 16'(SLIP_DROPS), "OVERFLOW_COUNT after the restart");
+
+    // LOCK_LOST within two frames
+    while (irq !== 1'b1) begin
+      if (u_adc.cycles > drops_end + 2 * FRAME_SAMPLES)
+        fail($sformatf("LOCK_LOST is not set %0d samples after %0d drops while locked (lock %b, %0d bytes unmatched)",
+                       2 * FRAME_SAMPLES, SLIP_DROPS, lock, u_checker.bytes_discarded));
+      #(200.0);
+    end
+    $display("slipped_pilot: LOCK_LOST %0d samples after the drops", u_adc.cycles - drops_end);
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & IRQ_LOCK_LOST) == 16'h0000)
+      fail($sformatf("irq rose with IRQ_STATUS 0x%04h, expected LOCK_LOST", status));
+    if (lock !== 1'b0)
+      fail("lock is high with LOCK_LOST set");
+    reg_write(REG_IRQ_STATUS, 16'h000F);
+    u_checker.restart(1'b0, last_before + 1);
+
+    // New lock and its bytes
+    deadline = u_adc.cycles + 5 * FRAME_SAMPLES / 2;
+    while (lock !== 1'b1) begin
+      if (u_adc.cycles > deadline)
+        fail("lock did not return within 2.5 frames of LOCK_LOST");
+      #(200.0);
+    end
+    $display("slipped_pilot: lock again %0d samples after the drops", u_adc.cycles - drops_end);
+    segments = u_checker.segments_checked;
+    deadline = u_adc.cycles + 3 * FRAME_SAMPLES / 2;
+    while (u_checker.segments_checked < segments + 3) begin
+      if (u_adc.cycles > deadline)
+        fail("three checked segments did not follow within 1.5 frames of the new lock");
+      #(200.0);
+    end
+    u_adc.stop();
+    reg_expect(REG_STATUS, STATUS_LOCK | STATUS_TRAINED, "STATUS after the new lock");
+    reg_expect(REG_OVERFLOW_COUNT, 16'(SLIP_DROPS), "OVERFLOW_COUNT at the end");
   endtask
 
 endmodule
