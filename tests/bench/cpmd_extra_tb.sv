@@ -305,11 +305,14 @@ module cpmd_extra_tb;
 
   // STRONGER PEAK WHILE LOCKED
   // Synthetic frames carry the pilot template at samples 4 to 67, with the signs of two samples
-  // inverted on both antennas, which gives a metric of 240. The third frame also carries the
-  // whole template at sample 1004, with a metric of 256. The frame position must keep counting
-  // through it, because a locked search never moves the frame position.
+  // inverted on both antennas, which gives a metric of 240, and the lock check's second template
+  // at samples 68 to 131. The third frame also carries the whole first template at sample 1004,
+  // with a metric of 256. The frame position must keep counting through it, because a locked
+  // search never moves the frame position.
   localparam logic [63:0] TEMPLATE_I = 64'hFCE0_007F_FC3F_1C63;
   localparam logic [63:0] TEMPLATE_Q = 64'h61F0_7E1F_0F01_C706;
+  localparam logic [63:0] CHECK_I    = 64'h0000_787F_FC43_FE19;
+  localparam logic [63:0] CHECK_Q    = 64'hFC00_E001_F1FF_0780;
   localparam int          LEAD_SAMPLES = 200;       // two of them are dropped after the reset
   localparam int          PILOT_START = 4;
   localparam int          STRONGER_START = 1004;
@@ -340,6 +343,10 @@ module cpmd_extra_tb;
     return {level_of(sign_i), level_of(sign_q), level_of(sign_i), level_of(sign_q)};
   endfunction
 
+  function automatic logic [39:0] check_word(input int index);
+    return {level_of(CHECK_I[index]), level_of(CHECK_Q[index]), level_of(CHECK_I[index]), level_of(CHECK_Q[index])};
+  endfunction
+
   task automatic load_frames(input int frames);
     logic [39:0] words [$];
     repeat (LEAD_SAMPLES)
@@ -348,6 +355,8 @@ module cpmd_extra_tb;
       for (int sample = 0; sample < FRAME_SAMPLES; sample++) begin
         if (sample >= PILOT_START && sample < PILOT_START + 64)
           words.push_back(template_word(sample - PILOT_START, 1'b1));
+        else if (sample >= PILOT_START + 64 && sample < PILOT_START + 128)
+          words.push_back(check_word(sample - PILOT_START - 64));
         else if (frame == 2 && sample >= STRONGER_START && sample < STRONGER_START + 64)
           words.push_back(template_word(sample - STRONGER_START, 1'b0));
         else
