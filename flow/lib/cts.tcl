@@ -122,8 +122,25 @@ proc load_groups {iterms limit} {
                  [load_groups [lrange $sorted $half end] $limit]]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
 set gate_count 0
 set gate_buffer_count 0
+set gates_raised 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
   incr gate_count
@@ -134,17 +151,38 @@ foreach gate [$block getInsts] {
     set iterm
   }]
   if {[llength $loads] == 0} continue
+
+  # Names without brackets or dots, which the parasitics writer escapes in a form that some
+  # readers refuse.
+  set name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
   foreach group [load_groups $loads $clock_fanout_limit] {
     lassign [group_center $group] x y
     set x [um $x]
     set y [um $y]
     set pins [lmap iterm $group {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $gate_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name [$gate getName]_leaf_ -net_name [$gate getName]_leaf_net_
+      -buffer_name ${name}_leaf_ -net_name ${name}_leaf_net_
     incr gate_buffer_count
   }
+
+  # The tree ended at the gate as at a register, so the new buffers would put its registers one
+  # level below every other. The gate takes its clock from the level above instead, where that
+  # net has room under the fanout limit.
+  set clock_iterm [$gate findITerm CLK]
+  set feeder [net_driver [$clock_iterm getNet]]
+  if {$feeder eq "" || [[[$feeder getInst] getMaster] getName] ni $cts_buffers} continue
+  set upper [[[$feeder getInst] findITerm A] getNet]
+  if {[llength [net_loads $upper]] >= $clock_fanout_limit} continue
+  set lower [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  incr gates_raised
+  if {[llength [net_loads $lower]] == 0} {
+    odb::dbInst_destroy [$feeder getInst]
+    odb::dbNet_destroy $lower
+  }
 }
-puts "clock gates $gate_count, leaf buffers added below them $gate_buffer_count"
+puts "clock gates $gate_count, leaf buffers added below them $gate_buffer_count, gates raised a level $gates_raised"
 
 # CONSTRAINTS ON THE TREE
 # Clock arrivals exist only now, so every mode is read again with the tree in place and its
