@@ -13,10 +13,12 @@ set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi}]
 # spi_miso follows a falling SCK edge by the input pad, up to one core period until the first
 # synchronizer stage takes the edge, three core cycles and the MISO register's path to the pad.
 # The interface allows five core periods from pad to pad, so the two pad paths share one period:
-# 0.3 ns for spi_sck and 6.9727 ns for spi_miso. Both count the clock's arrival at their register,
-# which cancels in the sum, so the share holds whatever the skew between the two registers.
-set_max_delay 0.3 -from [get_ports spi_sck]
-set_max_delay 6.9727 -through [get_pins u_pad_spi_miso/c2p] -to [get_ports spi_miso]
+# 1.85 ns for spi_sck with the stage's setup time and 5.4227 ns from the MISO register's clock
+# pin to spi_miso. The shares leave out each register's clock arrival, and the clock report
+# checks that the MISO register's clock comes no later than the stage's by more than the two
+# paths' slack.
+set_max_delay 1.85 -ignore_clock_latency -from [get_ports spi_sck]
+set_max_delay 5.4227 -ignore_clock_latency -through [get_pins u_pad_spi_miso/c2p] -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
 
 # The pad enable of spi_miso rises three core cycles after spi_cs_n falls, eight SCK edges

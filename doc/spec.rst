@@ -823,9 +823,13 @@ I/O budgets
   25 ns output delay against the next falling edge, where the tester strobes it. Its pad enable is launched on the
   same edge and meets the same budget.
 - Scan pins: 16 ns input and 20 ns output delay at 40 ns in shift and capture.
-- ``lock`` and ``irq`` are quasi-static levels for the board. ``spi_miso`` is bounded by set_max_delay, and the SPI
-  budget is derived in the interface document. The path from ``spi_cs_n`` through the enable of the ``spi_miso``
-  pad has the same one-period bound, so the line is released within a core period of the select rising.
+- ``lock`` and ``irq`` are quasi-static levels for the board. The SPI budget is derived in the interface document.
+  The ``spi_sck`` input and the ``spi_miso`` output share one core period by set_max_delay (1.85 ns for the input
+  with the first synchronizer stage's setup time, 5.42 ns from the MISO register's clock pin to the pin). Their
+  registers are fixed beside their pads, the stage's clock comes through one extra buffer, and the clock report
+  checks that the MISO register's clock is not later than the stage's by more than the two paths' slack. The path
+  from ``spi_cs_n`` through the enable of the ``spi_miso`` pad has a one-period bound, so the line is released
+  within a core period of the select rising.
 - Board load: 9 pF on the three-state ``tdo`` and ``spi_miso``, whose pad is characterized up to 10 pF including
   its own 0.25 pF, and 10 pF on every other output.
 

@@ -154,6 +154,71 @@ if {$corner in {slow fast}} {
   }
 }
 
+# SPI PAD REGISTERS
+# The constraints give the spi_sck input and the spi_miso output one core period together and
+# leave out the clock arrivals at their registers, the synchronizer's first stage and the MISO
+# register. The chip's SCK-to-MISO delay stays within five core periods when the MISO register's
+# late arrival exceeds the stage's early arrival by no more than the two paths' slack.
+proc path_slack {paths} {
+  if {[llength $paths] != 1} {
+    error "expected one path, found [llength $paths]"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_buf_} [[$inst getMaster] getName]
+}
+
+# The register behind a pad pin, across any buffers that repair put on the way.
+proc pad_register {pad_name pin} {
+  set net [[[$::block findInst $pad_name] findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    if {$pin eq "c2p"} {
+      set driver [net_driver $net]
+      set found [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
+    } else {
+      set found [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+      }]
+    }
+    if {[llength $found] != 1} {
+      return {}
+    }
+    set inst [lindex $found 0]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return {}
+    }
+    set net [[$inst findITerm [expr {$pin eq "c2p" ? "A" : "X"}]] getNet]
+  }
+  return {}
+}
+
+if {$corner in {slow fast}} {
+  set sync [pad_register u_pad_spi_sck p2c]
+  set miso [pad_register u_pad_spi_miso c2p]
+  if {$sync eq "" || $miso eq ""} {
+    verdict spi_registers_$corner 0 "spi_sck does not reach one register, or spi_miso does not come from one"
+  } else {
+    set sync_clock [sta_pin [$sync findITerm CLK]]
+    set miso_clock [sta_pin [$miso findITerm CLK]]
+    set skew [expr {[get_property $miso_clock arrival_max_rise] - [get_property $sync_clock arrival_min_rise]}]
+    set input_slack [path_slack [find_timing_paths -path_delay max -from [get_ports spi_sck] \
+      -to [get_pins [get_full_name [sta_pin [$sync findITerm D]]]]]]
+    set output_slack [path_slack [find_timing_paths -path_delay max -through [get_pins u_pad_spi_miso/c2p] \
+      -to [get_ports spi_miso]]]
+    set period [get_property [get_clocks clk] period]
+    verdict spi_sck_to_miso_$corner [expr {$skew <= $input_slack + $output_slack + 1e-6}] \
+      [format "%.3f ns at most (five core periods %.3f ns); clock of %s %.3f ns after %s, pad path slack %.3f and %.3f ns" \
+        [expr {5 * $period - $input_slack - $output_slack + $skew}] [expr {5 * $period}] \
+        [get_full_name $miso_clock] $skew [get_full_name $sync_clock] $input_slack $output_slack]
+  }
+}
+
 # CLOCK GATES
 # Fanout and loads are checked once, with the slew at the typical corner. Every corner checks
 # the slew on the gate's net against the Liberty's limits.

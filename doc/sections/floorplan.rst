@@ -116,6 +116,11 @@ Every side has at least one core VDD and VSS pair. South has two, because antenn
 it, and east has a second IOVDD and IOVSS pair for the twelve 16 mA outputs. The data bits of a side are ordered
 for the scan chains (see below), with antenna B's pads in the west part of the south side under its band.
 
+Two registers are fixed in the core row next to their pads before global placement: the MISO register beside
+``spi_miso`` and the first synchronizer stage of ``spi_sck`` beside its pad. The two pad paths share one core period
+(interface, section SPI), and the output pad alone takes about 4.7 ns into the board load at the slow corner. The
+placement script finds each register from its pad pin.
+
 Macro bands
 ~~~~~~~~~~~
 

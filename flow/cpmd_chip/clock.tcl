@@ -17,6 +17,13 @@ set gate_buffer sg13g2_buf_8
 # ones did, up to 2.056 ns.
 set gate_group_span 400.0
 
+# SPI SYNCHRONIZER
+# The first synchronizer stage of spi_sck takes its clock through this buffer, about 0.1 ns
+# after the tree at the slow corner. The SCK-to-MISO budget leaves out the two pad registers'
+# clock arrivals, and the delay keeps the stage's clock near or after the MISO register's
+# wherever the tree put them.
+set pad_sync_clock_buffers {sg13g2_buf_1}
+
 # CLOCK REPORT
 # The spread of clk arrival at its registers is held to release 1.1's 0.39 ns plus 0.1 ns at
 # the slow and the fast corner, latest late arrival against earliest early arrival with the

@@ -7,21 +7,6 @@ set_global_routing_layer_adjustment $route_layers $layer_adjustment
 # PAD REGISTERS
 # Each register is put in the core row nearest its pad pin, on the first free sites at or left of
 # the pin, and fixed there for the placer and the legalizer.
-proc register_of_pad {pad pin} {
-  set net [[$pad findITerm $pin] getNet]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ne $pad && [[$inst getMaster] isSequential]} {
-      lappend registers $inst
-    }
-  }
-  if {[llength $registers] != 1} {
-    error "[$pad getName]/$pin reaches [llength $registers] registers, not one"
-  }
-  return [lindex $registers 0]
-}
-
 proc overlaps_placed {inst x y} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]

@@ -45,6 +45,22 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# The one register on the net of a pad pin, for the pad registers of the block's setup.
+proc register_of_pad {pad pin} {
+  set net [[$pad findITerm $pin] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $pad && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 1} {
+    error "[$pad getName]/$pin reaches [llength $registers] registers, not one"
+  }
+  return [lindex $registers 0]
+}
+
 # Cells that a stage added get their supply pins first. The database goes last, since make
 # takes it for the whole stage.
 proc save_stage {} {

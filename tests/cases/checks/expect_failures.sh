@@ -48,16 +48,21 @@ expect spare_on_chain 1 "FAIL spare_cells: spare_5_flop_1 is on a chain" $PYTHON
 
 # CLOCK REPORT
 # One session of the clock report at the slow corner with its spread budget lowered to 0.1 ns,
-# and one at the typical corner on a copy of the final DEF in which a register's clock pin hangs
-# on a clock gate's own net.
+# one at the typical corner on a copy of the final DEF in which a register's clock pin hangs
+# on a clock gate's own net, and one at the slow corner on a copy in which the MISO register
+# takes the delayed clock of the spi_sck synchronizer and the synchronizer the tree's.
 CLOCK_RUN=(env DESIGN_NAME=cpmd_chip FLOW_DIR=flow SDC=constraints/func.sdc)
 $PYTHON $CASES/gate_drives_register.py build/cpmd_chip/final/cpmd_chip.def $OUT/gate_drives_register.def \
   > $OUT/gate_drives_register.txt
+$PYTHON $CASES/sync_clock_swapped.py build/cpmd_chip/final/cpmd_chip.def $OUT/sync_clock_swapped.def \
+  > $OUT/sync_clock_swapped.txt
 expect clock_spread_budget 1 "FAIL clk_spread_slow" "${CLOCK_RUN[@]}" DEF=build/cpmd_chip/final/cpmd_chip.def \
   SPEF=build/cpmd_chip/final/cpmd_chip.spef CORNER=slow CLOCK_SPREAD_BUDGET=0.1 \
   ${OPENROAD_EXE:-openroad} -exit -no_splash scripts/clock_report.tcl
 expect clock_gate_register 1 "FAIL gate_loads" "${CLOCK_RUN[@]}" DEF=$OUT/gate_drives_register.def SPEF= CORNER=typ \
   ${OPENROAD_EXE:-openroad} -exit -no_splash scripts/clock_report.tcl
+expect spi_clock_swapped 1 "FAIL spi_sck_to_miso_slow" "${CLOCK_RUN[@]}" DEF=$OUT/sync_clock_swapped.def SPEF= \
+  CORNER=slow ${OPENROAD_EXE:-openroad} -exit -no_splash scripts/clock_report.tcl
 
 # HAND-OFF VIEWS
 # Each bad view is a copy of the hand-off view with one fault, so `make handoff readback` must
