@@ -156,6 +156,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock domain to the next"
 
+# EXTRA TESTBENCH
+# Checks that the locked testbench cannot take, run with it for coverage and mutants.
+[[extra_bench]]
+top = "cpmd_extra_tb"
+files = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/tap_master.sv", "tb/byte_checker.sv",
+         "tests/bench/cpmd_extra_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=symmetric", "+test=locked_peak", "+test=tap_select_reset", "+test=slipped_pilot"]
+
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
