@@ -69,17 +69,24 @@ module reg_file (
   logic       control_clk;
 
   // SNAPSHOT REQUEST
-  // The snapshot logic is in the data-path reset. A TAP_SELECT write, or a pulse that met the
-  // start of that reset, is held here while the reset is on and passed on when it ends.
-  logic tap_select_held;
+  // The snapshot logic is in the data-path reset, which can start before or during a snapshot. A
+  // written selection stays open until TAP_READY rises, and an open one is sent again when the
+  // reset ends. TAP_READY can still read 1 from the last snapshot in the cycle of the pulse.
+  logic tap_select_open;
+  logic dp_in_reset_q;
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       tap_select_write <= 1'b0;
-      tap_select_held  <= 1'b0;
+      tap_select_open  <= 1'b0;
+      dp_in_reset_q    <= 1'b1;
     end else begin
-      tap_select_write <= (write_tap_select | tap_select_held) & ~dp_in_reset;
-      tap_select_held  <= (write_tap_select | tap_select_held | tap_select_write) & dp_in_reset;
+      dp_in_reset_q    <= dp_in_reset;
+      tap_select_write <= (write_tap_select | (tap_select_open & dp_in_reset_q)) & ~dp_in_reset;
+      if (write_tap_select)
+        tap_select_open <= 1'b1;
+      else if (tap_ready && !tap_select_write)
+        tap_select_open <= 1'b0;
     end
   end
 

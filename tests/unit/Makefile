@@ -29,9 +29,12 @@ trellis_FILES := $(LIB) $(RTL)/mem/mem_1p_256x32.sv $(RTL)/mbist_collar.sv $(RTL
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --assert -j 2
 
-TESTS := mbist spi tap datapath clock_gate
+TESTS := mbist spi tap datapath clock_gate snapshot
 
 clock_gate_FILES := $(RTL)/lib/clock_gate.sv
+snapshot_FILES := $(LIB) $(RTL)/mem/mem_2p_256x32.sv $(RTL)/mbist_collar.sv $(RTL)/clock_reset.sv $(RTL)/reg_file.sv \
+                  $(RTL)/equalizer.sv $(RTL)/eq_antenna.sv $(RTL)/eq_mac.sv $(RTL)/tap_store.sv $(RTL)/lms_error.sv \
+                  $(RTL)/combiner.sv
 
 .PHONY: all $(TESTS) frame_control equalizer trellis clock_gate_race clock_gate_sim clock_gate_sim_race
 all: $(TESTS) frame_control equalizer trellis clock_gate_race
