@@ -32,7 +32,8 @@ fill_after := eco
 final_after := fill
 
 SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl)
-common_inputs := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/$(DESIGN_NAME)/setup.tcl $(SDC_INPUTS) tools/layout.mk
+common_inputs := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/lib/parasitics.tcl $(FLOW_DIR)/$(DESIGN_NAME)/setup.tcl \
+  $(SDC_INPUTS) tools/layout.mk
 floorplan_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl $(NETLIST)
 macros_inputs := $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
 scan_swap_inputs := $(FLOW_DIR)/scan/swap.tcl

@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/mbist_sequence.txt: doc/interface.rst
 # The first corner's session also writes the abstract.
 define handoff_corner
 $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).lib $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).spef &: $(FINAL_DB) \
-    $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/handoff_spef.tcl $(SDC_INPUTS)
+    $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/handoff_spef.tcl $(FLOW_DIR)/lib/parasitics.tcl $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(1) \
 	INPUT_DB=$(FINAL_DB) SDC_FILE=$(SDC_FILE) \

@@ -12,7 +12,7 @@ global_route -start_incremental
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/routed.spef
-read_spef $stage_dir/routed.spef
+read_corner_parasitics $stage_dir/routed.spef
 
 proc report_scenes {label} {
   set negative {}
@@ -110,7 +110,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/repaired.spef
-read_spef $stage_dir/repaired.spef
+read_corner_parasitics $stage_dir/repaired.spef
 set negative [report_scenes after]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[llength $negative] > 0} {

@@ -33,6 +33,10 @@ set corner_libs(typ) [list \
 set rc_setup $platform_dir/setRC.tcl
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Extracted capacitance is taken 12% up at the slow corner and 12% down at the fast one, the
+# maximum and minimum RC of the specification's corners, as sign-off takes them.
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
 # CELLS
 set site CoreSite
 set row_height 3.78
@@ -98,8 +102,10 @@ set setup_margin 0.0
 set hold_margin 0.16
 
 # The post-route ECO repairs on extracted wires, so it needs only a small margin on hold, and
-# leaves alone any path that already meets it.
-set eco_setup_margin 0.0
+# leaves alone any path that already meets it. Sign-off extracts the layout again from its DEF,
+# and a long path came out 0.16 ns slower there than on the flow's extraction with the same
+# capacitance scale (run 28), so setup keeps 0.2 ns in hand.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.02
 
 # Slew and load are repaired with a share of each limit in hand, because detailed routes come

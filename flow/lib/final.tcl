@@ -4,7 +4,7 @@ source [file join $::env(FLOW_DIR) lib load.tcl]
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$design_name.spef
-read_spef $stage_dir/$design_name.spef
+read_corner_parasitics $stage_dir/$design_name.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source [file join $::env(FLOW_DIR) $::env(DESIGN_NAME) setup.tcl]
+source [file join $::env(FLOW_DIR) lib parasitics.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
 
@@ -15,8 +16,9 @@ source $rc_setup
 
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_rules
-set layout_spef $handoff_dir/$design_name.$corner.layout.spef
-write_spef $layout_spef
+set extracted_spef $handoff_dir/$design_name.$corner.extracted.spef
+write_spef $extracted_spef
+set layout_spef [corner_spef $extracted_spef $corner]
 read_spef $layout_spef
 
 # TIMING MODEL
@@ -32,7 +34,7 @@ report_worst_slack -min -digits 3
 set spef_in $layout_spef
 set spef_out $handoff_dir/$design_name.$corner.spef
 source [file join $::env(FLOW_DIR) lib handoff_spef.tcl]
-file delete $layout_spef
+file delete $layout_spef $extracted_spef
 
 # ABSTRACT
 # The abstract is the same at every corner, so only the first corner writes it.

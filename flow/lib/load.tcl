@@ -45,6 +45,8 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+source [file join $::env(FLOW_DIR) lib parasitics.tcl]
+
 # The one register on the net of a pad pin, for the pad registers of the block's setup.
 proc register_of_pad {pad pin} {
   set net [[$pad findITerm $pin] getNet]
