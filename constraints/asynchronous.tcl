@@ -14,9 +14,9 @@ set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi}]
 # synchronizer stage takes the edge, three core cycles and the MISO register's path to the pad.
 # The interface allows five core periods from pad to pad, so the two pad paths share one period:
 # 1.85 ns for spi_sck with the stage's setup time and 5.4227 ns from the MISO register's clock
-# pin to spi_miso. The shares leave out each register's clock arrival, and the clock report
-# checks that the MISO register's clock comes no later than the stage's by more than the two
-# paths' slack.
+# pin to spi_miso. The shares leave out each register's clock arrival and the clock's setup
+# uncertainty, and the clock report checks that the MISO register's clock comes no later than
+# the stage's by more than the two paths' slack less that uncertainty.
 set_max_delay 1.85 -ignore_clock_latency -from [get_ports spi_sck]
 set_max_delay 5.4227 -ignore_clock_latency -through [get_pins u_pad_spi_miso/c2p] -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]

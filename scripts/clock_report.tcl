@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock.tcl
+source $::env(FLOW_DIR)/lib/parasitics.tcl
 
 # Each corner is read in a session of its own, because the timer's pin arrivals are the worst
 # over every corner loaded.
@@ -23,8 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted ($::env(SPEF))"
+  read_spef [corner_spef $::env(SPEF) $corner]
+  set parasitics "extracted ($::env(SPEF)), capacitance scaled by [dict get $corner_cap_scale $corner]"
 } else {
   source $rc_setup
   set_routing_layers -signal $route_layers -clock $clock_layers
@@ -157,8 +158,10 @@ if {$corner in {slow fast}} {
 # SPI PAD REGISTERS
 # The constraints give the spi_sck input and the spi_miso output one core period together and
 # leave out the clock arrivals at their registers, the synchronizer's first stage and the MISO
-# register. The chip's SCK-to-MISO delay stays within five core periods when the MISO register's
-# late arrival exceeds the stage's early arrival by no more than the two paths' slack.
+# register, and with them the clock's setup uncertainty (the specification's 3% of the period).
+# The chip's SCK-to-MISO delay stays within five core periods when the MISO register's late
+# arrival exceeds the stage's early arrival by no more than the two paths' slack less that
+# uncertainty.
 proc path_slack {paths} {
   if {[llength $paths] != 1} {
     error "expected one path, found [llength $paths]"
@@ -212,10 +215,11 @@ if {$corner in {slow fast}} {
     set output_slack [path_slack [find_timing_paths -path_delay max -through [get_pins u_pad_spi_miso/c2p] \
       -to [get_ports spi_miso]]]
     set period [get_property [get_clocks clk] period]
-    verdict spi_sck_to_miso_$corner [expr {$skew <= $input_slack + $output_slack + 1e-6}] \
-      [format "%.3f ns at most (five core periods %.3f ns); clock of %s %.3f ns after %s, pad path slack %.3f and %.3f ns" \
-        [expr {5 * $period - $input_slack - $output_slack + $skew}] [expr {5 * $period}] \
-        [get_full_name $miso_clock] $skew [get_full_name $sync_clock] $input_slack $output_slack]
+    set uncertainty [expr {0.03 * $period}]
+    verdict spi_sck_to_miso_$corner [expr {$skew + $uncertainty <= $input_slack + $output_slack + 1e-6}] \
+      [format "%.3f ns at most (five core periods %.3f ns); clock of %s %.3f ns after %s, pad path slack %.3f and %.3f ns, uncertainty %.3f ns" \
+        [expr {5 * $period - $input_slack - $output_slack + $skew + $uncertainty}] [expr {5 * $period}] \
+        [get_full_name $miso_clock] $skew [get_full_name $sync_clock] $input_slack $output_slack $uncertainty]
   }
 }
 

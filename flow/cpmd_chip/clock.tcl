@@ -17,11 +17,11 @@ set gate_buffer sg13g2_buf_8
 # ones did, up to 2.056 ns.
 set gate_group_span 400.0
 
-# SPI SYNCHRONIZER
-# The first synchronizer stage of spi_sck takes its clock through this buffer, about 0.1 ns
-# after the tree at the slow corner. The SCK-to-MISO budget leaves out the two pad registers'
-# clock arrivals, and the delay keeps the stage's clock near or after the MISO register's
-# wherever the tree put them.
+# SPI PAD REGISTERS
+# The SCK-to-MISO budget leaves out the clock arrivals at the first synchronizer stage of spi_sck
+# and at the MISO register. The stage takes its clock through this buffer, about 0.1 ns after the
+# tree at the slow corner, and the MISO register takes its clock from the level above its leaf
+# buffer, so that the stage's clock comes after the register's wherever the tree put them.
 set pad_sync_clock_buffers {sg13g2_buf_1}
 
 # CLOCK REPORT

@@ -184,21 +184,34 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates $gate_count, leaf buffers added below them $gate_buffer_count, gates raised a level $gates_raised"
 
-# PAD SYNCHRONIZERS
-# A pad register on an input pin gets the block's extra clock buffers, the last one beside it.
+# PAD REGISTERS
+# A pad register on an input pin gets the block's extra clock buffers, the last one beside it. One
+# on an output pin takes its clock from the level above its leaf buffer, where that net has room
+# under the fanout limit.
 set sync_buffer_count 0
+set raised_registers 0
 foreach {pad_name pin} $pad_registers {
-  if {$pin ne "p2c"} continue
   set register [register_of_pad [$block findInst $pad_name] $pin]
-  set clock_pin [sta::find_pin [$register getName]/CLK]
-  lassign [inst_center $register] x y
-  foreach cell $pad_sync_clock_buffers {
-    insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list [um $x] [um $y]] \
-      -buffer_name ${pad_name}_sync_clock_ -net_name ${pad_name}_sync_clock_net_
-    incr sync_buffer_count
+  if {$pin eq "p2c"} {
+    set clock_pin [sta::find_pin [$register getName]/CLK]
+    lassign [inst_center $register] x y
+    foreach cell $pad_sync_clock_buffers {
+      insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list [um $x] [um $y]] \
+        -buffer_name ${pad_name}_sync_clock_ -net_name ${pad_name}_sync_clock_net_
+      incr sync_buffer_count
+    }
+    continue
   }
+  set clock_iterm [$register findITerm CLK]
+  set feeder [net_driver [$clock_iterm getNet]]
+  if {$feeder eq "" || [[[$feeder getInst] getMaster] getName] ni $cts_buffers} continue
+  set upper [[[$feeder getInst] findITerm A] getNet]
+  if {[llength [net_loads $upper]] >= $clock_fanout_limit} continue
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  incr raised_registers
 }
-puts "clock buffers added before pad synchronizers $sync_buffer_count"
+puts "clock buffers added before pad synchronizers $sync_buffer_count, pad registers raised a level $raised_registers"
 
 # CONSTRAINTS ON THE TREE
 # Clock arrivals exist only now, so every mode is read again with the tree in place and its
