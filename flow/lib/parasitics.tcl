@@ -20,8 +20,15 @@ proc corner_spef {spef corner} {
   return $scaled
 }
 
+# Every scene takes the copy of its corner: the first mode's scenes are named by their corner, and
+# every other mode's by the mode and the corner.
 proc read_corner_parasitics {spef} {
+  set files {}
   foreach corner $::corners {
-    read_spef -corner $corner [corner_spef $spef $corner]
+    dict set files $corner [corner_spef $spef $corner]
+  }
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    read_spef -corner $name [dict get $files [lindex [split $name _] end]]
   }
 }
