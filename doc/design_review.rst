@@ -24,6 +24,11 @@ check and chain report with the spare cells (DR-35),
 and the mutant draws of the 2.0 RTL with the locked bench (DR-36). The release run that DR-36 also names has not
 run yet.
 
+Three repairs of release 2.0 (a TAP_SELECT write lost in a reset of the data path, a false lock after a slip of the
+pilot, and the SCK-to-MISO time that no constraint bounded) were reviewed once after they were written, by one
+reading against the requirements, the RTL, the model and the kit's Liberty, with a unit bench of the snapshot, model
+runs and timing runs on the first layout of run 28. The findings are DR-37 to DR-43, and their covers ran in run 28.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 7 30 25
@@ -161,8 +166,10 @@ run yet.
        to 50.9 ns against a 50 ns half period.
      - medium
      - spi_miso changes one core cycle after the synchronized SCK fall, so the chip's delay is at most 36.4 ns, and
-       the interface document gives the remaining 13.6 ns to the board and the master.
-     - Bench run spi checks the delay from the SCK fall to the MISO change; the exceptions check.
+       the interface document gives the remaining 13.6 ns to the board and the master. The constraints give the
+       spi_sck input and the spi_miso output one core period together.
+     - Bench run spi checks the delay from the SCK fall to the MISO change; the exceptions check; the clock
+       report's SCK-to-MISO figure at both corners (run 28).
    * - DR-21
      - The taps had no defined value after power-up, soft reset or MBIST, so acquisition could start from random or
        diverged filters.
@@ -310,3 +317,48 @@ run yet.
        Before the release the lock is lifted for that merge alone, the diff is read to add checks only, and the
        merged bench is locked again.
      - The mutant draws of the 2.0 RTL with the locked bench; the release run.
+   * - DR-37
+     - A TAP_SELECT write one to five cycles before the MBIST hold starts its snapshot, and the reset clears it
+       before TAP_READY rises. The register file had passed the request on, so nothing sends it again and TAP_READY
+       stays 0 after the hold.
+     - medium
+     - The register file keeps each written selection open until TAP_READY rises and sends an open one again when
+       the reset ends.
+     - Unit bench snapshot, which sweeps the write from 70 cycles before the MBIST hold and SOFT_RESET to 3 after.
+   * - DR-38
+     - The documents allowed an SCK low phase of 21.8 ns at 10 MHz. With 25 ns low, the master samples MISO before
+       the chip's 36.4 ns have passed and can read the previous bit.
+     - medium
+     - The interface and the integration notes require each SCK low phase of a read to last at least 50 ns.
+     - The interface document, section SPI.
+   * - DR-39
+     - The 36.4 ns hold only for SCK edges as fast as the constraints' 1 ns input transition. At 2 ns the input
+       pad is 0.74 ns slower at the slow corner, and the chip's figure reaches 36.55 ns.
+     - medium
+     - The integration notes give the board a limit of 1 ns on the SCK transition at the pad.
+     - The integration notes, section Board timing.
+   * - DR-40
+     - The max delays with -ignore_clock_latency leave out the clock's setup uncertainty, so a layout within 0.218
+       ns of the bound passed the clock report's SCK-to-MISO check.
+     - low
+     - The clock report counts the uncertainty, 3% of the period.
+     - The clock report of run 28.
+   * - DR-41
+     - The SPI timing paragraphs still said that each pad path had its own core period, with the figures of run 11.
+     - low
+     - Both paragraphs describe the shared period and give run 28's figures.
+     - The interface document and the integration notes.
+   * - DR-42
+     - The lock check's claim covered lags inside the pilot only. With random data before the pilot, both windows
+       reached 128 at four lags in about one try of 3000, and on the multipath channels a pilot two samples off was
+       still a hit in some frames.
+     - low
+     - The frame-control section states the claim for the pilot and gives the rates beside the pilot and on the
+       noisy case's channel. ``model/lock_check.py`` covers the lags before the pilot.
+     - ``model/lock_check.py``.
+   * - DR-43
+     - Nothing said which SYNC_THRESHOLD the lock check uses when it changes between positions 33 and 65.
+     - low
+     - Each metric is compared with the threshold of its own slot, as the RTL does, and the interface says so under
+       Requests that meet.
+     - The frame-control section and the interface document.

@@ -101,23 +101,32 @@ The second template of the lock check is, bit i for pilot sample 68 + i:
 - I: ``0x0000787FFC43FE19``
 - Q: ``0xFC00E001F1FF0780``
 
-Its metric is judged like the first, but it is never a peak. The check needs two windows because the pilot
-correlates with itself. On a clean channel at the worst carrier phase, a pilot displaced by L samples from the
-frame position gives up to 144 in the first window alone (L = 161 and 162, and 136 at L = 14), so a frame position
-that has slipped could keep the lock on the wrong samples. With both windows, no lag of two samples or more gives
-more than 112 in both at once, at either slot pairing and any carrier phase (where the second window reaches the
-data after the pilot, over 20 random draws of that data). At the default threshold every such slip is therefore
-missed and loses the lock at the second missed pilot. A slip of one sample, and at an odd pilot offset a slip of
-two samples across the even offset, leaves the pilot within one sample of position 33. Both metrics then stay
-from 152 to 232 on a clean channel, so these slips keep the lock. At 9 dB Es/N0 on the multipath channel of the
-noisy case the check misses the real pilot in up to 5.2% of frames at an odd offset and in none at an even offset,
-against 4.8% with the first window alone (400 pilots each). ``model/lock_check.py`` gives these figures.
+Its metric is judged like the first, but it is never a peak. Each metric is compared with the threshold in force in
+its own slot. The check needs two windows because the pilot correlates with itself. On a clean channel at the worst
+carrier phase, a pilot displaced by L samples from the frame position gives up to 144 in the first window alone (L
+= 161 and 162, and 136 at L = 14), so a frame position that has slipped could keep the lock on the wrong samples.
+With both windows, no lag of two samples or more within the pilot gives more than 112 in both at once, at either
+slot pairing and any carrier phase. Where a window reaches the data beside the pilot, random data gave up to 112 as
+well (20 draws after the pilot, and 50 draws before it in which no try of 203,200 reached 128), but the review of
+the repairs found 128 at four lags before the pilot in about one try of 3000. On a clean channel at the default
+threshold a slip is therefore missed at nearly every pilot and loses the lock at the second missed one. A slip keeps
+the lock only when it leaves the pilot within one sample of position 33: at an even pilot offset a slip of one
+sample either way, and at an odd offset a slip of one sample toward position 33 or of two samples across it. Both
+metrics then stay from 152 to 232 on a clean channel. After such a slip the bytes are wrong until a pass has
+trained on a whole shifted pilot block, which at MU_SHIFT 7 and 8 is the first pass after the slip, or the second
+when the slip falls inside the pilot block, so for at most three frames (592 slips of the model, run 28). At
+9 dB Es/N0 on the multipath channel of the noisy case, the check misses the real pilot in up to 5.2% of frames at
+an odd offset and in none at an even offset, against 4.8% with the first window alone, and a pilot displaced by two
+samples still counts as a hit in 1.5% of frames, which can delay the loss of lock by a frame (400 pilots each).
+``model/lock_check.py`` gives these figures.
 
 The candidate state keeps looking for a better peak because data symbols can give sidelobes near the threshold.
 In the unit-test cases (10 to 20 dB Es/N0) about 0.2% of the data slots reached the default threshold, with
 metrics up to 152, while the pilots gave 184 to 256. A false first peak is therefore replaced when the real pilot
 passes, and the confirmation a frame later settles it. When the pilot
-start falls between two slots (an odd sample offset), both slots give similar metrics and either is kept.
+start falls between two slots (an odd sample offset), both slots give similar metrics and either is kept. Data
+that repeats pilot symbols 2 to 33 at the same place in every frame can take the lock, and keeps it only if it also
+repeats pilot symbols 34 to 65 after them.
 
 Every reset of the data path, including the MBIST hold, returns the unit to search with ``in_pos`` at 1023 and
 clears ``lock`` and ``trained`` without a ``lock_lost`` pulse. The frame counter runs on through loss of lock, so
