@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cpmd_chip.toml
 BUILD := build/cpmd_chip
 
-.PHONY: all model census bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff \
+.PHONY: all model figures census bench function mutants mutant-proofs coverage early check-floorplan ci signoff handoff \
   readback atpg clean
 
 all: ci
@@ -17,6 +17,10 @@ include scripts/atpg/atpg.mk
 # REFERENCE MODEL AND TEST CASES
 model:
 	$(PYTHON) model/make_cases.py
+
+# Model and RTL runs behind the specification's figures on MU_SHIFT, slips and reset delays.
+figures:
+	model/figures/run.sh
 
 # Load rate of every clk register group, and each clock gate's open share, in the workload run.
 census:
