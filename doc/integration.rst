@@ -853,7 +853,9 @@ MBIST
 MBIST runs with ``clk`` at up to 137.5 MHz and ``test_en`` low. It is started by updating MBIST_CTRL (IR 0x9)
 with 1 and read through MBIST_STATUS (IR 0xA), 29 bits {CYCLES[15:0], PASS[10:0], DONE, RUNNING} with RUNNING
 shifted out first. A good chip shows DONE = 1 and PASS = 0x7FF after 5,133 core cycles, 37.3 us at 137.5 MHz,
-which the testbench measured on the RTL and on the final netlist (run 11). The data path is held in reset during
+which the testbench measured on the RTL and on the final netlist (run 11), or after 5,131 when ``adc_clk`` has not
+run since the chip was reset. The ADC capture has then not left its reset and acknowledges the hold at once, while
+otherwise its new reset first passes a two-flop synchronizer on ``clk`` (run 28). The data path is held in reset during
 the march and starts acquisition again when it ends. DONE, PASS and CYCLES stay until MBIST_CTRL is updated with 0,
 which returns the controller to idle. The interface document gives the pass bit of each macro in section MBIST and
 the steps in section Tester sequences.

@@ -262,6 +262,11 @@ stopped the last two samples may therefore be missing from BUFFER_LEVEL and from
 freed room in a full buffer, up to three more samples can be dropped before the capture side sees it. At 90 ns the
 antennas deliver a symbol every 24.75 core cycles, so the engine keeps up with 3% in hand.
 
+Samples dropped or repeated while the chip is locked shift the frame. A shift that leaves the pilot within one sample
+of its frame position keeps the lock, and the bytes are then wrong until one or two training passes have followed
+it. Any other shift is missed at the next two pilots, which sets LOCK_LOST, and acquisition starts again
+(specification, section Frame control).
+
 Output port
 -----------
 
@@ -274,8 +279,11 @@ on the next rising edge. The chip's output delay budget is 12 ns against ``out_c
 the rest of the 29.09 ns period for setup. Hold at the receiver is given by the data's clock-to-output against the
 bare ``out_clk`` path.
 
-Between bytes ``out_data`` holds the last byte. ``rst_n`` sets it to 0x00 at once, and SOFT_RESET or the start of
-MBIST at the next ``out_clk`` edge. It then stays 0x00 until the next byte.
+Between bytes ``out_data`` holds the last byte. ``rst_n`` sets it to 0x00 at once. SOFT_RESET puts the data path in
+reset within seven core cycles of the 24th rising SCK edge of the write that sets it, and the start of MBIST within
+five core cycles of the falling TCK edge in Update-DR that sets MBIST_CTRL.RUN. At the first ``out_clk`` edge after
+that, ``out_valid`` falls and ``out_data`` becomes 0x00 until the next byte. A byte launched before that edge, or on
+an edge in the same core cycle as the reset, is still taken by the receiver at its next edge.
 
 Bytes are delivered only while the chip is locked and has completed at least one training pass, and only from
 symbols that were detected in that state. The first bytes after lock therefore come about two frames after the
@@ -291,17 +299,18 @@ A frame starts with ``spi_cs_n`` falling and has 24 clock cycles: a command byte
 followed by 16 data bits, most significant bit first. A write takes effect after the 24th rising edge. A read
 captures the register after the 8th rising edge, and ``spi_miso`` gives data bit 15 after the 8th falling edge.
 ``spi_cs_n`` rising before the 24th rising edge ends the frame without a write. Further clock edges before
-``spi_cs_n`` rises are ignored. While the chip is selected, ``spi_miso`` is driven and is low outside the data
+``spi_cs_n`` rises are ignored. Between frames ``spi_cs_n`` stays high for at least 21.8 ns. While the chip is selected, ``spi_miso`` is driven and is low outside the data
 phase of a read. While ``spi_cs_n`` is high the line is released, so a master can select another slave on the same
 line as soon as ``spi_cs_n`` has risen.
 
 Timing. ``spi_miso`` changes one core cycle after the synchronized falling edge of ``spi_sck``. From the falling
-edge at the pin this is at most two synchronizer cycles, one cycle to detect the edge and one to drive the output
-register, plus the input and output pad paths. Each of the four steps is bounded to one core period (7.27 ns), and the
-pad paths with them, so the chip's delay is at most 5 x 7.27 = 36.4 ns. At 10 MHz the master samples 50 ns after
-the falling edge, which leaves 13.6 ns for the board in both directions and the master's setup time. A slower SCK
-adds to that margin. The minimum SCK high and low times are 3 core periods each (21.8 ns) so that every edge is
-seen by the synchronizers.
+edge at the pin this takes the input pad path, up to one core period until the first synchronizer stage takes the
+edge, three core cycles (the second stage, the edge register and the MISO register) and the path from that
+register to the pin. The two pad paths share one core period (7.27 ns), so the chip's delay is at most 5 x 7.27 =
+36.4 ns. At 10 MHz the master samples 50 ns after the falling edge, which leaves 13.6 ns for the board in both
+directions and the master's setup time. SCK must stay high and low for at least 3 core periods each (21.8 ns) so
+that every edge is seen by the synchronizers, and in a read each SCK low phase lasts at least 50 ns (36.4 ns for
+the chip and 13.6 ns for the board). A slower SCK adds to the board's margin.
 
 The release of ``spi_miso`` does not wait for ``clk``. With ``clk`` stopped the line is released as soon as
 ``spi_cs_n`` rises, and a line driven when the clock stopped holds its last bit until then. The synchronized select
@@ -333,7 +342,10 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0, and
      - RW
      - 0x0060
      - [0] RUN: the engine takes samples only while set. [1] SOFT_RESET (see Resets). [5:2] MU_SHIFT: the LMS
-       step is 2^-MU_SHIFT, default 8. [6] TRAIN_EN: training passes are run while set, default 1.
+       step is 2^-MU_SHIFT, default 8. At the nominal input of about 200 ADC steps the passes converge for
+       MU_SHIFT 7 to 11. Smaller values make them diverge, and every byte is then wrong. The smallest usable
+       value rises as the input grows, to 8 at 300 steps and 9 at 400 steps. [6] TRAIN_EN: training passes are
+       run while set, default 1.
    * - 0x02
      - STATUS
      - RO
@@ -365,7 +377,8 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0, and
      - SYNC_THRESHOLD
      - RW
      - 0x0080
-     - [8:0] Pilot detection threshold for the correlator metric (maximum 256).
+     - [8:0] Pilot detection threshold for the correlator metric (maximum 256). Values 257 to 511 are stored,
+       and no slot reaches them.
    * - 0x08
      - FRAME_POSITION
      - RO
@@ -375,9 +388,10 @@ Registers are 16 bits wide. Unused bits read 0. Addresses not listed read 0, and
      - TAP_SELECT
      - RW
      - 0x0000
-     - [4:0] Tap 0 to 23. [5] Antenna (0 = A, 1 = B). [6] Bank (0 = active, 1 = training). A write starts a
+     - [4:0] Tap 0 to 23, and 24 to 31 must not be written. [5] Antenna (0 = A, 1 = B). [6] Bank (0 = active, 1 = training). A write starts a
        snapshot read: STATUS.TAP_READY falls and rises again within 64 core cycles. A write made while
-       STATUS.DP_RESET is 1 is kept, and TAP_READY rises within 64 core cycles after DP_RESET falls.
+       STATUS.DP_RESET is 1, or whose snapshot a reset of the data path cuts short, is kept, and TAP_READY
+       rises within 64 core cycles after DP_RESET falls.
    * - 0x0A
      - TAP_I
      - RO
@@ -397,8 +411,11 @@ Requests that meet
   register then reads 1.
 - TAP_SELECT: a second write before TAP_READY rises restarts the snapshot with the new selection. A snapshot taken
   while a training pass writes the selected tap returns either the old or the new value of that tap, never a mix of
-  I and Q from different passes. The snapshot uses only idle cycles of the tap store ports, so it never delays the
-  engine.
+  I and Q from different passes. A snapshot of the active bank in the swap slot can return taps 6 to 11 and 18 to 23
+  as they were before the pass's last iteration. The snapshot uses only idle cycles of the tap store ports, so it
+  never delays the engine.
+- SYNC_THRESHOLD: each metric is compared with the value in force in its own slot, so a write between positions
+  33 and 65 of a locked frame applies to the lock check's second metric only.
 - CTRL.SOFT_RESET and MBIST: the data path is held in reset while either requests it. Writing SOFT_RESET = 0 during
   MBIST takes effect when MBIST ends. Registers stay accessible over SPI during MBIST.
 - SPI and TAP: they reach different registers. The TAP's SCAN_MODE and MBIST registers are not visible over SPI,
@@ -496,7 +513,8 @@ MBIST:
 
 1. Keep ``clk`` running, ``test_en`` low. ``adc_clk`` may run or stop.
 2. Load IR = 0x9 and update MBIST_CTRL with 1.
-3. Load IR = 0xA and scan MBIST_STATUS until DONE is 1 (5,133 cycles, 37.3 us at 137.5 MHz).
+3. Load IR = 0xA and scan MBIST_STATUS until DONE is 1 (5,131 cycles when ``adc_clk`` has not run since the chip
+   was reset and 5,133 otherwise, about 37.3 us at 137.5 MHz).
 4. Check PASS = 0x7FF. Load IR = 0x9 and update MBIST_CTRL with 0.
 
 Scan:

@@ -196,3 +196,11 @@ On the first three cases the model locks at the second pilot that it sees whole 
 frame on, with no bit error. The first training pass starts from the reset taps, and when the two antennas arrive
 in near opposition of phase its taps are still coarse: the workload stimulus at 25 dB instead of 30 dB gives 6 bit
 errors in the first delivered frame and none after it.
+
+Bytes are delivered only once a pass has finished, so the first bytes already come from the first pass's taps. How
+right they are depends on MU_SHIFT and on the pilot offset. On a clean channel (single path, and small echoes), the
+first pass's taps leave no wrong bit at MU_SHIFT 7 and at most 4 in a 128-bit segment at the default of 8, and the
+bytes are right from the second pass on. At MU_SHIFT 9 they leave up to 29 wrong bits, and the bytes are right after
+the second pass. At MU_SHIFT 10 and 11 an odd pilot offset leaves up to 58 and 67 wrong bits at any carrier phase,
+and the bytes are right only after the fifth and the eighth pass. These figures come from the model over four pilot
+offsets and 32 carrier phases (run 28).
