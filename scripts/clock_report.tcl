@@ -24,8 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
-  read_spef [corner_spef $::env(SPEF) $corner]
-  set parasitics "extracted ($::env(SPEF)), capacitance scaled by [dict get $corner_cap_scale $corner]"
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
 } else {
   source $rc_setup
   set_routing_layers -signal $route_layers -clock $clock_layers
@@ -90,13 +90,61 @@ proc behind_gate {iterm} {
   return 0
 }
 
+# SPI PAD REGISTERS
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# The register behind a pad pin, across any buffers and inverters that repair put on the way.
+proc pad_register {pad_name pin} {
+  set net [[[$::block findInst $pad_name] findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    if {$pin eq "c2p"} {
+      set driver [net_driver $net]
+      set found [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
+    } else {
+      set found [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+      }]
+    }
+    if {[llength $found] != 1} {
+      return {}
+    }
+    set inst [lindex $found 0]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return {}
+    }
+    if {$pin eq "c2p"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set output [$inst findITerm X]
+      set net [[expr {$output eq "NULL" ? [$inst findITerm Y] : $output}] getNet]
+    }
+  }
+  return {}
+}
+
+set sync [pad_register u_pad_spi_sck p2c]
+set miso [pad_register u_pad_spi_miso c2p]
+
 # Registers that another clock reaches as well, such as those of the clk_div4 branch, are left
-# out of the spread and counted apart.
+# out of the spread and counted apart. So are the SPI pad registers, which the flow clocks one
+# buffer late and one level early on purpose, and whose timing the SPI check below judges.
 set registers {}
 set other_clocks 0
+set pad_clocks {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} continue
+  if {[$iterm getInst] in [list $sync $miso]} {
+    lappend pad_clocks [format "%s %.3f to %.3f ns" [get_full_name $pin] [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise]]
+    continue
+  }
   if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
     incr other_clocks
     continue
@@ -141,6 +189,7 @@ if {$corner in {slow fast}} {
         [expr {$latest - $earliest}] [llength $registers] [llength $gated] $earliest $latest $first $last \
         $clock_spread_budget]
     puts "  registers that another clock reaches too, left out: $other_clocks"
+    puts "  SPI pad registers, left out: [join $pad_clocks {; }]"
     foreach {label group} [list ungated [lsearch -all -inline -exact -index 3 $registers 0] gated $gated] {
       if {[llength $group] > 0} {
         lassign [arrival_range $group] earliest latest
@@ -155,7 +204,7 @@ if {$corner in {slow fast}} {
   }
 }
 
-# SPI PAD REGISTERS
+# SCK TO MISO
 # The constraints give the spi_sck input and the spi_miso output one core period together and
 # leave out the clock arrivals at their registers, the synchronizer's first stage and the MISO
 # register, and with them the clock's setup uncertainty (the specification's 3% of the period).
@@ -169,41 +218,12 @@ proc path_slack {paths} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc is_buffer {inst} {
-  regexp {^sg13g2_buf_} [[$inst getMaster] getName]
-}
-
-# The register behind a pad pin, across any buffers that repair put on the way.
-proc pad_register {pad_name pin} {
-  set net [[[$::block findInst $pad_name] findITerm $pin] getNet]
-  while {$net ne "NULL"} {
-    if {$pin eq "c2p"} {
-      set driver [net_driver $net]
-      set found [expr {$driver eq "" ? {} : [list [$driver getInst]]}]
-    } else {
-      set found [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        $iterm getInst
-      }]
-    }
-    if {[llength $found] != 1} {
-      return {}
-    }
-    set inst [lindex $found 0]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return $inst
-    }
-    if {![is_buffer $inst]} {
-      return {}
-    }
-    set net [[$inst findITerm [expr {$pin eq "c2p" ? "A" : "X"}]] getNet]
-  }
-  return {}
-}
-
+# The spread and the gates are judged on the extraction as it is, as release 1.1's spread was
+# measured. The SPI figure takes the corner's capacitance scale, as sign-off does.
 if {$corner in {slow fast}} {
-  set sync [pad_register u_pad_spi_sck p2c]
-  set miso [pad_register u_pad_spi_miso c2p]
+  if {$::env(SPEF) ne ""} {
+    read_spef [corner_spef $::env(SPEF) $corner]
+  }
   if {$sync eq "" || $miso eq ""} {
     verdict spi_registers_$corner 0 "spi_sck does not reach one register, or spi_miso does not come from one"
   } else {
