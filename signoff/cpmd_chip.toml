@@ -164,7 +164,8 @@ files = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/tap_master.sv", "tb/byte_ch
          "tests/bench/cpmd_extra_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=symmetric", "+test=locked_peak", "+test=tap_select_reset", "+test=slipped_pilot"]
+plusargs = ["+test=symmetric", "+test=locked_peak", "+test=tap_select_reset", "+test=slipped_pilot",
+            "+test=one_missed_pilot"]
 
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]

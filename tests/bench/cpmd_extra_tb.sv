@@ -236,6 +236,7 @@ module cpmd_extra_tb;
     case (test_name)
       "symmetric":        test_symmetric();
       "locked_peak":      test_locked_peak();
+      "one_missed_pilot": test_one_missed_pilot();
       "tap_select_reset": test_tap_select_reset();
       "slipped_pilot":    test_slipped_pilot();
       default:            fail($sformatf("unknown test %s", test_name));
@@ -347,17 +348,18 @@ module cpmd_extra_tb;
     return {level_of(CHECK_I[index]), level_of(CHECK_Q[index]), level_of(CHECK_I[index]), level_of(CHECK_Q[index])};
   endfunction
 
-  task automatic load_frames(input int frames);
+  // A frame numbered missing_frame carries noise in place of its pilot.
+  task automatic load_frames(input int frames, input int missing_frame = -1, input bit stronger = 1'b1);
     logic [39:0] words [$];
     repeat (LEAD_SAMPLES)
       words.push_back(noise_word());
     for (int frame = 0; frame < frames; frame++) begin
       for (int sample = 0; sample < FRAME_SAMPLES; sample++) begin
-        if (sample >= PILOT_START && sample < PILOT_START + 64)
+        if (frame != missing_frame && sample >= PILOT_START && sample < PILOT_START + 64)
           words.push_back(template_word(sample - PILOT_START, 1'b1));
-        else if (sample >= PILOT_START + 64 && sample < PILOT_START + 128)
+        else if (frame != missing_frame && sample >= PILOT_START + 64 && sample < PILOT_START + 128)
           words.push_back(check_word(sample - PILOT_START - 64));
-        else if (frame == 2 && sample >= STRONGER_START && sample < STRONGER_START + 64)
+        else if (stronger && frame == 2 && sample >= STRONGER_START && sample < STRONGER_START + 64)
           words.push_back(template_word(sample - STRONGER_START, 1'b0));
         else
           words.push_back(noise_word());
@@ -660,6 +662,29 @@ module cpmd_extra_tb;
     u_adc.stop();
     reg_expect(REG_STATUS, STATUS_LOCK | STATUS_TRAINED, "STATUS after the new lock");
     reg_expect(REG_OVERFLOW_COUNT, 16'(SLIP_DROPS), "OVERFLOW_COUNT at the end");
+  endtask
+
+  // ONE MISSED PILOT
+  // The fourth pilot of the synthetic frames is missing. One miss after a hit must keep the lock,
+  // because only a second miss in a row clears it.
+  task automatic test_one_missed_pilot();
+    logic [15:0] status;
+
+    start_watchdog(8.0 * FRAME_US);
+    load_frames(6, 3, 1'b0);
+    power_up();
+    reg_write(REG_SYNC_THRESHOLD, 16'(PEAK_THRESHOLD));
+    reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+    u_adc.run_cycles(LEAD_SAMPLES + 6 * FRAME_SAMPLES - 200);
+    wait_buffer_drained();
+    if (lock !== 1'b1)
+      fail("lock is low after one missed pilot");
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & IRQ_LOCK_LOST) != 16'h0000)
+      fail("LOCK_LOST is set after one missed pilot");
+    reg_read(REG_STATUS, status);
+    if ((status & STATUS_LOCK) == 16'h0000)
+      fail("STATUS.LOCK is clear after one missed pilot");
   endtask
 
 endmodule
