@@ -690,14 +690,20 @@ changed it. That time is shared as follows:
    * - Total, half an SCK period
      - 50 ns
 
-The chip's share is five core periods. Up to four pass from SCK at the pad to the MISO register, where the testbench
-measured at most 29.1 ns in the workload of run 11, and one from that register to the pad. Sign-off bounds the SPI
-input paths and the ``spi_miso`` path to one core period each, and meets the bounds with at least +5.04 ns
-(``spi_cs_n`` to its synchronizer) at the slow corner (run 17). The data path to ``spi_miso`` had +1.93 ns into 10
-pF in run 11, and its load is now 9 pF. A slower SCK adds the rest of its half period to the board's share.
+The chip's share is five core periods. Up to one passes from the SCK edge at the pad until the first synchronizer
+stage takes it, and three more until the MISO register changes. The constraints give the two pad paths the fifth
+period together: 1.85 ns from ``spi_sck`` to the synchronizer with its setup time, and 5.42 ns from the MISO
+register's clock pin to ``spi_miso`` into the 9 pF load. Both registers are fixed beside their pads, and the clock
+report checks that the MISO register's clock arrival, with the clock's setup uncertainty, stays within the two
+paths' slack of the synchronizer's. On the layout of run 28 this bounds the chip's share to 36.15 ns at the slow
+corner and 32.63 ns at the fast corner. The figure holds for SCK edges of at most 1 ns at the pad, the transition
+that the constraints give every input. A slower SCK edge adds its extra input pad delay to the chip's share. In a
+read each SCK low phase must therefore last at least 50 ns, whatever the SCK period, and a slower SCK adds the
+rest of its half period to the board's share.
 ``spi_mosi`` and ``spi_cs_n`` are sampled on the same core clock edges as ``spi_sck``, so each must be stable from
 before a rising SCK edge until one core period (7.27 ns) after it, widened by the board's skew against SCK and by
-the skew of the pad paths, which is under 2.2 ns (run 11). SCK must stay high and low for at least 21.8 ns each.
+the skew of the pad paths, which is under 2.2 ns (run 11). SCK must stay high and low for at least 21.8 ns each,
+and ``spi_cs_n`` high for at least 21.8 ns between frames.
 
 ``spi_miso`` is driven while the chip is selected and released while ``spi_cs_n`` is high. The enable is the
 synchronized select, gated with ``spi_cs_n`` straight from its pad, so the line is taken two to three core cycles

@@ -307,7 +307,7 @@ Timing. ``spi_miso`` changes one core cycle after the synchronized falling edge 
 edge at the pin this takes the input pad path, up to one core period until the first synchronizer stage takes the
 edge, three core cycles (the second stage, the edge register and the MISO register) and the path from that
 register to the pin. The two pad paths share one core period (7.27 ns), so the chip's delay is at most 5 x 7.27 =
-36.4 ns. At 10 MHz the master samples 50 ns after the falling edge, which leaves 13.6 ns for the board in both
+36.4 ns for SCK edges of at most 1 ns at the pin. At 10 MHz the master samples 50 ns after the falling edge, which leaves 13.6 ns for the board in both
 directions and the master's setup time. SCK must stay high and low for at least 3 core periods each (21.8 ns) so
 that every edge is seen by the synchronizers, and in a read each SCK low phase lasts at least 50 ns (36.4 ns for
 the chip and 13.6 ns for the board). A slower SCK adds to the board's margin.
