@@ -165,7 +165,7 @@ files = ["tb/adc_source.sv", "tb/spi_master.sv", "tb/tap_master.sv", "tb/byte_ch
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=symmetric", "+test=locked_peak", "+test=tap_select_reset", "+test=slipped_pilot",
-            "+test=one_missed_pilot"]
+            "+test=one_missed_pilot", "+test=first_check_missed"]
 
 # The pad ring adds the I/O and bond-pad views to the kit's technology and cell LEFs.
 [platform]

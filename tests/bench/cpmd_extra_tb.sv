@@ -237,6 +237,7 @@ module cpmd_extra_tb;
       "symmetric":        test_symmetric();
       "locked_peak":      test_locked_peak();
       "one_missed_pilot": test_one_missed_pilot();
+      "first_check_missed": test_first_check_missed();
       "tap_select_reset": test_tap_select_reset();
       "slipped_pilot":    test_slipped_pilot();
       default:            fail($sformatf("unknown test %s", test_name));
@@ -348,16 +349,19 @@ module cpmd_extra_tb;
     return {level_of(CHECK_I[index]), level_of(CHECK_Q[index]), level_of(CHECK_I[index]), level_of(CHECK_Q[index])};
   endfunction
 
-  // A frame numbered missing_frame carries noise in place of its pilot.
-  task automatic load_frames(input int frames, input int missing_frame = -1, input bit stronger = 1'b1);
+  // A frame numbered missing_frame carries noise in place of its pilot, and one numbered
+  // missing_check in place of the lock check's second template.
+  task automatic load_frames(input int frames, input int missing_frame = -1, input bit stronger = 1'b1,
+                             input int missing_check = -1, input int lead = LEAD_SAMPLES);
     logic [39:0] words [$];
-    repeat (LEAD_SAMPLES)
+    repeat (lead)
       words.push_back(noise_word());
     for (int frame = 0; frame < frames; frame++) begin
       for (int sample = 0; sample < FRAME_SAMPLES; sample++) begin
         if (frame != missing_frame && sample >= PILOT_START && sample < PILOT_START + 64)
           words.push_back(template_word(sample - PILOT_START, 1'b1));
-        else if (frame != missing_frame && sample >= PILOT_START + 64 && sample < PILOT_START + 128)
+        else if (frame != missing_frame && frame != missing_check && sample >= PILOT_START + 64
+                 && sample < PILOT_START + 128)
           words.push_back(check_word(sample - PILOT_START - 64));
         else if (stronger && frame == 2 && sample >= STRONGER_START && sample < STRONGER_START + 64)
           words.push_back(template_word(sample - STRONGER_START, 1'b0));
@@ -685,6 +689,29 @@ module cpmd_extra_tb;
     reg_read(REG_STATUS, status);
     if ((status & STATUS_LOCK) == 16'h0000)
       fail("STATUS.LOCK is clear after one missed pilot");
+  endtask
+
+  // FIRST CHECK MISSED
+  // The frame in which lock is gained lacks the second template, so the first check of the lock is
+  // a miss, which must keep the lock. The run is made twice, the second with one symbol more before
+  // the first pilot, so that the slots before that check differ in number by one.
+  task automatic test_first_check_missed();
+    logic [15:0] status;
+
+    start_watchdog(12.0 * FRAME_US);
+    for (int extra = 0; extra < 2; extra++) begin
+      load_frames(4, -1, 1'b0, 1, LEAD_SAMPLES + 2 * extra);
+      power_up();
+      reg_write(REG_SYNC_THRESHOLD, 16'(PEAK_THRESHOLD));
+      reg_write(REG_CTRL, CTRL_RESET | CTRL_RUN);
+      u_adc.run_cycles(LEAD_SAMPLES + 2 * extra + 4 * FRAME_SAMPLES - 200);
+      wait_buffer_drained();
+      reg_read(REG_IRQ_STATUS, status);
+      if ((status & IRQ_LOCK_LOST) != 16'h0000)
+        fail($sformatf("LOCK_LOST is set after a missed first check (run %0d)", extra));
+      if (lock !== 1'b1)
+        fail($sformatf("lock is low after a missed first check (run %0d)", extra));
+    end
   endtask
 
 endmodule
