@@ -138,6 +138,27 @@ proc net_loads {net} {
   }
 }
 
+# A clock pin moves from its leaf net to the net above the leaf buffer, where that net has room
+# under the fanout limit. A leaf buffer left without loads goes, with its net.
+proc raise_clock_pin {clock_iterm} {
+  set lower [$clock_iterm getNet]
+  set feeder [net_driver $lower]
+  if {$feeder eq "" || [[[$feeder getInst] getMaster] getName] ni $::cts_buffers} {
+    return 0
+  }
+  set upper [[[$feeder getInst] findITerm A] getNet]
+  if {[llength [net_loads $upper]] >= $::clock_fanout_limit} {
+    return 0
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  if {[llength [net_loads $lower]] == 0} {
+    odb::dbInst_destroy [$feeder getInst]
+    odb::dbNet_destroy $lower
+  }
+  return 1
+}
+
 set gate_count 0
 set gate_buffer_count 0
 set gates_raised 0
@@ -166,20 +187,9 @@ foreach gate [$block getInsts] {
   }
 
   # The tree ended at the gate as at a register, so the new buffers would put its registers one
-  # level below every other. The gate takes its clock from the level above instead, where that
-  # net has room under the fanout limit.
-  set clock_iterm [$gate findITerm CLK]
-  set feeder [net_driver [$clock_iterm getNet]]
-  if {$feeder eq "" || [[[$feeder getInst] getMaster] getName] ni $cts_buffers} continue
-  set upper [[[$feeder getInst] findITerm A] getNet]
-  if {[llength [net_loads $upper]] >= $clock_fanout_limit} continue
-  set lower [$clock_iterm getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $upper
-  incr gates_raised
-  if {[llength [net_loads $lower]] == 0} {
-    odb::dbInst_destroy [$feeder getInst]
-    odb::dbNet_destroy $lower
+  # level below every other. The gate takes its clock from the level above instead.
+  if {[raise_clock_pin [$gate findITerm CLK]]} {
+    incr gates_raised
   }
 }
 puts "clock gates $gate_count, leaf buffers added below them $gate_buffer_count, gates raised a level $gates_raised"
@@ -203,13 +213,9 @@ foreach {pad_name pin} $pad_registers {
     continue
   }
   set clock_iterm [$register findITerm CLK]
-  set feeder [net_driver [$clock_iterm getNet]]
-  if {$feeder eq "" || [[[$feeder getInst] getMaster] getName] ni $cts_buffers} continue
-  set upper [[[$feeder getInst] findITerm A] getNet]
-  if {[llength [net_loads $upper]] >= $clock_fanout_limit} continue
-  $clock_iterm disconnect
-  $clock_iterm connect $upper
-  incr raised_registers
+  if {[raise_clock_pin $clock_iterm]} {
+    incr raised_registers
+  }
 }
 puts "clock buffers added before pad synchronizers $sync_buffer_count, pad registers raised a level $raised_registers"
 
