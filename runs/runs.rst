@@ -290,6 +290,17 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 56,832
      - 1,193,120
+   * - 28
+     - Three repairs (TAP_SELECT held through a data-path reset, the lock check's second window, the shared SPI
+       period), sign-off's corner capacitance in the flow, and a new layout and sign-off (:doc:`28_repairs_signoff`)
+     - GDS; every check; stuck-at patterns; hand-off
+     - +0.187 (every mode)
+     - 0
+     - +0.079 (fast)
+     - n/a
+     - 0 (DRC deck), LVS clean
+     - 56,852
+     - 1,202,945
 
 RTL freeze
 ----------
