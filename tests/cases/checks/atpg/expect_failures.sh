@@ -54,8 +54,8 @@ atpg_planted_undetected() {
     "${REPLAY_BENCH[@]}" +pattern={pattern}
 }
 
-# The clear of the out_valid register stuck inactive: from an unknown start out_valid shows only
-# unknowns during reset, and from a start at 0 the flush passes, so the known-start step must
+# The clear of an output data register stuck inactive: from an unknown start the register shows
+# only unknowns during reset, and from a start at 0 the flush passes, so the known-start step must
 # refuse the chain-test credit.
 atpg_planted_known_start() {
   rm -rf "$OUT/atpg_known_start"
