@@ -695,7 +695,7 @@ stage takes it, and three more until the MISO register changes. The constraints 
 period together: 1.85 ns from ``spi_sck`` to the synchronizer with its setup time, and 5.42 ns from the MISO
 register's clock pin to ``spi_miso`` into the 9 pF load. Both registers are fixed beside their pads, and the clock
 report checks that the MISO register's clock arrival, with the clock's setup uncertainty, stays within the two
-paths' slack of the synchronizer's. On the layout of run 28 this bounds the chip's share to 36.15 ns at the slow
+paths' slack of the synchronizer's. On the layout of run 28 this bounds the chip's share to 36.14 ns at the slow
 corner and 32.63 ns at the fast corner. The figure holds for SCK edges of at most 1 ns at the pad, the transition
 that the constraints give every input. A slower SCK edge adds its extra input pad delay to the chip's share. In a
 read each SCK low phase must therefore last at least 50 ns, whatever the SCK period, and a slower SCK adds the

@@ -111,6 +111,16 @@ on its bad case, the new one among them:
     as expected  spi_clock_swapped: FAIL spi_sck_to_miso_slow
     every check failed on its bad case
 
+``make atpg-check-failures`` first missed one case. Its planted fault, the clear of ``out_valid`` stuck inactive and
+claimed as chain-test detected, is seen from both known starts on this netlist, so the claim was no longer a bad
+one. The case now makes the same claim for the clear of ``data_q[0]`` of the output port, and every pattern check
+and generator case then failed as expected:
+
+::
+
+    as expected  atpg_planted_known_start: NOT DETECTED from a known start
+    every pattern check failed on its bad case
+
 ::
 
     PASS clk_spread_slow: 0.475 ns over 8770 registers (5338 behind gates), 1.629 to 2.104 ns; budget 0.490 ns
