@@ -231,7 +231,7 @@ if {$corner in {slow fast}} {
     set miso_clock [sta_pin [$miso findITerm CLK]]
     set skew [expr {[get_property $miso_clock arrival_max_rise] - [get_property $sync_clock arrival_min_rise]}]
     set input_slack [path_slack [find_timing_paths -path_delay max -from [get_ports spi_sck] \
-      -to [get_pins [get_full_name [sta_pin [$sync findITerm D]]]]]]
+      -to [sta_pin [$sync findITerm D]]]]
     set output_slack [path_slack [find_timing_paths -path_delay max -through [get_pins u_pad_spi_miso/c2p] \
       -to [get_ports spi_miso]]]
     set period [get_property [get_clocks clk] period]

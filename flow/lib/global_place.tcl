@@ -20,34 +20,32 @@ proc overlaps_placed {inst x y} {
   return 0
 }
 
-if {[info exists pad_registers]} {
-  foreach {pad_name pin} $pad_registers {
-    set pad [$block findInst $pad_name]
-    set register [register_of_pad $pad $pin]
-    set pin_box [[$pad findITerm $pin] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach {pad_name pin} $pad_registers {
+  set pad [$block findInst $pad_name]
+  set register [register_of_pad $pad $pin]
+  set pin_box [[$pad findITerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set nearest ""
-    foreach row [$block getRows] {
-      set distance [expr {abs([[$row getBBox] yMin] - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $row
-        set nearest_distance $distance
-      }
+  set nearest ""
+  foreach row [$block getRows] {
+    set distance [expr {abs([[$row getBBox] yMin] - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
     }
-    set origin [$nearest getOrigin]
-    set step [$nearest getSpacing]
-    set x [expr {[lindex $origin 0] + (($pin_x - [lindex $origin 0]) / $step) * $step}]
-    set y [lindex $origin 1]
-    while {[overlaps_placed $register $x $y]} {
-      set x [expr {$x - $step}]
-    }
-    $register setOrient [$nearest getOrient]
-    $register setLocation $x $y
-    $register setPlacementStatus FIRM
-    puts [format "pad register %s at (%.2f, %.2f) for %s/%s" [$register getName] [um $x] [um $y] $pad_name $pin]
   }
+  set origin [$nearest getOrigin]
+  set step [$nearest getSpacing]
+  set x [expr {[lindex $origin 0] + (($pin_x - [lindex $origin 0]) / $step) * $step}]
+  set y [lindex $origin 1]
+  while {[overlaps_placed $register $x $y]} {
+    set x [expr {$x - $step}]
+  }
+  $register setOrient [$nearest getOrient]
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  puts [format "pad register %s at (%.2f, %.2f) for %s/%s" [$register getName] [um $x] [um $y] $pad_name $pin]
 }
 
 # PLACEMENT
