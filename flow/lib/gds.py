@@ -156,49 +156,69 @@ def fill_area_of(number):
     return db.Region(top.begin_shapes_rec(layer(number, 22)))
 
 
-def square_grid(size, pitch):
-    """Squares of the given size on a grid from the die's corner."""
-    columns = int(die.width() * dbu / pitch) + 1
-    rows_count = int(die.height() * dbu / pitch) + 1
-    squares = db.Region()
-    for column in range(columns):
-        for row in range(rows_count):
-            left = die.left + um(column * pitch)
-            bottom = die.bottom + um(row * pitch)
-            squares.insert(db.Box(left, bottom, left + um(size), bottom + um(size)))
-    return squares
-
-
 # METAL FILL
-# Metal1 belongs to the cells in the rows, so its fill keeps out of them. The fill is each square
-# of a 5 um grid, less 0.43 um around every wire and pin of its layer, with any part narrower than
-# the 1 um minimum width removed, so it takes every gap between wires of 1.86 um or more. Metal1
-# and Metal2 get 4.2 um squares (71% where the layer is empty, under the 75% local maximum),
-# because the pad ring holds little of them and their global minimum is 35%. Metal3 to Metal5 get
-# 3.6 um squares (52%), because the pad ring is dense in Metal3 and their global maximum is 60%.
+# Metal1 belongs to the cells in the rows, so its fill keeps out of them. Metal fill is drawn as
+# separate rectangles, each at least 1 um wide (rule MnFil.a1), 0.43 um from every wire and pin of
+# its layer (MFil.c asks 0.42) and at least 0.44 um from every other fill rectangle (MnFil.b asks
+# 0.42). Each rectangle is placed with a footprint that reaches half its gap beyond it on every
+# side; footprints never overlap, so two rectangles stand at least their gaps' half sum apart, and
+# a footprint keeps 0.43 um less its half gap clear of the wires.
+#
+# The passes run from large to small, each on what the earlier ones left. The first lays squares
+# on a 5 um pitch: 4.2 um on Metal1 and Metal2 (71% where the layer is empty, under the 75% local
+# maximum), because the pad ring holds little of them and their global minimum is 35%, and 3.6 um
+# on Metal3 to Metal5 (52%), because the pad ring is dense in Metal3 and their global maximum is
+# 60%. Bars and small squares with a 0.44 um gap then take the channels between wires. On Metal1
+# and Metal2 the bar widths fit the room between two Metal2 wires five to ten 0.48 um tracks apart,
+# which is 1.34 um to 3.74 um once 0.43 um is kept on each side.
 metal_space = 0.43
-half_width = 0.5
-fill_squares = {"Metal1": (8, 4.2), "Metal2": (10, 4.2), "Metal3": (30, 3.6), "Metal4": (50, 3.6),
-                "Metal5": (67, 3.6)}
-grids = {square: square_grid(square, 5.0) for square in {square for _, square in fill_squares.values()}}
-for name, (number, square) in fill_squares.items():
+fill_gap = 0.44
+grid = 0.005
+lower_passes = [(4.2, 4.2, 0.8)] + [(width, 4.2, fill_gap) for width in (3.7, 3.25, 2.75, 2.3, 1.8, 1.3, 1.0)] + \
+    [(4.2, height, fill_gap) for height in (3.0, 2.0, 1.45, 1.0)] + \
+    [(2.0, 2.0, fill_gap), (1.3, 2.0, fill_gap), (1.0, 2.0, fill_gap), (2.0, 1.0, fill_gap), (1.0, 1.0, fill_gap)]
+upper_passes = [(3.6, 3.6, 1.4), (1.0, 4.2, fill_gap), (4.2, 1.0, fill_gap), (2.0, 2.0, fill_gap),
+                (1.0, 2.0, fill_gap), (2.0, 1.0, fill_gap), (1.0, 1.0, fill_gap)]
+metal_fill = {"Metal1": (8, lower_passes), "Metal2": (10, lower_passes), "Metal3": (30, upper_passes),
+              "Metal4": (50, upper_passes), "Metal5": (67, upper_passes)}
+
+
+def snapped(value):
+    return round(value / grid) * um(grid)
+
+
+# The fill places each array where it fits its polygon best, at times off the 5 nm grid. Moving an
+# array onto the grid shifts it by 2 nm at most, which the 10 nm and 20 nm margins above take up.
+def on_grid(value):
+    return round(value / um(grid)) * um(grid)
+
+
+for name, (number, passes) in metal_fill.items():
     area = fill_area if number == 67 else lower_fill_area
     if number == 8:
         area = area - rows.sized(um(0.6))
-    tiles = tiling(5.0)
-    squares = grids[square] & area
-    tiles.input("squares", squares)
-    tiles.input("drawn", layout, top.cell_index(), layer(number, 0))
-    tiles.input("pins", layout, top.cell_index(), layer(number, 2))
-    tiles.var("space", um(metal_space))
-    tiles.var("half", um(half_width))
-    fill = db.Region()
-    tiles.output("fill", fill)
-    tiles.queue("_output(fill, ((squares - (drawn + pins).sized(space)).sized(-half).sized(half)) & _tile)")
-    tiles.execute(f"fill for {name}")
-    fill = in_order(fill)
-    top.shapes(layer(number, 22)).insert(fill)
-    log(f"{name}: {fill.area() * dbu * dbu / 1e6:.3f} mm2 of fill in {fill.count()} shapes")
+    free = {}
+    used = db.Region()
+    for index, (width, height, gap) in enumerate(passes):
+        clearance = max(round(metal_space - gap / 2, 3), 0.0)
+        if clearance not in free:
+            free[clearance] = free_space(f"{name} at {clearance} um", [(number, 0), (number, 2)], clearance, area)
+        region = free[clearance] - used
+        cell = layout.create_cell(f"{top.name}_fill_{name}_{index}")
+        cell.shapes(layer(number, 22)).insert(db.Box(0, 0, um(width), um(height)))
+        half = snapped(gap / 2)
+        footprint = db.Box(-half, -half, um(width) + half, um(height) + half)
+        remaining = db.Region()
+        top.fill_region(region, cell.cell_index(), footprint, db.Vector(footprint.width(), 0),
+                        db.Vector(0, footprint.height()), None, remaining, db.Vector(), None)
+        if cell.parent_cells() == 0:
+            layout.delete_cell(cell.cell_index())
+            continue
+        used = (used + (region - remaining)).merged()
+        arrays = [parent.inst() for parent in cell.each_parent_inst()]
+        for array in arrays:
+            array.trans = db.Trans(db.Vector(on_grid(array.trans.disp.x), on_grid(array.trans.disp.y)))
+    log(f"{name}: {fill_area_of(number).area() * dbu * dbu / 1e6:.3f} mm2 of fill")
 
 # TOP METAL FILL
 for name, number in {"TopMetal1": 126, "TopMetal2": 134}.items():
