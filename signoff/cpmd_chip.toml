@@ -171,9 +171,10 @@ plusargs = ["+test=symmetric", "+test=locked_peak", "+test=tap_select_reset", "+
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# The extra rules take over an hour on a 2.7 mm die; a release of over 10,000 cells leaves them out too.
+# The kit's extra rules, with the metal fill's width and space, run on every sign-off run.
+# A release run of over 10,000 cells leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # POWER
 # Clock gating brings the workload's power at the typical corner from 99.3 mW in release 1.1 to
