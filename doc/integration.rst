@@ -1159,8 +1159,8 @@ Other gaps
      - The chip relies on the kit's pad cells, and no chip-level check was run.
      - None.
    * - DRC inside the kit's cells and SRAMs
-     - They are black boxes to the deck, the kit's extra rules were not run, and 812 markers where a bond pad meets
-       its pad cell were not counted (run 11).
+     - They are black boxes to the deck, and 812 markers where a bond pad meets its pad cell were not counted
+       (run 29).
      - None.
    * - Antenna rules at the pads
      - The LEF views of the bond pad and the output pad carry no gate area.

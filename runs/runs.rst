@@ -301,6 +301,17 @@ uncertainty unless the record says otherwise. Area is standard-cell area without
      - 0 (DRC deck), LVS clean
      - 56,852
      - 1,202,945
+   * - 29
+     - Metal fill as separate rectangles within the kit's filler width and space, and sign-off with the kit's
+       extra rules (:doc:`29_fill_rules`)
+     - GDS; every check; stuck-at patterns; hand-off
+     - +0.187 (every mode)
+     - 0
+     - +0.079 (fast)
+     - n/a
+     - 0 (DRC deck with the extra rules), LVS clean
+     - 56,852
+     - 1,202,945
 
 RTL freeze
 ----------
