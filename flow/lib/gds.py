@@ -174,17 +174,13 @@ def fill_area_of(number):
 metal_space = 0.43
 fill_gap = 0.44
 grid = 0.005
-lower_passes = [(4.2, 4.2, 0.8)] + [(width, 4.2, fill_gap) for width in (3.7, 3.25, 2.75, 2.3, 1.8, 1.3, 1.0)] + \
-    [(4.2, height, fill_gap) for height in (3.0, 2.0, 1.45, 1.0)] + \
-    [(2.0, 2.0, fill_gap), (1.3, 2.0, fill_gap), (1.0, 2.0, fill_gap), (2.0, 1.0, fill_gap), (1.0, 1.0, fill_gap)]
-upper_passes = [(3.6, 3.6, 1.4), (1.0, 4.2, fill_gap), (4.2, 1.0, fill_gap), (2.0, 2.0, fill_gap),
-                (1.0, 2.0, fill_gap), (2.0, 1.0, fill_gap), (1.0, 1.0, fill_gap)]
-metal_fill = {"Metal1": (8, lower_passes), "Metal2": (10, lower_passes), "Metal3": (30, upper_passes),
-              "Metal4": (50, upper_passes), "Metal5": (67, upper_passes)}
-
-
-def snapped(value):
-    return round(value / grid) * um(grid)
+# Each layer's first square and its gap, then the smaller rectangles, all with the 0.44 um gap.
+lower_fill = (4.2, 0.8, [(width, 4.2) for width in (3.7, 3.25, 2.75, 2.3, 1.8, 1.3, 1.0)] +
+              [(4.2, height) for height in (3.0, 2.0, 1.45, 1.0)] +
+              [(2.0, 2.0), (1.3, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)])
+upper_fill = (3.6, 1.4, [(1.0, 4.2), (4.2, 1.0), (2.0, 2.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)])
+metal_fill = {"Metal1": (8, lower_fill), "Metal2": (10, lower_fill), "Metal3": (30, upper_fill),
+              "Metal4": (50, upper_fill), "Metal5": (67, upper_fill)}
 
 
 # The fill places each array where it fits its polygon best, at times off the 5 nm grid. Moving an
@@ -193,7 +189,8 @@ def on_grid(value):
     return round(value / um(grid)) * um(grid)
 
 
-for name, (number, passes) in metal_fill.items():
+for name, (number, (square, square_gap, smaller)) in metal_fill.items():
+    passes = [(square, square, square_gap)] + [(width, height, fill_gap) for width, height in smaller]
     area = fill_area if number == 67 else lower_fill_area
     if number == 8:
         area = area - rows.sized(um(0.6))
@@ -206,7 +203,7 @@ for name, (number, passes) in metal_fill.items():
         region = free[clearance] - used
         cell = layout.create_cell(f"{top.name}_fill_{name}_{index}")
         cell.shapes(layer(number, 22)).insert(db.Box(0, 0, um(width), um(height)))
-        half = snapped(gap / 2)
+        half = on_grid(um(gap / 2))
         footprint = db.Box(-half, -half, um(width) + half, um(height) + half)
         remaining = db.Region()
         top.fill_region(region, cell.cell_index(), footprint, db.Vector(footprint.width(), 0),
