@@ -148,6 +148,9 @@ and their readback passed (22 of 22). The whole ``make signoff`` took 106 minute
 ``.ci/run`` passed from a clean clone of the same commit with an empty ``HOME`` in 10 minutes, beside the sign-off
 run.
 
+Commit 275d6bb writes the fill's list of passes more simply. Streaming the same final DEF with it gave a GDS
+byte for byte that of this run; neither the sign-off command nor CI was run again on it.
+
 Not run or open
 ---------------
 
